@@ -1,0 +1,115 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan alone, by working
+concrete cases through it. Each fault below was shown with its failing case, and the plan was
+changed for every one. A second reading of the plan added the last three cases.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A beam moved from lane 0 to lane 1 at a hop while lane 0 had read 20 samples of a block.
+       Lane 0 saved the context when only 11 samples had passed its NCO, and lane 1 resumed the
+       packet 53 samples late, so every later symbol was misframed.
+     - high
+     - A beam that stays lit keeps its lane. A lane saves a context when the last sample it read
+       of it leaves the NCO. A dwell lasts at least two blocks.
+     - ``hops``: beams lit across many hops, checked for phase and symbol continuity, a beam
+       going dark mid-block, a beam relit on another lane, hops at the minimum dwell.
+   * - At SF 10 one symbol fills the whole lane buffer. The next symbol's first words were
+       written before the arbiter had read the previous one, and words were lost when four
+       lanes completed together or ``sym_ready`` was low for 10 cycles.
+     - high
+     - SF is 6 to 9. The writer never overwrites an unread word, and a full buffer drops the
+       symbol in assembly and counts it.
+     - ``stream``: four lanes at SF 9 with ``sym_ready`` high, toggling and low in long bursts,
+       and one overflow case that checks the drop counter and that no damaged symbol leaves.
+   * - With read pointer 9 and write pointer 12, ``rst_chan_n`` cleared the write pointer
+       (two Gray bits at once) while the read side still ran, which could read stale entries and
+       tags. The AHB bridge had the same pattern.
+     - high
+     - The side in reset holds its pointer, the running side stops on a synchronized flag, the
+       structure is flushed by request and acknowledge, and pointers clear only when both sides
+       have stopped.
+     - ``resets``: each reset alone at every cycle offset of a FIFO transfer and a bridge
+       handshake, from a random start state, with the FIFO contents checked afterwards.
+   * - With ``hresetn`` passed through a synchronizer, a write at the first hclk edge after the
+       release was answered OKAY and lost. A hop strobe just after ``rst_core_n`` was lost the
+       same way.
+     - high
+     - ``hresetn`` is released synchronously to hclk and releases the slave directly. The first
+       edge at which each port takes a transfer after each reset is specified.
+     - ``resets``: an AHB write and read in the first cycle after ``hresetn``, a hop strobe and
+       beam samples at the first accepted edge and at the edge before it.
+   * - A lane read a start of block two cycles before a hop that changed its beam. The restored
+       context stayed owned by the lane, which then went dark, so the tag was held for good and
+       its blocks were dropped.
+     - high
+     - At the switch a lane cancels a queued, granted or loaded restore and releases the tag. A
+       block whose tag another lane holds is dropped and counted.
+     - ``hops``: a hop at each cycle of the restore window, followed by blocks of the cancelled
+       tag on another lane.
+   * - A 64-bit context write arrived as two 32-bit writes, and a restore between them loaded a
+       mixed context. A write held behind saves could land while a lane held the tag, and a
+       write and a restore of one entry could meet in one cycle.
+     - medium
+     - A 64-bit staging register, both words written in one port-0 cycle, the ownership check in
+       the issue cycle, and restores kept a cycle away from the write.
+     - ``contexts``: AHB context writes and reads racing restores of the same tag at each
+       relative cycle.
+   * - Two packets interleaved block by block on one beam at SF 8 each left the lane after 64
+       samples, and neither ever completed a symbol.
+     - medium
+     - Packets are contiguous within a dwell and terminals place whole symbols inside dwells.
+       Interleaving is outside these rules, and its partial symbols are discarded and counted.
+     - ``contexts``: packet successions back to back at each SF with the 66-cycle timing
+       checked, and one interleaved case that checks ``PARTIAL_SYMBOLS``. ``capacity``
+       measures the block time.
+   * - The context held a 12-bit scale, which cut SCALE = 0x1000 to 0, while Arithmetic,
+       section 6.1.4, defines a 16-bit SCALE.
+     - medium
+     - The context holds a 16-bit scale, and the saved phase keeps 14 bits.
+     - ``contexts``: requantizer results against the model at SCALE 0, 1, 0x0FFF, 0x1000 and
+       0xFFFF, every SHIFT and the clamp limits.
+   * - The plan's cell estimate chose three lanes by its own rule, its core left out the tap
+       cells and so started near 50%, and ``DELAY`` was fixed at 8, one short at five lanes.
+     - medium
+     - The core is sized from the counted area with scan and taps, ``DELAY`` = ``LANES`` + 4,
+       and the first synthesis sets ``LANES``.
+     - Run records in runs/ of the first synthesis (cells by unit) and of the first floorplan
+       (utilization).
+   * - The south gap had to hold 1,024 plan flops, the plan's read mux and the AHB slave, 68 to
+       79% of its area before buffers and taps, beside about 120 pins.
+     - medium
+     - The plan has 8 bits a dwell (512 flops). Only the pin registers and the AHB slave stand
+       in the gap, and the plan and scheduler stand north of it.
+     - Run record in runs/ of the first placement (density map).
+   * - No timing was given between ``hop_strobe`` and the samples. Depending on clock phase, the
+       last sample of a beam going dark stayed unread, or the first start of block of a newly
+       lit beam was drained, which misframed a whole dwell at SF 9.
+     - high
+     - Guard times derived from the FIFO, synchronizer and switch latency: a beam's last sample
+       10 cycles before the capture edge, and a new beam's first start of block 1 cycle after
+       it.
+     - ``hops``: samples at the guard limits and one cycle beyond them, on beams that go dark
+       and beams that become lit.
+   * - A hop cut an SF 7 symbol after 20 samples and offset 20 was saved. The terminal started
+       whole symbols in the next dwell, so the packet stayed misframed by 20 samples in every
+       later dwell.
+     - high
+     - A context that leaves at a hop or a cut block is saved with timing offset 0, and one
+       that leaves at a block boundary keeps its position.
+     - ``hops``: a hop that cuts a symbol at SF 7, with the following dwells checked for
+       framing against the model.
+   * - Plan writes after a commit and before the strobe overwrote the committed bank, so the
+       active plan mixed two plans.
+     - medium
+     - Plan writes get ERROR while a commit is pending, and ``STATUS`` shows the pending bit.
+     - ``ahb``: plan writes between a commit and the next hop, checked for ERROR and for the
+       unchanged plan that the hop makes active.

@@ -1,0 +1,34 @@
+Muscatine-BHS specification
+===========================
+
+Muscatine-BHS is the uplink beam-hopping scheduler, sample switch and dechirp bank of the
+multibeam satellite IoT payload ASIC. It is built in sky130hd as one flat block,
+``muscatine_bhs``, with eight SRAM macros, and runs its main logic on clk_core at 83.3 MHz
+(12.0 ns).
+
+The payload forms eight uplink beams. A hop plan, written over a 32-bit AHB-Lite port, lights at
+most ``LANES`` of them in each dwell, and the block steers every lit beam through a sample switch
+onto a dechirp lane of its own. A lane multiplies the beam's samples by a downchirp, requantizes
+the product to 8-bit I/Q and collects whole chirp symbols in its lane buffer. Complete
+symbols leave on one 64-bit valid/ready stream to the FFT demodulator. A packet's state (its
+context) is saved to a context bank when a lane moves on to another packet, and restored when
+the packet's next block arrives, so bursts continue across hops. Each lane finishes one 64-sample
+block every 66 clk_core cycles, back to back across contexts, which gives 323 Msample/s with
+the four planned lanes.
+
+The ports and registers are given in the interface specification, and the chip team's notes in
+the integration notes. The review of the plan is kept in the design review.
+
+.. toctree::
+   :maxdepth: 2
+
+   specification/dataflow
+   specification/lanes
+   specification/contexts
+   specification/hops
+   specification/stream
+   specification/status
+   specification/resets
+   specification/clocking
+   specification/floorplan
+   specification/sizing

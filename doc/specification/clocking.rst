@@ -1,0 +1,103 @@
+Clocking and test
+=================
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Clock
+     - Period
+     - Internal net
+     - Logic
+   * - clk_core
+     - 12.0 ns
+     - ``core_clk``
+     - Lanes, sample switch, context engine and banks, lane buffers, output stream, hop
+       scheduler and plan, registers, read side of the beam FIFOs, core side of the AHB bridge.
+   * - clk_chan
+     - 12.5 ns
+     - ``chan_clk``
+     - Beam pin registers and the write side of the eight beam FIFOs.
+   * - hclk
+     - 25.0 ns
+     - ``ahb_clk``
+     - AHB-Lite slave and the AHB side of the bridge.
+   * - clk_scan
+     - 50.0 ns
+     -
+     - Every scan flop, in shift mode only.
+
+The three functional clocks are asynchronous to each other. Each passes a clock mux
+(``bhs_clock_mux``, a ``sky130_fd_sc_hd__mux2_2``) selected by ``scan_mode``, so that in shift
+mode every flop runs on clk_scan and no chain crosses a live clock boundary. Each lane's clock is
+taken from ``core_clk`` through a clock gate (``bhs_clock_gate``, a
+``sky130_fd_sc_hd__sdlclkp_4``) whose test enable is ``scan_en``. The gate's enable comes from a
+register of the hop scheduler and passes the gate's latch while the clock is low. The macros of
+the context banks and lane buffers run on ``core_clk``.
+
+Clock domain crossings
+----------------------
+
+Signals cross between the domains only at the following points, all through two-flop
+synchronizers (``bhs_sync``, ``bhs_reset_sync``).
+
+* Beam FIFO pointers and tag queue pointers, in Gray code, both ways.
+* The beam FIFOs' far-side reset flags and the flush request and acknowledge.
+* The beam overflow count, in Gray code, from clk_chan to clk_core.
+* The AHB bridge's request and acknowledge levels and its far-side reset flags. The address,
+  data and response words are held stable from before the level that announces them until after
+  its acknowledge, so they are not synchronized.
+* ``hresetn`` into clk_core.
+
+Clock tree
+----------
+
+The clk_core insertion delay is at most 4.0 ns, scheduled offsets included, and the skew among
+flops without a scheduled offset is at most 0.6 ns. Setup uncertainty is 0.36 ns and hold
+uncertainty 50 ps on every clock. Each scheduled offset must lie within 150 ps of its plan at the
+slow corner, and none may exceed 2.0 ns.
+
+Two offsets are planned for the restore path. The context-bank macro clocks may run early (up to
+-0.8 ns) and the lane shadow registers late (up to +0.6 ns). Their values are set from placed
+timing, and an offset that timing does not need is set to zero. The schedule records each
+offset's reason and achieved latency. A late shadow clock moves hold into the paths that reach
+the shadow registers from ordinary flops (crossbar selects, grants) at the fast corner, so those
+paths get hold buffers, which together with all others must stay under 8% of the standard-cell
+area.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - func
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - clk_core, clk_chan, hclk
+   * - shift
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - clk_scan
+
+Scan
+----
+
+Every flop is a scan flop. The flops are swapped for scan flops after the floorplan and stitched
+by location after global placement into eight chains: six of clk_core flops (``scan_in[5:0]``),
+one of clk_chan flops (``scan_in[6]``) and one of hclk flops (``scan_in[7]``). Each chain ends on
+the ``scan_out`` bit of the same number. The chains of one domain are balanced in length. No
+chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their
+outputs tied low and are connected when the chains are stitched.
+
+In shift mode the reset synchronizers' outputs and the AHB slave's reset are held released, and
+the clock gates pass clk_scan. The contents of the macros are undefined after a scan test.
+
+The chain lengths follow from the flop count of the placed netlist. The first placed netlist has
+N flops in each clk_core chain, N in the clk_chan chain and N in the hclk chain (figures pending,
+see the scan run record in runs/).

@@ -1,0 +1,66 @@
+Resets
+======
+
+Each clock domain has its own active-low reset, asserted asynchronously. ``rst_core_n`` and
+``rst_chan_n`` are released through a two-flop reset synchronizer in their own domain.
+``hresetn`` is released synchronously to hclk by the AHB master, as AHB-Lite requires, so it
+resets the AHB slave directly and is synchronized only where it enters clk_core (the core side of
+the bridge). In shift mode every reset is held released.
+
+A reset of one domain alone never moves a pointer or handshake state that a running domain reads.
+In a beam FIFO and in the AHB bridge the side in reset holds its pointer, the running side sees
+a synchronized flag of the other side's reset and stops, and the structure is emptied by a flush
+request and acknowledge. Both pointers return to zero only when both sides have stopped. No port
+accepts a transfer while the logic behind it is in reset. The first edge at which each port takes
+a transfer after each reset is given in the interface specification.
+
+The minimum lengths cover the synchronizers and handshakes that a reset must clear. Every clock
+must run during the reset.
+
+``rst_chan_n`` alone
+--------------------
+
+The beam ports take nothing, and every FIFO's samples and tags are discarded. The core side sees
+the reset through a two-flop synchronizer within 3 clk_core edges, empties the FIFO in one cycle
+and acknowledges through a two-flop synchronizer into clk_chan within 3 clk_chan edges, so the
+reset must last 4 clk_chan cycles plus 4 clk_core cycles. The two edges of the reset synchronizer
+come after that, and the pin registers take their first samples at the third rising clk_chan
+edge after the release. Each beam's samples are then discarded up to its first start of block,
+so that no block enters without its head.
+
+A lane whose beam's FIFO was emptied in the middle of a block sees that block cut when the next
+start of block arrives early. Its symbol in assembly is discarded and counted as partial, the
+context stays in the lane, and the packet continues at symbol position 0 with its next block.
+The hop scheduler, the registers and the stream run on.
+
+``rst_core_n`` alone
+--------------------
+
+Everything in clk_core is reset. This covers the plan, the scheduler state, the contexts in the
+lanes and the save registers, the counters, the lane buffer pointers and the stream, where
+``sym_valid`` falls at once. The bank macros have no reset and keep their contents, but a context
+that was in a lane is stale in its bank, so software writes it again. The beam FIFOs stop
+accepting, because their write sides see the core side in reset through a synchronizer, and
+they are emptied. AHB transfers get ERROR while the slave sees the core domain in reset.
+
+The reset must last 4 clk_core cycles, plus 4 clk_chan cycles for the FIFO write sides to see it
+and stop, plus 4 hclk cycles for the AHB slave to see it. ``hop_strobe`` is taken from the third
+rising clk_core edge after the release. A strobe held high across the release therefore makes a
+hop at that edge, which lights nothing because both plan banks are empty.
+
+``hresetn`` alone
+-----------------
+
+The AHB slave is reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. A transfer in flight
+is abandoned. The bridge's core side, reset by the synchronized ``hresetn``, completes or discards
+its current access and returns to idle. The reset must last 4 hclk cycles plus 4 clk_core cycles,
+so that the core side has seen it. A transfer taken at the first rising hclk edge after the
+release is served, because its request reaches the core side after that side's release.
+
+Resets together
+---------------
+
+Resets asserted together act as each alone, and each must meet its own minimum length. The FIFO
+and bridge pointers return to zero only while both of their sides are in reset. At power-up all
+three resets are asserted with the clocks running, and the bank contents are undefined until
+software writes them.

@@ -1,0 +1,210 @@
+Sizes and margins
+=================
+
+This chapter derives the main sizes and margins. Figures that rest on the SRAM macros' timing are
+estimates, because the macros have typical Liberty only. They are derated by 10% at the slow
+corner.
+
+Throughput
+----------
+
+A lane processes one sample per cycle and needs 64 cycles plus 2 swap cycles per block, so
+``LANES`` lanes process LANES x 64/66 x 83.33 Msample/s. That is 323 Msample/s at four lanes. A
+full-rate beam brings 80 Msample/s, one 64-sample block every 66.7 cycles, so a lane keeps up
+with its beam with 1% to spare.
+
+Delay line
+----------
+
+The delay line must hide the longest restore. The worst case is every lane asking one bank in
+the same cycle, in which the last request waits ``LANES`` - 1 cycles for port 1. The swap then
+takes 4 cycles from the grant, and one cycle of margin is kept. This gives
+
+   ``DELAY`` = (``LANES`` - 1) + 4 + 1 = ``LANES`` + 4,
+
+which is 8 stages at four lanes and 9 at five. A restore that must wait for a save of its own tag
+is not covered, because a tag returns to a lane only after at least one block, by which time its
+save has long been written.
+
+Beam FIFO
+---------
+
+A FIFO must hold, at the full write rate of one sample per clk_chan cycle, every sample that the
+reading lane cannot yet take. Up to 6 samples are written but not yet visible at the head (up to
+72 ns from the pin to the head). The lane's 2 swap cycles add up to 2 samples. The write side
+judges fullness from the read pointer synchronized into clk_chan, which lags by up to 3 clk_chan
+edges, so up to 3 more entries look occupied. This sums to 11 entries. Gray pointers need a power
+of two, so the FIFO has 16 entries and 5 to spare. The lane reads faster than the beam writes
+(83.3 against 80 Msample/s), so the occupancy falls again after every swap. The switch drains a
+dark beam at the same rate.
+
+The tag of a block is read only with its start of block, so it is kept in a separate tag queue
+rather than in every entry. With 64-sample blocks, the 16 entries and the 3 lagging ones hold at
+most one start of block, and two tag entries would cover the channelizer's rules. The queue has
+4 entries, so that blocks as short as 5 samples, which occur only after a loss or a reset, never
+lose their tags. This costs 18 flops per beam.
+
+Lane buffer
+-----------
+
+The spreading factor is 6 to 9. An SF 9 symbol is 512 samples, which is 256 words of the lane
+buffer, so the 512 words hold exactly one complete SF 9 symbol and one in assembly. The arbiter
+can start reading a complete symbol up to one symbol time (528 cycles at SF 9) after its
+completion before the writer of the symbol after next reaches its words. When four lanes
+complete together, each lane gets a quarter of the stream, one beat every 4 cycles, and reads its
+256 words in 512 cycles, slightly faster than the writer's 528.
+
+SF 10 is excluded. One SF 10 symbol is 1,024 samples, the whole buffer. The next symbol's first
+word would be written about 2 cycles after the previous symbol completes, into that symbol's
+first word, while a round-robin reader at a quarter of the stream reads 0.5 words per cycle
+against the writer's 0.485. The reader would have to start within 2 cycles and never be held,
+which four lanes and a sink that can stop cannot promise. SF 10 would need a 1,024-word buffer
+per lane.
+
+Bank ports
+----------
+
+Every lane changes context at most once per block, so a bank's port 1 serves at most ``LANES``
+restores in 66 cycles, 6% of its capacity at four lanes. Port 0 takes at most ``LANES`` saves in
+66 cycles and one AHB context access per AHB transfer. An AHB transfer takes at least 3 hclk
+cycles (75 ns, 6.25 clk_core cycles), so port 0 serves at most 4 + 11 accesses in 66 cycles, 23%
+of its capacity. Neither port saturates. The only contention is a burst in one cycle, which the
+arbitration wait in the delay line covers for restores, and which delays a save by at most
+``LANES`` - 1 cycles.
+
+Stream
+------
+
+The stream carries one beat of four samples per cycle, 333 Msample/s. ``LANES`` lanes produce
+LANES x 64/66 samples per cycle, so the stream is loaded as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - ``LANES``
+     - Samples per cycle
+     - Stream load
+   * - 3
+     - 2.91
+     - 73%
+   * - 4
+     - 3.88
+     - 97%
+   * - 5
+     - 4.85
+     - 121%
+
+At four lanes the stream has 3% to spare, and a sink that holds ``sym_ready`` low for longer on
+average than that loses symbols. Five lanes at full rate exceed the stream, so at five lanes the
+stream, not the lanes, limits the throughput to 333 Msample/s.
+
+Timing budgets at the slow corner
+---------------------------------
+
+The budgets below are before clock tree synthesis, with ideal clocks, the setup uncertainty of
+0.36 ns and 5% OCV on the data path. They take a scan flop's clock-to-output delay as 0.6 ns and
+its setup time as 0.3 ns at ss_100C_1v60 with light loads. The macros give read data 0.34 to
+0.48 ns after the falling edge in their typical Liberty, derated by 10% to 0.53 ns. The
+half-period paths assume a 50% duty cycle on clk_core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Path
+     - Budget (ns)
+     - Available
+     - After OCV
+   * - Restore, macro port 1 to shadow register (estimate)
+     - 12.0 - 6.0 - 0.53 - 0.36 - 0.3
+     - 4.81
+     - 4.58
+   * - Lane buffer port 1 to arbiter read register (estimate)
+     - 12.0 - 6.0 - 0.53 - 0.36 - 0.3
+     - 4.81
+     - 4.58
+   * - NCO loop, hop fan-out (edge H+1 to H+2), other full-cycle paths
+     - 12.0 - 0.6 - 0.36 - 0.3
+     - 10.74
+     - 10.23
+   * - Beam pins to pin registers
+     - 12.5 - 5.6 - 0.36 - 0.3
+     - 6.24
+     - 5.94
+   * - ``hop_strobe`` to its pin register
+     - 12.0 - 4.8 - 0.36 - 0.3
+     - 6.54
+     - 6.23
+   * - ``sym_ready`` to its pin register and the stream hold select
+     - 12.0 - 6.6 - 0.36 - 0.3
+     - 4.74
+     - 4.51
+   * - Stream register to ``sym_*`` pins
+     - 12.0 - 6.0 - 0.36 - 0.6
+     - 5.04
+     - 4.80
+   * - AHB inputs to slave registers
+     - 25.0 - 10.0 - 0.36 - 0.3
+     - 14.34
+     - 13.66
+   * - Slave registers to AHB outputs
+     - 25.0 - 11.0 - 0.36 - 0.6
+     - 13.04
+     - 12.42
+
+The restore path has to cross the bank mux, the crossbar wire from a bank across the middle band
+to the lane, and the lane's shadow mux within 4.58 ns. The NCO loop, a three-input 16-bit add
+and a three-input mux, is estimated at about 3 ns. The mixer and requantizer are split into two
+and three stages to fit the full-cycle budget.
+
+Port delays count from the mean clock arrival at the registers, so a port register whose clock
+arrives later than the mean gains that difference on an input and loses it on an output. With
+0.6 ns of skew the difference is at most 0.3 ns. After clock tree synthesis the skew between the
+bank macros and the shadow registers counts in the restore path, and the scheduled offsets
+recover it where placed timing needs them.
+
+The placed design's figures for these paths are pending (see the placement run record in
+runs/).
+
+Number of lanes
+---------------
+
+``LANES`` may be 3 to 5, and 4 are planned. The first synthesis counts the cells by unit, and
+``LANES`` is set to the value whose count comes nearest 36,000 cells. The macro count, the
+floorplan and the throughput follow the choice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 22 20 20
+
+   * - ``LANES``
+     - ``DELAY``
+     - Macros
+     - Throughput
+     - Stream load
+     - Cells (plan estimate)
+   * - 3
+     - 7
+     - 7
+     - 242 Msample/s
+     - 73%
+     - 32,500
+   * - 4
+     - 8
+     - 8
+     - 323 Msample/s
+     - 97%
+     - 39,200
+   * - 5
+     - 9
+     - 9
+     - 404 Msample/s
+     - 121%
+     - 45,900
+
+The plan estimates are 6,800 cells for the beam FIFOs, 6,700 per lane, 1,500 for the hop
+scheduler and plan, 1,500 for the context engine, 1,200 for the AHB slave, bridge and registers,
+and 1,400 for the sample switch and output arbiter. The first synthesis counted N cells at
+``LANES`` = 4, of which N per lane, and ``LANES`` was set to N (figures pending, see the run
+record of the first synthesis in runs/).

@@ -1,0 +1,40 @@
+Counters and status
+===================
+
+The addresses, access types and reset values of these registers are given in the interface specification.
+Every counter is in the clk_core domain, counts one event per clk_core cycle at most (except
+``BEAM_OVERFLOW``), saturates and is cleared by any AHB write. When a clear and an event fall in
+the same cycle, the clear wins and the event is lost. A read returns the count before an event
+of its own cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Counter
+     - Event
+   * - ``HOP_COUNT``
+     - An accepted hop, in cycle H.
+   * - ``HOPS_IGNORED``
+     - A strobe ignored by the minimum dwell rule, in its cycle H.
+   * - ``BEAM_OVERFLOW[b]``
+     - A sample of beam b lost because its FIFO or tag queue was full, or discarded after such a
+       loss up to the beam's next start of block. The count is kept in clk_chan and crosses to
+       clk_core in Gray code, so several samples may arrive in one cycle and none is lost. The
+       event's cycle is that of its arrival, 2 to 4 clk_core cycles after the clk_chan edge.
+       Samples that a reset keeps out are not counted.
+   * - ``BLOCKS_DROPPED[l]``
+     - A block that lane l drops, in the cycle of the decision: its tag is held by another lane,
+       its restore was late, or a hop cancelled its restore.
+   * - ``PARTIAL_SYMBOLS[l]``
+     - A context leaves lane l, or a cut block leaves it, at a symbol position other than 0.
+   * - ``SYMBOLS_DROPPED[l]``
+     - A symbol of lane l dropped because its lane buffer was full, when the first word that
+       cannot be written is met.
+   * - ``SYMBOLS_SENT[l]``
+     - The transfer of the last beat of a symbol of lane l.
+
+``STATUS`` gives the commit pending bit, the active plan bank, the dwell index and the lit beam
+mask. The last three change at edge H+1 of an accepted hop. ``LANE_MAP`` gives the beam and the
+lit bit of each lane as the lane registers hold them, so it changes at edge H+2. ``ACTIVE_PLAN``
+reads the active bank, and ``PLAN`` and ``PLAN_LENGTH`` the inactive one.

@@ -1,0 +1,25 @@
+Output stream
+=============
+
+The output arbiter serves the lanes that hold a complete symbol in round-robin order, beat by
+beat. A beat is four samples of one lane's symbol, that is two words of its lane buffer. A lane
+buffer's read port gives one 32-bit word a cycle, so one lane can fill every second beat and two
+lanes together fill the stream. Each lane's symbols leave in the order in which they were
+completed, and the beats of a symbol in order. Every beat carries the lane number, the tag and
+the symbol index, with ``sym_first`` and ``sym_last`` marking the symbol's ends.
+
+The lane buffer gives read data after the falling edge, so the data have half a period to reach
+the arbiter's read register, over a short wire because the arbiter stands between the lane
+buffers.
+
+``sym_ready`` is taken by a register at its pin, which the arbiter uses to stop. The arbiter
+learns of a stop one cycle late and has beats in flight from its read pipeline, so a two-beat
+skid buffer in front of the stream register takes them. The stream register itself must hold
+in the cycle in which ``sym_ready`` is low, so ``sym_ready`` also drives the hold select of the
+stream and skid registers. That path ends on registers at the east edge within the input budget
+of the port.
+
+Words are released to the symbol writer as the arbiter reads them, because the beats in flight
+are held in the skid buffer and the stream register. ``SYMBOLS_SENT`` of the lane counts when the
+last beat of a symbol is transferred. The transfer rule, the beat format and the sink's share of ready
+cycles are given in the interface specification.
