@@ -1,0 +1,732 @@
+`timescale 1ns/1ps
+
+module bhs_ahb_registers_tb #(
+  parameter int LANES = 4
+);
+
+  logic hclk = 1'b0;
+  logic core_clk = 1'b0;
+  logic hresetn = 1'b1;
+  logic rst_core_pin_n = 1'b1;
+  logic core_rst_n;
+
+  logic hsel = 1'b0;
+  logic [15:0] haddr = '0;
+  logic [1:0] htrans = 2'b00;
+  logic hwrite = 1'b0;
+  logic [2:0] hsize = 3'd2;
+  logic [31:0] hwdata = '0;
+  logic [31:0] hrdata;
+  logic hreadyout;
+  logic hresp;
+
+  logic bus_start;
+  logic bus_write;
+  logic [15:0] bus_address;
+  logic [31:0] bus_wdata;
+  logic bus_done;
+  logic bus_error;
+  logic [31:0] bus_rdata;
+  logic reg_request;
+  logic reg_write;
+  logic [15:0] reg_address;
+  logic [31:0] reg_wdata;
+  logic reg_done;
+  logic reg_error;
+  logic [31:0] reg_rdata;
+
+  logic ctx_request;
+  logic ctx_write;
+  logic [11:0] ctx_address;
+  logic [31:0] ctx_wdata;
+  logic ctx_done = 1'b0;
+  logic ctx_error = 1'b0;
+  logic [31:0] ctx_rdata = '0;
+
+  logic [4:0] plan_address;
+  logic plan_write;
+  logic [7:0] plan_wdata;
+  logic length_write;
+  logic [5:0] length_wdata;
+  logic commit_request;
+  logic [7:0] plan_inactive_data;
+  logic [7:0] plan_active_data;
+  logic [5:0] inactive_length;
+  logic commit_pending;
+  logic active_bank;
+  logic [4:0] dwell_index;
+  logic [7:0] lit_mask;
+
+  logic hop_strobe = 1'b0;
+  logic [LANES-1:0] lane_busy = '0;
+  logic [LANES-1:0] lane_lit;
+  logic [LANES-1:0][2:0] lane_beam;
+  logic [LANES-1:0] hop_switch;
+  logic [LANES-1:0] lane_clock_enable;
+  logic event_hop;
+  logic event_hop_ignored;
+  logic [7:0][1:0] overflow_increment = '0;
+  logic [LANES-1:0] event_block_dropped = '0;
+  logic [LANES-1:0] event_partial_symbol = '0;
+  logic [LANES-1:0] event_symbol_dropped = '0;
+  logic [LANES-1:0] event_symbol_sent = '0;
+
+  bhs_reset_sync u_core_reset (
+    .clk(core_clk),
+    .rst_in_n(rst_core_pin_n),
+    .scan_mode(1'b0),
+    .rst_out_n(core_rst_n)
+  );
+
+  bhs_ahb_slave u_slave (
+    .ahb_clk(hclk),
+    .ahb_rst_n(hresetn),
+    .ahb_hsel(hsel),
+    .ahb_haddr(haddr),
+    .ahb_htrans(htrans),
+    .ahb_hwrite(hwrite),
+    .ahb_hsize(hsize),
+    .ahb_hburst(3'd0),
+    .ahb_hprot(4'd3),
+    .ahb_hwdata(hwdata),
+    .ahb_hready(hreadyout),
+    .ahb_hrdata(hrdata),
+    .ahb_hreadyout(hreadyout),
+    .ahb_hresp(hresp),
+    .bus_start(bus_start),
+    .bus_write(bus_write),
+    .bus_address(bus_address),
+    .bus_wdata(bus_wdata),
+    .bus_done(bus_done),
+    .bus_error(bus_error),
+    .bus_rdata(bus_rdata)
+  );
+
+  bhs_ahb_bridge u_bridge (
+    .ahb_clk(hclk),
+    .ahb_rst_n(hresetn),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .bus_start(bus_start),
+    .bus_write(bus_write),
+    .bus_address(bus_address),
+    .bus_wdata(bus_wdata),
+    .bus_done(bus_done),
+    .bus_error(bus_error),
+    .bus_rdata(bus_rdata),
+    .reg_request(reg_request),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_wdata(reg_wdata),
+    .reg_done(reg_done),
+    .reg_error(reg_error),
+    .reg_rdata(reg_rdata)
+  );
+
+  bhs_control_registers #(.LANES(LANES)) u_registers (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_request(reg_request),
+    .reg_write(reg_write),
+    .reg_address(reg_address),
+    .reg_wdata(reg_wdata),
+    .reg_done(reg_done),
+    .reg_error(reg_error),
+    .reg_rdata(reg_rdata),
+    .ctx_request(ctx_request),
+    .ctx_write(ctx_write),
+    .ctx_address(ctx_address),
+    .ctx_wdata(ctx_wdata),
+    .ctx_done(ctx_done),
+    .ctx_error(ctx_error),
+    .ctx_rdata(ctx_rdata),
+    .plan_address(plan_address),
+    .plan_write(plan_write),
+    .plan_wdata(plan_wdata),
+    .length_write(length_write),
+    .length_wdata(length_wdata),
+    .commit_request(commit_request),
+    .plan_inactive_data(plan_inactive_data),
+    .plan_active_data(plan_active_data),
+    .inactive_length(inactive_length),
+    .commit_pending(commit_pending),
+    .active_bank(active_bank),
+    .dwell_index(dwell_index),
+    .lit_mask(lit_mask),
+    .lane_lit(lane_lit),
+    .lane_beam(lane_beam),
+    .event_hop(event_hop),
+    .event_hop_ignored(event_hop_ignored),
+    .overflow_increment(overflow_increment),
+    .event_block_dropped(event_block_dropped),
+    .event_partial_symbol(event_partial_symbol),
+    .event_symbol_dropped(event_symbol_dropped),
+    .event_symbol_sent(event_symbol_sent)
+  );
+
+  bhs_hop_scheduler #(.LANES(LANES)) u_scheduler (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .hop_strobe(hop_strobe),
+    .lane_busy(lane_busy),
+    .lane_lit(lane_lit),
+    .lane_beam(lane_beam),
+    .hop_switch(hop_switch),
+    .lane_clock_enable(lane_clock_enable),
+    .event_hop(event_hop),
+    .event_hop_ignored(event_hop_ignored),
+    .plan_address(plan_address),
+    .plan_write(plan_write),
+    .plan_wdata(plan_wdata),
+    .length_write(length_write),
+    .length_wdata(length_wdata),
+    .commit_request(commit_request),
+    .plan_inactive_data(plan_inactive_data),
+    .plan_active_data(plan_active_data),
+    .inactive_length(inactive_length),
+    .commit_pending(commit_pending),
+    .active_bank(active_bank),
+    .dwell_index(dwell_index),
+    .lit_mask(lit_mask)
+  );
+
+  real core_start;
+
+  initial begin
+    forever begin
+      #12.5 hclk = ~hclk;
+    end
+  end
+
+  initial begin
+    core_start = real'($urandom % 12000) / 1000.0;
+    #(core_start);
+    forever begin
+      #6.0 core_clk = ~core_clk;
+    end
+  end
+
+  // context engine stand-in: answers after 2 to 9 cycles, entry 0x55 of either bank is held by a lane
+  logic [31:0] context_memory [logic [11:0]];
+  int context_countdown = 0;
+  int context_accesses = 0;
+
+  always @(posedge core_clk) begin
+    ctx_done <= 1'b0;
+    if (ctx_request) begin
+      context_countdown = 2 + $urandom % 8;
+      context_accesses++;
+    end else if (context_countdown > 0) begin
+      context_countdown--;
+      if (context_countdown == 0) begin
+        ctx_done <= 1'b1;
+        ctx_error <= ctx_address[10:3] == 8'h55;
+        if (ctx_address[10:3] != 8'h55 && ctx_write) begin
+          context_memory[ctx_address] = ctx_wdata;
+        end
+        ctx_rdata <= context_memory.exists(ctx_address) ? context_memory[ctx_address] : 32'hdead0000;
+      end
+    end
+  end
+
+  localparam realtime CORE_RESET_MIN = 4 * 12.0 + 4 * 12.5 + 4 * 25.0;
+
+  int errors = 0;
+
+  task automatic fail(string text);
+    $display("ERROR %0t: %s", $realtime, text);
+    errors++;
+  endtask
+
+  // one transfer; the master drives just after the rising edge
+  task automatic transfer(input bit write, input logic [15:0] address, input logic [2:0] size, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output int cycles);
+    bit ready;
+    bit first_error;
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+    do begin
+      @(negedge hclk);
+      ready = hreadyout;
+      @(posedge hclk);
+    end while (!ready);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    haddr = 16'hffff;
+    hwdata = data;
+    cycles = 0;
+    first_error = 1'b0;
+    do begin
+      @(negedge hclk);
+      ready = hreadyout;
+      error = hresp;
+      read_data = hrdata;
+      if (!ready && hresp) begin
+        first_error = 1'b1;
+      end
+      if (ready && !hresp && first_error) begin
+        fail("ERROR response ended with OKAY");
+      end
+      cycles++;
+      @(posedge hclk);
+      if (cycles > 400) begin
+        fail("transfer never ended");
+        ready = 1'b1;
+      end
+    end while (!ready);
+    if (error && !first_error) begin
+      fail("one-cycle ERROR response");
+    end
+    hwdata = 32'hx;
+  endtask
+
+  task automatic write_expect(logic [15:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+    transfer(1'b1, address, 3'd2, data, read_data, error, cycles);
+    if (error != expect_error) begin
+      fail($sformatf("write %h = %h: response %0d, expected %0d", address, data, error, expect_error));
+    end
+  endtask
+
+  task automatic read_expect(logic [15:0] address, logic [31:0] expected, bit expect_error);
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+    transfer(1'b0, address, 3'd2, 32'd0, read_data, error, cycles);
+    if (error != expect_error) begin
+      fail($sformatf("read %h: response %0d, expected %0d", address, error, expect_error));
+    end else if (!error && read_data !== expected) begin
+      fail($sformatf("read %h: %h, expected %h", address, read_data, expected));
+    end
+  endtask
+
+  task automatic read_value(logic [15:0] address, output logic [31:0] read_data);
+    bit error;
+    int cycles;
+    transfer(1'b0, address, 3'd2, 32'd0, read_data, error, cycles);
+    if (error) begin
+      fail($sformatf("read %h: ERROR", address));
+    end
+  endtask
+
+  // hop strobe and its timing: gates at edge H+1, lanes at edge H+2, hop_switch in the cycle after
+  logic [LANES-1:0] model_lit = '0;
+  logic [LANES-1:0][2:0] model_beam = '0;
+
+  task automatic model_allocate(logic [7:0] mask);
+    logic [LANES-1:0] keep;
+    logic [7:0] carried;
+    carried = '0;
+    for (int l = 0; l < LANES; l++) begin
+      keep[l] = model_lit[l] && mask[model_beam[l]];
+      if (keep[l]) begin
+        carried[model_beam[l]] = 1'b1;
+      end
+    end
+    model_lit = keep;
+    for (int b = 0; b < 8; b++) begin
+      if (mask[b] && !carried[b]) begin
+        for (int l = 0; l < LANES; l++) begin
+          if (!model_lit[l]) begin
+            model_lit[l] = 1'b1;
+            model_beam[l] = 3'(b);
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic hop(logic [7:0] expected_mask, bit expect_taken);
+    logic [LANES-1:0] old_lit;
+    logic [LANES-1:0][2:0] old_beam;
+    logic [LANES-1:0] switched;
+    old_lit = model_lit;
+    old_beam = model_beam;
+    if (expect_taken) begin
+      model_allocate(expected_mask);
+    end
+    for (int l = 0; l < LANES; l++) begin
+      switched[l] = (model_lit[l] != old_lit[l]) || (model_lit[l] && model_beam[l] != old_beam[l]);
+    end
+    @(posedge core_clk);
+    #1;
+    hop_strobe = 1'b1;
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (lane_lit !== old_lit) begin
+      fail("lanes changed before edge H+2");
+    end
+    @(negedge core_clk);
+    if (expect_taken && lane_clock_enable !== (old_lit | model_lit)) begin
+      fail($sformatf("clock enables %b after edge H+1, expected %b", lane_clock_enable, old_lit | model_lit));
+    end
+    if (lane_lit !== old_lit) begin
+      fail("lanes changed before edge H+2");
+    end
+    @(negedge core_clk);
+    if (lane_lit !== model_lit || (lane_beam & {LANES{3'b111}}) !== (model_beam & {LANES{3'b111}})) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lane_lit[l] !== model_lit[l] || (model_lit[l] && lane_beam[l] !== model_beam[l])) begin
+          fail($sformatf("lane %0d lit %b beam %0d after edge H+2, expected lit %b beam %0d", l, lane_lit[l],
+                         lane_beam[l], model_lit[l], model_beam[l]));
+        end
+      end
+    end
+    if (hop_switch !== (expect_taken ? switched : '0)) begin
+      fail($sformatf("hop_switch %b, expected %b", hop_switch, switched));
+    end
+    @(negedge core_clk);
+    if (hop_switch !== '0) begin
+      fail("hop_switch longer than one cycle");
+    end
+    hop_strobe = 1'b0;
+  endtask
+
+  int hop_events = 0;
+
+  always @(posedge core_clk) begin
+    if (event_hop === 1'b1) begin
+      hop_events++;
+    end
+  end
+
+  // a one-cycle strobe presented at the k-th clk_core edge after rst_core_n rises
+  task automatic strobe_after_reset(int edge_number, bit expect_hop);
+    int events_before;
+    rst_core_pin_n = 1'b0;
+    #(CORE_RESET_MIN + real'($urandom % 12000) / 1000.0);
+    rst_core_pin_n = 1'b1;
+    repeat (edge_number - 1) @(posedge core_clk);
+    #1;
+    hop_strobe = 1'b1;
+    @(posedge core_clk);
+    #1;
+    hop_strobe = 1'b0;
+    events_before = hop_events;
+    repeat (10) @(posedge core_clk);
+    if ((hop_events != events_before) != expect_hop) begin
+      fail($sformatf("strobe at edge %0d after rst_core_n: hop %0d, expected %0d", edge_number, hop_events != events_before,
+                     expect_hop));
+    end
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge core_clk);
+  endtask
+
+  task automatic check_lane_map();
+    logic [31:0] expected;
+    expected = '0;
+    for (int l = 0; l < LANES; l++) begin
+      expected[4*l +: 4] = {model_lit[l], model_lit[l] ? model_beam[l] : lane_beam[l]};
+    end
+    read_expect(16'h0010, expected, 1'b0);
+  endtask
+
+
+  // a dwell with as many beams as the lanes allow, up to four
+  localparam logic [7:0] WIDE_DWELL = LANES >= 4 ? 8'ha5 : 8'h25;
+
+  logic [31:0] value;
+  bit error;
+  int cycles;
+  int round_trip_min = 1000;
+  int round_trip_max = 0;
+  bit inflight_done;
+  logic [31:0] previous;
+
+  initial begin
+    // power-up with both resets; hresetn released just after an hclk edge, with a write waiting
+    #0.5;
+    hresetn = 1'b0;
+    rst_core_pin_n = 1'b0;
+    #(CORE_RESET_MIN);
+    rst_core_pin_n = 1'b1;
+    wait_core(20);
+    if ($isunknown({hreadyout, hresp, hrdata, lane_lit, lane_beam, hop_switch, lane_clock_enable, ctx_request, u_bridge.request,
+                    u_bridge.core_state})) begin
+      fail("unknown control state after reset");
+    end
+
+    // first transfer after hresetn: the address phase is on the bus as the reset ends
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    haddr = 16'h0104;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #1;
+    hresetn = 1'b1;
+    @(negedge hclk);
+    if (!hreadyout) begin
+      fail("HREADYOUT low in the cycle after hresetn");
+    end
+    @(posedge hclk);
+    #1;
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = 32'h0000_0024;
+    @(negedge hclk);
+    if (hreadyout) begin
+      fail("first transfer after hresetn was not taken");
+    end
+    while (!hreadyout) begin
+      @(negedge hclk);
+    end
+    if (hresp) begin
+      fail("first transfer after hresetn answered ERROR");
+    end
+    @(posedge hclk);
+    read_expect(16'h0104, 32'h24, 1'b0);
+
+    // identification and round trip
+    for (int k = 0; k < 20; k++) begin
+      transfer(1'b0, 16'h0000, 3'd2, 32'd0, value, error, cycles);
+      if (error || value != {24'h424853, 8'(LANES)}) begin
+        fail($sformatf("ID read %h", value));
+      end
+      round_trip_min = cycles < round_trip_min ? cycles : round_trip_min;
+      round_trip_max = cycles > round_trip_max ? cycles : round_trip_max;
+    end
+    $display("register read: %0d to %0d hclk cycles of data phase", round_trip_min, round_trip_max);
+
+    // IDLE and BUSY get zero-wait OKAY
+    @(posedge hclk);
+    #1;
+    hsel = 1'b1;
+    haddr = 16'h0000;
+    for (int k = 0; k < 6; k++) begin
+      htrans = k % 2 == 0 ? 2'b00 : 2'b01;
+      @(negedge hclk);
+      if (!hreadyout || hresp) begin
+        fail("IDLE or BUSY not answered with zero-wait OKAY");
+      end
+      @(posedge hclk);
+      #1;
+    end
+    hsel = 1'b0;
+    htrans = 2'b00;
+    @(negedge hclk);
+    if (!hreadyout || hresp) begin
+      fail("IDLE or BUSY not answered with zero-wait OKAY");
+    end
+
+    // ERROR cases
+    transfer(1'b0, 16'h0000, 3'd1, 32'd0, value, error, cycles);
+    if (!error) begin
+      fail("halfword read not refused");
+    end
+    transfer(1'b1, 16'h0100, 3'd0, 32'd1, value, error, cycles);
+    if (!error) begin
+      fail("byte write not refused");
+    end
+    read_expect(16'h0002, 32'd0, 1'b1);
+    read_expect(16'h0020, 32'd0, 1'b1);
+    read_expect(16'h001c, 32'd0, 1'b1);
+    read_expect(16'h0060 + 16'(4 * LANES), 32'd0, 1'b1);
+    read_expect(16'h00c0 + 16'(4 * LANES), 32'd0, 1'b1);
+    read_expect(16'h00e0, 32'd0, 1'b1);
+    read_expect(16'h0200, 32'd0, 1'b1);
+    read_expect(16'h2000, 32'd0, 1'b1);
+    read_expect(16'hf000, 32'd0, 1'b1);
+    write_expect(16'h0000, 32'd0, 1'b1);
+    write_expect(16'h0008, 32'd0, 1'b1);
+    write_expect(16'h0010, 32'd0, 1'b1);
+    write_expect(16'h0180, 32'd0, 1'b1);
+    read_expect(16'h0004, 32'd0, 1'b1);
+    write_expect(16'h0004, 32'd1, 1'b1);
+    write_expect(16'h0100, 32'h3f, 1'b1);
+    write_expect(16'h017c, 32'((1 << (LANES + 1)) - 1), 1'b1);
+    write_expect(16'h017c, 32'((1 << LANES) - 1), 1'b0);
+    read_expect(16'h017c, 32'((1 << LANES) - 1), 1'b0);
+    write_expect(16'h000c, 32'd0, 1'b1);
+    write_expect(16'h000c, 32'd33, 1'b1);
+    read_expect(16'h000c, 32'd0, 1'b0);
+    read_expect(16'h0100, 32'd0, 1'b0);
+
+    // plan, commit and hops
+    write_expect(16'h0100, 32'h0a, 1'b0);
+    write_expect(16'h0104, 32'h18, 1'b0);
+    write_expect(16'h0108, 32'(WIDE_DWELL), 1'b0);
+    write_expect(16'h010c, 32'hc4, 1'b0);
+    write_expect(16'h000c, 32'd4, 1'b0);
+    read_expect(16'h0104, 32'h18, 1'b0);
+    read_expect(16'h0184, 32'h00, 1'b0);
+    write_expect(16'h0004, 32'd0, 1'b0);
+    read_expect(16'h0008, 32'h0, 1'b0);
+    write_expect(16'h0004, 32'd1, 1'b0);
+    read_expect(16'h0008, 32'h1, 1'b0);
+    write_expect(16'h0004, 32'd1, 1'b0);
+    write_expect(16'h0108, 32'h01, 1'b1);
+    write_expect(16'h000c, 32'd2, 1'b1);
+    read_expect(16'h0108, 32'(WIDE_DWELL), 1'b0);
+    read_expect(16'h000c, 32'd4, 1'b0);
+
+    hop(8'h0a, 1'b1);
+    wait_core(100);
+    hop(8'h0, 1'b0);
+    read_expect(16'h0008, {8'h00, 8'h0a, 3'd0, 5'd0, 6'd0, 1'b1, 1'b0}, 1'b0);
+    check_lane_map();
+    read_expect(16'h0184, 32'h18, 1'b0);
+    read_expect(16'h000c, 32'd0, 1'b0);
+    write_expect(16'h0100, 32'h80, 1'b0);
+    read_expect(16'h0018, 32'd1, 1'b0);
+    read_expect(16'h0014, 32'd1, 1'b0);
+    wait_core(140);
+    hop(8'h18, 1'b1);
+    check_lane_map();
+    wait_core(140);
+    hop(WIDE_DWELL, 1'b1);
+    check_lane_map();
+    read_expect(16'h0008, {8'h00, WIDE_DWELL, 3'd0, 5'd2, 6'd0, 1'b1, 1'b0}, 1'b0);
+    wait_core(140);
+    hop(8'hc4, 1'b1);
+    check_lane_map();
+    wait_core(140);
+    hop(8'h0a, 1'b1);
+    check_lane_map();
+    read_expect(16'h0014, 32'd5, 1'b0);
+    write_expect(16'h0014, 32'd0, 1'b0);
+    read_expect(16'h0014, 32'd0, 1'b0);
+
+    // counters: saturation and clear
+    for (int l = 0; l < LANES; l++) begin
+      @(posedge core_clk);
+      #1;
+      event_symbol_sent[l] = 1'b1;
+      event_block_dropped[l] = l % 2 == 1;
+      repeat (l + 1) @(posedge core_clk);
+      #1;
+      event_symbol_sent = '0;
+      event_block_dropped = '0;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      read_expect(16'h00c0 + 16'(4 * l), 32'(l + 1), 1'b0);
+      read_expect(16'h0060 + 16'(4 * l), l % 2 == 1 ? 32'(l + 1) : 32'd0, 1'b0);
+    end
+    @(posedge core_clk);
+    #1;
+    overflow_increment[5] = 2'd3;
+    wait_core(22000);
+    #1;
+    overflow_increment = '0;
+    read_expect(16'h0054, 32'hffff, 1'b0);
+    write_expect(16'h0054, 32'd0, 1'b0);
+    read_expect(16'h0054, 32'd0, 1'b0);
+
+    // context accesses pass through
+    write_expect(16'h1808, 32'h1234_5678, 1'b0);
+    write_expect(16'h180c, 32'h9abc_def0, 1'b0);
+    read_expect(16'h1808, 32'h1234_5678, 1'b0);
+    read_expect(16'h180c, 32'h9abc_def0, 1'b0);
+    read_expect(16'h12a8, 32'd0, 1'b1);
+    write_expect(16'h1aac, 32'd1, 1'b1);
+
+    // hresetn at each cycle of a transfer, released with the next transfer waiting
+    write_expect(16'h011c, 32'h43, 1'b0);
+    read_value(16'h0118, previous);
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        transfer(1'b1, 16'h0118, 3'd2, 32'(offset), value, error, cycles);
+      join_none
+      repeat (offset + 1) @(posedge hclk);
+      #2;
+      hresetn = 1'b0;
+      disable fork;
+      hsel = 1'b1;
+      haddr = 16'h011c;
+      htrans = 2'b10;
+      hwrite = 1'b0;
+      hsize = 3'd2;
+      repeat (offset % 2 == 0 ? 1 : 4) @(posedge hclk);
+      #1;
+      hresetn = 1'b1;
+      @(posedge hclk);
+      #1;
+      hsel = 1'b0;
+      htrans = 2'b00;
+      @(negedge hclk);
+      cycles = 0;
+      while (!hreadyout && cycles < 400) begin
+        @(negedge hclk);
+        cycles++;
+      end
+      if (hresp || hrdata != 32'h43) begin
+        fail($sformatf("read after hresetn at offset %0d: resp %0d data %h", offset, hresp, hrdata));
+      end
+      @(posedge hclk);
+      read_value(16'h0118, value);
+      if (value != 32'(offset) && value != previous) begin
+        fail($sformatf("abandoned write at offset %0d left %h", offset, value));
+      end
+      previous = value;
+    end
+
+    // rst_core_n at each cycle of a transfer: the transfer ends, later ones see the reset values
+    for (int offset = 0; offset < 14; offset++) begin
+      write_expect(16'h000c, 32'd5, 1'b0);
+      inflight_done = 1'b0;
+      fork
+        begin
+          transfer(1'b0, 16'h000c, 3'd2, 32'd0, value, error, cycles);
+          if (!error && value != 32'd5) begin
+            fail($sformatf("read in flight at core reset offset %0d returned %h", offset, value));
+          end
+          inflight_done = 1'b1;
+        end
+      join_none
+      repeat (offset) @(posedge hclk);
+      #(real'($urandom % 25000) / 1000.0);
+      rst_core_pin_n = 1'b0;
+      #(CORE_RESET_MIN);
+      rst_core_pin_n = 1'b1;
+      wait (inflight_done);
+      repeat (4) @(posedge hclk);
+      if (offset % 2 == 0) begin
+        read_expect(16'h000c, 32'd0, 1'b0);
+      end else begin
+        read_expect(16'h0000, {24'h424853, 8'(LANES)}, 1'b0);
+      end
+    end
+
+    // transfers while the core is in reset
+    rst_core_pin_n = 1'b0;
+    repeat (4) @(posedge hclk);
+    for (int k = 0; k < 4; k++) begin
+      read_expect(16'h0000, 32'd0, 1'b1);
+      write_expect(16'h0100, 32'd1, 1'b1);
+    end
+    rst_core_pin_n = 1'b1;
+    repeat (4) @(posedge hclk);
+    read_expect(16'h0000, {24'h424853, 8'(LANES)}, 1'b0);
+    read_expect(16'h0100, 32'd0, 1'b0);
+
+    // hop strobe at the edge events_before the first accepted one, and at it
+    strobe_after_reset(2, 1'b0);
+    strobe_after_reset(3, 1'b1);
+    strobe_after_reset(2, 1'b0);
+    strobe_after_reset(3, 1'b1);
+
+    if (context_accesses == 0) begin
+      fail("no context access reached the engine");
+    end
+    if (errors == 0) begin
+      $display("PASS bhs_ahb_registers_tb");
+    end else begin
+      $display("FAIL bhs_ahb_registers_tb: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
