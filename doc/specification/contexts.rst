@@ -78,11 +78,48 @@ check and read the entry on port 0. An access to a tag that a lane holds is answ
 The outcome of every race between AHB accesses, restores and saves is tabulated in
 the interface specification.
 
-Protocol model
---------------
+Protocol models
+---------------
 
-The save and restore protocol (lanes, save registers, the two bank ports, the AHB staging
-register and hops) is model-checked at its smallest colliding size, two lanes, one bank and two
-tags, for ownership, data, order and deadlock. The findings of the models and the decisions
-their writer had to take are entered here from the model runs, and each counterexample becomes
-a testbench case.
+The save and restore protocol is model-checked in Murphi at its smallest colliding size: two
+lanes, one bank, two tags and one AHB master (``make model``, outside CI).
+
+* The message model has lanes send requests, cancels and saves, and the engine answer with drops,
+  grants, shadow loads and save acknowledgements. A message that a state does not expect is an
+  error. It checks that a context is in at most one place, that the bank copy is current whenever
+  no lane holds the context, that every lane copy carries the latest version (data and order),
+  that an AHB access passes its ownership check only when no lane holds the context, and that
+  every restore request is granted or dropped. It explored 5,251,896 states in 54 s.
+* The cycle model steps the two bank ports and the lanes' swap pipeline one clock at a time:
+  grant in cycle g, address at edge g+1, shadow at edge g+2, activation when the block's first
+  sample reaches the NCO DELAY cycles after its read, the save when the last sample leaves the
+  NCO, and saves before AHB on port 0. It checks the same properties, the DELAY deadline with
+  every lane asking one bank in the same cycle, the same-address read and write hazard, and that
+  an AHB access waits at most ``LANES`` cycles behind saves. It explored 2,353,437 states in 88 s.
+
+Each property was seen to fail on a model with one rule removed.
+
+The cuts leave out the following. Word 0 of an AHB write is not modelled, since it only fills the
+staging register. Versions count modulo 3. In the cycle model a block lasts DELAY + 2 cycles
+instead of 66, read every cycle, with any gap between blocks, so every real schedule is also a
+model schedule. Hops are not held to the minimum dwell, and any tag may appear on any lane, which
+includes cases outside the beam port rules. The AHB bridge latency is not modelled. Three lanes
+with hops and AHB did not finish within five minutes; three lanes without hops and AHB passed.
+
+The models settled these rules:
+
+* A restore request is dropped when its tag is active in any lane, the requesting lane included.
+  Without this, a lane whose beam changed at a hop while its context was still leaving could
+  request that same tag on its new beam and load the stale bank copy, so the context existed
+  twice. The lane implements the case as a wait that ends in a late restore, so the block is
+  dropped and counted.
+* A restore waits while its tag is in any save register, and is never granted in the cycle in
+  which port 0 writes that tag. Each half alone sufficed at the modelled size, and both are kept.
+* A cancel is accepted in every state and releases the tag only if the cancelling lane holds it.
+  A lane ignores any drop, grant or shadow load for a restore it has cancelled.
+* With DELAY = LANES + 2 a restore misses its deadline when both lanes ask one bank in the same
+  cycle. LANES + 3 passes at two lanes, so the chosen LANES + 4 has one spare cycle in the model.
+  The RTL registers the request one cycle after the read, which uses that cycle, so the RTL has
+  no spare cycle at any lane count.
+
+Each of these cases is a testbench case of the ``contexts`` and ``hops`` runs.
