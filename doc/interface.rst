@@ -525,7 +525,7 @@ of the reset input.
      - Minimum length
      - Ports
    * - ``rst_chan_n``
-     - 4 clk_chan cycles plus 4 clk_core cycles
+     - 4 clk_chan cycles plus 12 clk_core cycles (194 ns)
      - The beam ports take nothing during the reset, and the FIFOs are emptied. After the reset
        the first sample taken is the one presented at the third rising clk_chan edge, and each
        beam's samples are then discarded up to its first start of block. The AHB port, the hop

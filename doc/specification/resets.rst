@@ -21,9 +21,11 @@ must run during the reset.
 --------------------
 
 The beam ports take nothing, and every FIFO's samples and tags are discarded. The core side sees
-the reset through a two-flop synchronizer within 3 clk_core edges, empties the FIFO in one cycle
-and acknowledges through a two-flop synchronizer into clk_chan within 3 clk_chan edges, so the
-reset must last 4 clk_chan cycles plus 4 clk_core cycles. The two edges of the reset synchronizer
+the reset through a two-flop synchronizer within 3 clk_core edges, keeps its read pointer equal to
+the synchronized write pointer for 8 more cycles, so that a write pointer still in flight through
+its synchronizer is emptied too, and acknowledges through a two-flop synchronizer into clk_chan
+within 3 clk_chan edges. The reset must therefore last 4 clk_chan cycles plus 12 clk_core cycles
+(194 ns). The testbench saw stray samples survive a reset of 98 ns. The two edges of the reset synchronizer
 come after that, and the pin registers take their first samples at the third rising clk_chan
 edge after the release. Each beam's samples are then discarded up to its first start of block,
 so that no block enters without its head.
