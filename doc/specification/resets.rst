@@ -54,10 +54,12 @@ hop at that edge, which lights nothing because both plan banks are empty.
 -----------------
 
 The AHB slave is reset, with ``ahb_hreadyout`` high and ``ahb_hresp`` OKAY. A transfer in flight
-is abandoned. The bridge's core side, reset by the synchronized ``hresetn``, completes or discards
-its current access and returns to idle. The reset must last 4 hclk cycles plus 4 clk_core cycles,
-so that the core side has seen it. A transfer taken at the first rising hclk edge after the
-release is served, because its request reaches the core side after that side's release.
+is abandoned. The bridge's core side is not reset by ``hresetn``: it completes an access already
+handed to it, so an abandoned write may or may not take effect, and the bridge's hclk side drops
+that access's answer because ``hresetn`` clears its owner bit. A new request is launched only once
+the old handshake has returned to idle. The reset must last 4 hclk cycles plus 4 clk_core cycles.
+A transfer taken at the first rising hclk edge after the release is served normally and gets its
+own answer, never the abandoned access's.
 
 Resets together
 ---------------

@@ -444,6 +444,15 @@ module bhs_ahb_registers_tb #(
   bit inflight_done;
   logic [31:0] previous;
 
+  localparam realtime AHB_RESET_MIN = 4 * 25.0 + 4 * 12.0;
+
+  logic [15:0] abandoned_address;
+  logic [31:0] abandoned_data;
+  logic [2:0] abandoned_size;
+  logic [31:0] fresh;
+  int abandoned_waiting = 0;
+  int abandoned_in_flight = 0;
+
   initial begin
     // power-up with both resets; hresetn released just after an hclk edge, with a write waiting
     #0.5;
@@ -671,6 +680,72 @@ module bhs_ahb_registers_tb #(
         fail($sformatf("abandoned write at offset %0d left %h", offset, value));
       end
       previous = value;
+    end
+
+    // hresetn inside a transfer that would be answered ERROR, by the core, the context engine or the
+    // decode, and a write at the first edge after the release, which must get its own answer
+    read_value(16'h0114, previous);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset < 24; offset++) begin
+        abandoned_size = kind == 2 ? 3'd1 : 3'd2;
+        abandoned_address = kind == 1 ? 16'h12a8 : 16'h0114;
+        abandoned_data = kind == 1 ? 32'h0055_aa00 : 32'((1 << (LANES + 1)) - 1);
+        fresh = 32'h40 | 32'(offset % 4);
+        fork
+          transfer(1'b1, abandoned_address, abandoned_size, abandoned_data, value, error, cycles);
+        join_none
+        repeat (offset / 2 + 1) @(posedge hclk);
+        #2;
+        if (!hreadyout) begin
+          abandoned_waiting++;
+        end
+        hresetn = 1'b0;
+        disable fork;
+        hsel = 1'b1;
+        haddr = 16'h0110;
+        htrans = 2'b10;
+        hwrite = 1'b1;
+        hsize = 3'd2;
+
+        // odd offsets hold the reset for its minimum length, even ones for a single edge
+        if (offset % 2 == 1) begin
+          #(AHB_RESET_MIN);
+        end
+        @(posedge hclk);
+        #1;
+        if (u_bridge.request) begin
+          abandoned_in_flight++;
+        end
+        hresetn = 1'b1;
+        @(posedge hclk);
+        #1;
+        hsel = 1'b0;
+        htrans = 2'b00;
+        haddr = 16'hffff;
+        hwdata = fresh;
+        @(negedge hclk);
+        if (hreadyout) begin
+          fail($sformatf("write after hresetn (kind %0d, offset %0d) was not taken", kind, offset));
+        end
+        cycles = 0;
+        while (!hreadyout && cycles < 400) begin
+          @(negedge hclk);
+          cycles++;
+        end
+        if (hresp) begin
+          fail($sformatf("write after hresetn (kind %0d, offset %0d) answered ERROR", kind, offset));
+        end
+        @(posedge hclk);
+        #1;
+        hwdata = 32'hx;
+        read_expect(16'h0110, fresh, 1'b0);
+        read_expect(16'h0114, previous, 1'b0);
+      end
+    end
+    $display("hresetn in wait states: %0d, released with the access in flight: %0d", abandoned_waiting, abandoned_in_flight);
+    if (abandoned_waiting == 0 || abandoned_in_flight == 0) begin
+      fail($sformatf("no reset in wait states (%0d) or released with the access in flight (%0d)", abandoned_waiting,
+                     abandoned_in_flight));
     end
 
     // rst_core_n at each cycle of a transfer: the transfer ends, later ones see the reset values
