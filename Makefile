@@ -1,0 +1,91 @@
+TOP := muscatine_bhs
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+MACRO_VIEWS := $(BUILD)/lib
+SIGNOFF_DIR := $(BUILD)/signoff
+CONFIG := signoff/muscatine_bhs.toml
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+MACRO_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+
+export MACRO_VIEWS PNR_DIR SYNTH_NETLIST
+
+include tools/tools.mk
+
+.PHONY: all views synth floorplan global place eqcheck early bench check-floorplan check-floorplan-case ci clean
+
+all: place
+
+# run-time copies of the SRAM views
+VIEW_FILES := $(foreach macro,$(MACROS),$(MACRO_VIEWS)/$(macro).lef $(MACRO_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+views: $(VIEW_FILES)
+$(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: scripts/macro_views.tcl
+	tclsh scripts/macro_views.tcl $(MACRO_KIT)/lef/$*.lef $(MACRO_KIT)/lib/$*_TT_1p8V_25C.lib $(MACRO_VIEWS)
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+$(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl $(VIEW_FILES)
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,$(SYNTH_DIR)/synth.log)
+	tclsh scripts/unit_counts.tcl $@ > $(SYNTH_DIR)/reports/units.txt
+	cat $(SYNTH_DIR)/reports/units.txt
+
+# layout stages, each from the database of the one before
+FLOW_COMMON := flow/config.tcl flow/setup.tcl constraints/func.sdc
+
+floorplan: $(PNR_DIR)/1_floorplan.odb
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+	mkdir -p $(PNR_DIR)
+	$(call layout,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+
+global: $(PNR_DIR)/2_global.odb
+$(PNR_DIR)/2_global.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
+	$(call layout,flow/global_place.tcl,$(PNR_DIR)/2_global.log)
+
+place: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_global.odb $(FLOW_COMMON) flow/place.tcl
+	$(call layout,flow/place.tcl,$(PNR_DIR)/3_place.log)
+	grep -h "slack\|tns" $(PNR_DIR)/reports/3_place_setup.txt | head -3
+
+$(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
+
+# equivalence of the placed netlist with the RTL (recipe in tools/tools.mk)
+eqcheck: $(EQUIV_DIR)/pass
+
+# sign-off's constraint and tap checks on the placed design
+early: $(PNR_DIR)/3_place.def
+	signoff run -j $(THREADS) $(CONFIG) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
+
+# the testbench, run as sign-off runs it
+bench:
+	signoff run -j $(THREADS) $(CONFIG) --only design,bench --out $(SIGNOFF_DIR)/bench
+
+# floorplan and scan targets of the placed design, and the case that must fail
+CHECK_FLOORPLAN := PLACED_DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/config.tcl \
+	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+
+check-floorplan: $(PNR_DIR)/3_place.def
+	$(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan.log 2>&1 || (grep -v INFO $(PNR_DIR)/check_floorplan.log; exit 1)
+	grep "^ok\|^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan.log
+
+# the case damages the placed design before the check, which must then fail for that reason
+check-floorplan-case: $(PNR_DIR)/3_place.def
+	CASE=tests/cases/floorplan_flipped.tcl $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan_case.log 2>&1; \
+	status=$$?; grep "^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan_case.log; \
+	if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi; \
+	grep -q "$$(sed -n 's/^# expect: //p' tests/cases/floorplan_flipped.tcl)" $(PNR_DIR)/check_floorplan_case.log \
+		|| (echo "the check failed for another reason"; exit 1)
+
+ci: views
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci
+	$(MAKE) place
+	$(MAKE) eqcheck
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-case
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(MACRO_VIEWS) $(SIGNOFF_DIR)

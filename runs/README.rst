@@ -1,0 +1,36 @@
+Runs
+====
+
+``runs.csv`` holds one row for each run that decided something, and each row names the record that explains it.
+Cell counts leave out the SRAM macros. The standard-cell area of a synthesis row is that of the netlist; in a
+layout row it counts every flop at the size of its scan twin, as the floorplan sizes the core. Slack is setup
+slack at ss_100C_1v60 with 5% derates and 0.36 ns of uncertainty, on ideal clocks and wires estimated from the
+placement, and rests on the SRAMs' typical-only views, so it is an estimate. Overflow is the density overflow at
+the end of global placement. Hold and DRC are not run before clock tree synthesis and routing.
+
+Records
+-------
+
+- ``first_synthesis.rst``: cell counts by unit for the choice of LANES.
+- ``synthesis_effort.rst``: medium against high synthesis effort.
+- ``first_placement.rst``: the first floorplans and placements, the edge channels for port 0 and the placement
+  density.
+- ``equivalence_reset.rst``: an equivalence run that ran out of time until the resets were named.
+
+Run times
+---------
+
+The three-lane RTL (48,000 cells, 11,616 flops), built from a clean checkout on four threads:
+
+=======================================  ====
+Step                                     Time
+=======================================  ====
+synthesis at medium effort (high: 42 s)  10 s
+floorplan, power grid and scan swap      2 s
+global placement and scan stitching      7 s
+repair and detailed placement            2 s
+equivalence of the placed netlist        7 s
+early sign-off, both modes               67 s
+floorplan check, and its failing case    46 s
+testbench (sign-off's bench runs)        35 s
+=======================================  ====

@@ -1,0 +1,7 @@
+run,rtl,lanes,stage,cells,registers,std_cell_area_um2,core_um,utilization_pct,wns_ns,tns_ns,hold_ns,overflow,drc,record
+first_synthesis,7d59466 with LANES = 4,4,synthesis,57158,,,,,,,,,,first_synthesis.rst
+first_synthesis,7d59466 with LANES = 3,3,synthesis,48006,,,,,-1.77 (synthesis estimate),,,,,first_synthesis.rst
+first_placement,working tree with LANES = 4,4,detailed placement,57548,13317,688379,2877.3 x 1920.3,47.9,0.58,0.00,not run,0.099,not run,first_placement.rst
+three_lanes,53dcc8f,3,detailed placement,47999,11616,585678,2718.6 x 1727.2,47.9,0.31,0.00,not run,0.100,not run,first_placement.rst
+edge_channels,53dcc8f,3,detailed placement,47999,11616,585678,2718.6 x 1727.2,47.9,0.08,0.00,not run,0.100,not run,first_placement.rst
+effort_high,53dcc8f,3,detailed placement,44668,11616,574985,2718.6 x 1719.0,47.9,0.86,0.00,not run,0.098,not run,synthesis_effort.rst
