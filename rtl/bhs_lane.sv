@@ -117,6 +117,8 @@ module bhs_lane #(
   // save
   logic save_busy;
   logic hop_save_pending;
+  logic hop_armed;
+  logic [DELAY-1:0] active_in_line;
   logic marker_now;
   logic realign;
   logic timing_reset;
@@ -166,8 +168,16 @@ module bhs_lane #(
   assign capture_shadow = shadow_load && granted_q && !restore_cancel;
 
   // leaving context
+  // at a hop the context leaves as soon as its last sample read has passed the nco; the marker
+  // that the switch sends down the delay line arrives at the latest
+  always_comb begin
+    for (int k = 0; k < DELAY; k++) begin
+      active_in_line[k] = delay_valid[k] && delay_epoch[k] == active_epoch;
+    end
+  end
+
   assign marker_now = delay_marker[NCO_STAGE];
-  assign hop_leave = (marker_now || hop_save_pending) && active_valid_q;
+  assign hop_leave = (marker_now || hop_save_pending || (hop_armed && !(|active_in_line))) && active_valid_q;
   assign leave_now = (activate && active_valid_q) || (hop_leave && !save_busy);
   assign timing_reset = hop_leave || (delay_valid[LOOKAHEAD_STAGE] && delay_cut[LOOKAHEAD_STAGE]);
   assign partial_now = (leave_now || realign) && position != 9'd0;
@@ -372,7 +382,14 @@ module bhs_lane #(
     if (!rst_n) begin
       save_busy <= 1'b0;
       hop_save_pending <= 1'b0;
+      hop_armed <= 1'b0;
     end else begin
+      if (leave_now || !active_valid_q) begin
+        hop_armed <= 1'b0;
+      end else if (hop_switch) begin
+        hop_armed <= 1'b1;
+      end
+
       if (leave_now) begin
         save_busy <= 1'b1;
       end else if (save_done) begin

@@ -1025,7 +1025,8 @@ module bhs_lane_context_tb #(
     end
   endtask
 
-  // the tag of the old beam arrives on the new beam at once: its restore waits for its own save and comes late
+  // the tag of the old beam arrives on the new beam at once: the old blocks have long left the nco, so the
+  // context is saved just after the switch and its restore waits for that save and is still in time
   task automatic scenario_same_tag_after_hop();
     int drops_before;
     setup_context(9'h0d0, 150, 2'd0);
@@ -1038,7 +1039,7 @@ module bhs_lane_context_tb #(
     send_block(0, 9'h0d0);
     send_block(0, 9'h0d0);
     drain();
-    expect_drops("same tag on the new beam", 0, drops_before, 1);
+    expect_drops("same tag on the new beam", 0, drops_before, 0);
   endtask
 
   // short blocks: a cut block continued by its own tag, and one left for another tag
