@@ -129,6 +129,13 @@ module muscatine_bhs_tb;
     forever #(ahb_period / 2.0) hclk = ~hclk;
   end
 
+  real hclk_first_ns;
+
+  initial begin
+    @(posedge hclk);
+    hclk_first_ns = $realtime;
+  end
+
   assign clk_scan = 1'b0;
   assign scan_in = '0;
   assign scan_en = 1'b0;
@@ -313,6 +320,15 @@ module muscatine_bhs_tb;
     beam_valid[beam] = 1'b0;
     beam_sob[beam] = 1'b0;
   endtask
+
+  // pin time of the latest start of block taken on each beam
+  real sob_taken_ns [BEAMS];
+
+  always @(posedge clk_chan) begin
+    for (int b = 0; b < BEAMS; b++) begin
+      if (rst_chan_n === 1'b1 && beam_valid[b] === 1'b1 && beam_sob[b] === 1'b1) sob_taken_ns[b] = $realtime;
+    end
+  end
 
   task automatic idle_chan(int beam, int count);
     beam_valid[beam] = 1'b0;
@@ -785,19 +801,22 @@ module muscatine_bhs_tb;
     model.reset_core();
     table_restart();
     for (int l = 0; l < lanes; l++) symbols_received[l] = 0;
+    for (int b = 0; b < BEAMS; b++) overflow_count[b] = 0;
     symbol_cycle.delete();
     symbol_lane.delete();
     core_cycles(4);
   endtask
 
   // counter checks
+  int overflow_count [BEAMS];
+
   task automatic check_counters_now();
     logic [15:0] addresses [$];
     logic [31:0] values [$];
     string names [$];
     for (int b = 0; b < BEAMS; b++) begin
       addresses.push_back(16'h0040 + 16'(4 * b));
-      values.push_back(0);
+      values.push_back(overflow_count[b]);
       names.push_back($sformatf("BEAM_OVERFLOW[%0d]", b));
     end
     for (int l = 0; l < lanes; l++) begin
@@ -830,7 +849,10 @@ module muscatine_bhs_tb;
   endtask
 
   task automatic clear_counters();
-    for (int b = 0; b < BEAMS; b++) ahb_write(16'h0040 + 16'(4 * b), 0);
+    for (int b = 0; b < BEAMS; b++) begin
+      ahb_write(16'h0040 + 16'(4 * b), 0);
+      overflow_count[b] = 0;
+    end
     for (int l = 0; l < lanes; l++) begin
       ahb_write(16'h0060 + 16'(4 * l), 0);
       ahb_write(16'h0080 + 16'(4 * l), 0);
@@ -987,6 +1009,19 @@ module muscatine_bhs_tb;
     $display("FIGURE cycles %0d", core_cycle_now());
   endtask
 
+  // clk_chan edges at which every lit beam of the capacity run takes a start of block of bank 0; with clk_chan at the
+  // clk_core period every lane then reads its start of block in the same cycle
+  int lockstep_starts;
+
+  always @(posedge clk_chan) begin
+    bit all;
+    all = 1'b1;
+    for (int b = 0; b < lanes; b++) begin
+      all &= (beam_valid[b] === 1'b1) && (beam_sob[b] === 1'b1) && (beam_tag[9 * b + 8] === 1'b0);
+    end
+    if (all && rst_chan_n === 1'b1) lockstep_starts++;
+  end
+
   // lanes set the pace: clk_chan at the clk_core period, blocks two idle cycles apart
   task automatic test_capacity();
     logic [7:0] masks [$];
@@ -1024,10 +1059,171 @@ module muscatine_bhs_tb;
     end
     block_cycles /= lanes;
     throughput = real'(lanes * BLOCK_SAMPLES) / (block_cycles * core_period) * 1000.0;
+    if (lockstep_starts < 40) fail($sformatf("only %0d blocks began on every lane in one cycle", lockstep_starts));
     check_counters();
-    $display("capacity: %0d blocks measured, %.2f cycles a block per lane", window_blocks, block_cycles);
+    $display("capacity: %0d blocks measured, %.2f cycles a block per lane, %0d restores on every lane in one cycle",
+             window_blocks, block_cycles, lockstep_starts);
     $display("FIGURE block_cycles %0d", int'(block_cycles));
     $display("FIGURE throughput_msps %0d", int'(throughput));
+  endtask
+
+  // A lane's beam goes dark mid-block and its new beam brings the same tag, its start of block swept over the cycles
+  // after the hop. The first round brings another tag instead, which finds the cut's sample count for the later ones.
+  task automatic same_tag_after_hop(int first_tag);
+    logic [7:0] masks [$] = '{8'h01, 8'h02};
+    int lane;
+    int cut = -1;
+    int first_kept = -1;
+    bit error;
+    load_plan(masks);
+    hop_soon();
+    lane = model.scheduler.beam_lane(0);
+    for (int n = 0; n <= 12; n++) begin
+      int tag = first_tag + 2 * n;
+      int other = first_tag + 2 * n + 1;
+      int arriving = (n == 0) ? other : tag;
+      int delay = (n == 0) ? 1 : n;
+      longint capture;
+      real capture_ns;
+      context_t original;
+      context_t predicted;
+      context_t value;
+      bit partial;
+      int cut_i [];
+      int cut_q [];
+      int new_i [];
+      int new_q [];
+      logic [31:0] dropped;
+      context_write(tag, random_context(0), error);
+      context_write(other, random_context(0), error);
+      original = model.bank[tag];
+      capture = aligned_capture(core_cycle_now() + 60);
+      plan_strobes('{capture});
+      capture_ns = core_cycle_ns(capture);
+      if (hop_lane[hop_states - 1][1] != lane) fail("the new beam does not take the lane of the beam that went dark");
+      random_block(cut_i, cut_q);
+      random_block(new_i, new_q);
+      ready_hold_low = 1;
+      fork
+        drive_samples_at(0, tag, cut_i, cut_q, chan_edge_at_or_before(capture_ns - 30.0 * core_period));
+        drive_samples_at(1, arriving, new_i, new_q, chan_edge_at_or_after(capture_ns + real'(delay) * core_period));
+      join
+      core_cycles(30);
+      ahb_read(16'h0060 + 16'(4 * lane), dropped);
+      if (dropped != model.lane[lane].blocks_dropped && dropped != model.lane[lane].blocks_dropped + 1) begin
+        fail($sformatf("BLOCKS_DROPPED[%0d] reads %0d, expected %0d or one more", lane, dropped,
+                       model.lane[lane].blocks_dropped));
+      end
+      if (n == 0) begin
+        if (dropped != model.lane[lane].blocks_dropped) fail("a fresh tag on the new beam was dropped");
+        model.block(lane, other, new_i, new_q);
+        resolve_cut(tag, original, lane, 64, cut);
+        if (cut <= 0 || cut >= BLOCK_SAMPLES) fail($sformatf("the hop did not cut the block (%0d samples taken)", cut));
+      end else begin
+        predicted = after_cut(original, cut, partial);
+        if (partial) model.lane[lane].partial_symbols++;
+        model.bank[tag] = predicted;
+        if (dropped == model.lane[lane].blocks_dropped + 1) begin
+          model.lane[lane].blocks_dropped++;
+          if (first_kept >= 0) begin
+            fail($sformatf("tag %0d dropped %0d cycles after the hop, kept at %0d", tag, delay, first_kept));
+          end
+          context_read(tag, value, error);
+          if (error || value !== predicted) begin
+            fail($sformatf("tag %0d reads %h after its block was dropped, expected %h", tag, value, predicted));
+          end
+        end else begin
+          if (first_kept < 0) first_kept = delay;
+          model.block(lane, tag, new_i, new_q);
+        end
+      end
+      ready_hold_low = 0;
+      send_block(1, other, lane);
+      send_block(1, tag, lane);
+      hop_soon();
+    end
+    if (first_kept == 1) fail("the same tag one cycle after the hop was not dropped");
+    $display("same tag on the new beam: cut after %0d samples, dropped up to %0d cycles after the hop", cut,
+             (first_kept < 0) ? 12 : first_kept - 1);
+  endtask
+
+  // Two lanes save at one hop, and each new beam brings the other lane's tag from the first cycle that the guard
+  // allows. Both saves go to one bank, so the second waits a cycle behind the first. The old blocks end at the guard,
+  // so their last samples are read by edge H-3 and leave the NCO by edge H+5. A start of block taken 3 or more cycles
+  // after the capture edge is read at edge H+6 or later, when the tag waits in a save register at most, and its
+  // restore must then be in time. Earlier ones may meet the tag still active and be dropped.
+  task automatic swap_between_lanes(int first_tag);
+    logic [7:0] masks [$] = '{8'h03, 8'h0C};
+    bit error;
+    load_plan(masks);
+    hop_soon();
+    for (int delay = 1; delay <= 6; delay++) begin
+      int tag_a = first_tag + 2 * delay;
+      int tag_b = tag_a + 1;
+      int tags [2] = '{tag_b, tag_a};
+      int lanes_new [2];
+      int first_i [2][];
+      int first_q [2][];
+      int second_i [2][];
+      int second_q [2][];
+      logic [31:0] dropped [2];
+      longint capture;
+      real capture_ns;
+      real last_ns;
+      real first_ns;
+      context_write(tag_a, random_context(1), error);
+      context_write(tag_b, random_context(1), error);
+      capture = capture_from(core_cycle_now() + 80 + delay);
+      plan_strobes('{capture});
+      capture_ns = core_cycle_ns(capture);
+      lanes_new[0] = hop_lane[hop_states - 1][2];
+      lanes_new[1] = hop_lane[hop_states - 1][3];
+      last_ns = chan_edge_at_or_before(capture_ns - 10.0 * core_period);
+      fork
+        drive_block_at(0, tag_a, model.scheduler.beam_lane(0), last_ns - 63.0 * chan_period);
+        drive_block_at(1, tag_b, model.scheduler.beam_lane(1), last_ns - 63.0 * chan_period);
+      join
+      for (int j = 0; j < 2; j++) begin
+        random_block(first_i[j], first_q[j]);
+        random_block(second_i[j], second_q[j]);
+      end
+      first_ns = chan_edge_at_or_after(capture_ns + real'(delay) * core_period);
+      ready_hold_low = 1;
+      fork
+        begin
+          drive_samples_at(2, tags[0], first_i[0], first_q[0], first_ns);
+          drive_samples_at(2, tags[0], second_i[0], second_q[0], chan_edge_at_or_after($realtime + chan_period));
+        end
+        begin
+          drive_samples_at(3, tags[1], first_i[1], first_q[1], first_ns);
+          drive_samples_at(3, tags[1], second_i[1], second_q[1], chan_edge_at_or_after($realtime + chan_period));
+        end
+        begin
+          core_cycles(40);
+          ahb_read(16'h0060 + 16'(4 * lanes_new[0]), dropped[0]);
+          ahb_read(16'h0060 + 16'(4 * lanes_new[1]), dropped[1]);
+        end
+      join
+      for (int j = 0; j < 2; j++) begin
+        int lane = lanes_new[j];
+        if (dropped[j] == model.lane[lane].blocks_dropped + 1) begin
+          if (delay > 2) begin
+            fail($sformatf("tag %0d, saved at a hop, dropped on lane %0d %0d cycles after the hop", tags[j], lane,
+                           delay));
+          end
+          model.lane[lane].blocks_dropped++;
+        end else begin
+          if (dropped[j] != model.lane[lane].blocks_dropped) begin
+            fail($sformatf("BLOCKS_DROPPED[%0d] reads %0d, expected %0d", lane, dropped[j],
+                           model.lane[lane].blocks_dropped));
+          end
+          model.block(lane, tags[j], first_i[j], first_q[j]);
+        end
+        model.block(lane, tags[j], second_i[j], second_q[j]);
+      end
+      ready_hold_low = 0;
+      hop_soon();
+    end
   endtask
 
   // many hops: continuity, relit beams, minimum dwell, ignored strobes, guard limits, symbol cuts
@@ -1059,6 +1255,12 @@ module muscatine_bhs_tb;
     drain();
     check_counters();
     guard_limits(400);
+    drain();
+    check_counters();
+    same_tag_after_hop(430);
+    drain();
+    check_counters();
+    swap_between_lanes(460);
     drain();
     check_counters();
   endtask
@@ -1139,6 +1341,29 @@ module muscatine_bhs_tb;
     while ($realtime < t) @(posedge clk_chan);
   endtask
 
+  // given samples whose first is taken at the clk_chan edge first_ns
+  task automatic drive_samples_at(int beam, int tag, int sample_i [], int sample_q [], real first_ns);
+    while ($realtime < first_ns - chan_period - 0.001) @(posedge clk_chan);
+    drive_block(beam, tag, sample_i, sample_q, 0);
+  endtask
+
+  // the earliest legal capture cycle from a cycle on
+  function automatic longint capture_from(longint earliest);
+    return (planned_any && planned_last_accept + MIN_DWELL > earliest) ? planned_last_accept + MIN_DWELL : earliest;
+  endfunction
+
+  // The clocks repeat their phases every 25 clk_core cycles (300 ns), so hops at cycles of one residue see the same
+  // synchronizer latencies and cut a block after the same number of samples.
+  function automatic longint aligned_capture(longint earliest);
+    longint cycle = capture_from(earliest);
+    return cycle + (25 - cycle % 25) % 25;
+  endfunction
+
+  task automatic hop_soon();
+    plan_strobes('{capture_from(core_cycle_now() + 20)});
+    wait_hops_done();
+  endtask
+
   // context after k samples of a block and a cut, which leaves the timing offset at 0
   function automatic context_t after_cut(context_t original, int samples, output bit partial);
     context_t value = original;
@@ -1191,6 +1416,19 @@ module muscatine_bhs_tb;
     model.bank[tag] = value;
   endtask
 
+  // A block whose context was never activated was either not read before the switch at edge H+2, or read and its
+  // restore cancelled by the hop, which counts in BLOCKS_DROPPED. Its head is read 3 to 7 clk_core edges after the
+  // pin takes it, so between the two bounds either outcome is accepted.
+  task automatic expect_cancel(int lane, real sob_ns, real capture_ns);
+    logic [31:0] count;
+    if (sob_ns <= capture_ns - 5.0 * core_period) begin
+      model.lane[lane].blocks_dropped++;
+    end else if (sob_ns <= capture_ns - core_period) begin
+      ahb_read(16'h0060 + 16'(4 * lane), count);
+      if (count == model.lane[lane].blocks_dropped + 1) model.lane[lane].blocks_dropped++;
+    end
+  endtask
+
   // a hop at each cycle of a restore window, and beams cut mid-block
   task automatic test_cuts();
     logic [7:0] masks [$] = '{8'h03, 8'h02};
@@ -1231,6 +1469,7 @@ module muscatine_bhs_tb;
       wait_hops_done();
       core_cycles(10);
       resolve_cut(tag_r, original, lane_a, 64, found);
+      if (found == 0) expect_cancel(lane_a, sob_taken_ns[0], core_cycle_ns(capture));
       ahb_expect(16'h0060 + 16'(4 * lane_a), model.lane[lane_a].blocks_dropped,
                  $sformatf("BLOCKS_DROPPED[%0d] after a hop %0d cycles from a start of block (%0d samples taken)", lane_a,
                            offsets[i], found));
@@ -1251,6 +1490,62 @@ module muscatine_bhs_tb;
     bit error;
     ahb_transfer(write, address, 32'h0, size, rdata, error);
     if (error != expect_error) fail($sformatf("%s at %h size %0d: %s", what, address, size, error ? "ERROR" : "OKAY"));
+  endtask
+
+  // A clear of HOP_COUNT against a hop at each cycle around it, and reads at the same hclk phase. The port cannot
+  // show the cycle in which a write executes, so the reads locate it: a read returns the count before an event of
+  // its own cycle, and a write issued at the same phase executes in the same cycle. The clear wins, so the hop in
+  // that cycle is seen neither by the read nor after the clear.
+  task automatic clear_against_hop();
+    localparam int SPAN = 16;
+    bit read_old [SPAN];
+    bit kept [SPAN];
+    int read_old_from = -1;
+    int kept_from = -1;
+    real repeat_ns = 25.0 * core_period;
+    for (int write = 0; write < 2; write++) begin
+      for (int d = 0; d < SPAN; d++) begin
+        logic [31:0] rdata;
+        bit error;
+        int count_before = hops_accepted;
+        real issue_ns = hclk_first_ns + repeat_ns * $ceil(($realtime + 4.0 * core_period - hclk_first_ns) / repeat_ns);
+        longint issue_cycle = longint'($floor(issue_ns / core_period + 0.5));
+        while (issue_cycle + d < capture_from(0)) begin
+          issue_ns += repeat_ns;
+          issue_cycle += 25;
+        end
+        plan_strobes('{issue_cycle + d});
+        wait (!ahb_busy);
+        ahb_busy = 1;
+        while ($realtime < issue_ns - 0.001) @(posedge hclk);
+        ahb_issue(write[0], 16'h0014, 32'h0, 3'd2, rdata, error);
+        ahb_busy = 0;
+        wait_hops_done();
+        if (write == 0) begin
+          if (error || (rdata != count_before && rdata != count_before + 1)) begin
+            fail($sformatf("HOP_COUNT reads %0d against a hop, expected %0d or one more", rdata, count_before));
+          end
+          read_old[d] = (rdata == count_before);
+        end else begin
+          ahb_read(16'h0014, rdata);
+          if (error || rdata > 1) fail($sformatf("HOP_COUNT reads %0d after a clear against a hop", rdata));
+          kept[d] = (rdata == 1);
+          hops_accepted = rdata;
+        end
+      end
+    end
+    for (int d = SPAN - 1; d >= 0; d--) begin
+      if (read_old[d]) read_old_from = d;
+      if (kept[d]) kept_from = d;
+    end
+    for (int d = 0; d < SPAN; d++) begin
+      if (read_old_from < 0 || read_old[d] != (d >= read_old_from)) fail($sformatf("reads against hops: %p", read_old));
+      if (kept_from < 0 || kept[d] != (d >= kept_from)) fail($sformatf("clears against hops: %p", kept));
+    end
+    if (read_old_from < 1 || kept_from != read_old_from + 1) begin
+      fail($sformatf("a hop in the cycle of a clear: reads see it from offset %0d, clears keep it from %0d",
+                     read_old_from, kept_from));
+    end
   endtask
 
   // registers, responses and the plan
@@ -1361,6 +1656,8 @@ module muscatine_bhs_tb;
     plan_even_hops(3, 10, MIN_DWELL);
     wait_hops_done();
     check_counters();
+    clear_against_hop();
+    check_counters();
 
     // IDLE and BUSY get a zero-wait OKAY
     wait (!ahb_busy);
@@ -1384,6 +1681,94 @@ module muscatine_bhs_tb;
     ahb_htrans = 2'b00;
     ahb_busy = 0;
     check_counters();
+  endtask
+
+  // Lane x meets tag T while lane t holds it, and a hop changes lane x's beam at each cycle around that drop. The
+  // cancel at the hop must not release T, so T stays with lane t, AHB access to T gets ERROR, and the new beam of
+  // lane x meets T held as well.
+  task automatic hop_around_held_drop(int tag);
+    logic [7:0] masks [$] = '{8'h03, 8'h06};
+    logic [31:0] rdata;
+    context_t value;
+    bit error;
+    int lane_x;
+    int lane_t;
+    load_plan(masks);
+    hop_soon();
+    lane_x = model.scheduler.beam_lane(0);
+    lane_t = model.scheduler.beam_lane(1);
+    context_write(tag, random_context(0), error);
+    tag_pool[1][0] = tag;
+    pool_size[1] = 1;
+    pool_next[1] = 0;
+    packet_left[1] = 0;
+    source_on[1] = 1;
+    core_cycles(150);
+    for (int d = -2; d <= 10; d++) begin
+      longint capture = capture_from(core_cycle_now() + 40);
+      real capture_ns = core_cycle_ns(capture);
+      int sample_i [];
+      int sample_q [];
+      plan_strobes('{capture});
+      if (hop_lane[hop_states - 1][2] != lane_x || hop_lane[hop_states - 1][1] != lane_t) begin
+        fail("unexpected lane allocation");
+      end
+      random_block(sample_i, sample_q);
+      drive_samples_at(0, tag, sample_i, sample_q, chan_edge_at_or_before(capture_ns - real'(d) * core_period));
+      wait_hops_done();
+      core_cycles(10);
+      expect_cancel(lane_x, sob_taken_ns[0], capture_ns);
+      ahb_expect(16'h0060 + 16'(4 * lane_x), model.lane[lane_x].blocks_dropped,
+                 $sformatf("BLOCKS_DROPPED[%0d] after a hop %0d cycles from a start of block of a held tag",
+                           lane_x, d));
+      ahb_read(context_address(tag, 0), rdata, 1);
+      ahb_write(context_address(tag, 1), 32'h0, 1);
+      send_block(2, tag, lane_x);
+      hop_soon();
+    end
+    source_on[1] = 0;
+    wait (!source_busy[1]);
+    ahb_read(context_address(tag, 1), rdata, 1);
+    masks = '{8'h00};
+    load_plan(masks);
+    hop_soon();
+    core_cycles(20);
+    context_read(tag, value, error);
+    if (error || value !== model.bank[tag]) begin
+      fail($sformatf("context %0d reads %h after its lane went dark, expected %h", tag, value, model.bank[tag]));
+    end
+  endtask
+
+  // A block of a tag that another lane holds, between two blocks of one packet at SF 7. The dropped block must leave
+  // the packet's first block as it was, so the third block completes the symbol.
+  task automatic held_tag_between_blocks(int first_tag);
+    logic [7:0] masks [$];
+    bit error;
+    masks.push_back(beam_window(0));
+    load_plan(masks);
+    hop_soon();
+    for (int holder = 0; holder < 2; holder++) begin
+      int tag = first_tag + holder;
+      context_write(tag, random_context(0), error);
+      for (int b = 0; b < lanes; b++) context_write(first_tag + 8 + 8 * holder + b, random_context(1), error);
+      send_block(holder, tag, model.scheduler.beam_lane(holder));
+      fork
+        packet_around_held(0, holder, tag, first_tag + 8 + 8 * holder);
+        packet_around_held(1, holder, tag, first_tag + 8 + 8 * holder);
+        packet_around_held(2, holder, tag, first_tag + 8 + 8 * holder);
+        packet_around_held(3, holder, tag, first_tag + 8 + 8 * holder);
+        packet_around_held(4, holder, tag, first_tag + 8 + 8 * holder);
+      join
+    end
+  endtask
+
+  task automatic packet_around_held(int beam, int holder, int tag, int first_packet);
+    int lane = model.scheduler.beam_lane(beam);
+    if (beam < lanes && beam != holder) begin
+      send_block(beam, first_packet + beam, lane);
+      send_block(beam, tag, lane);
+      send_block(beam, first_packet + beam, lane);
+    end
   endtask
 
   // context writes racing restores of the same tag, and access to held contexts
@@ -1463,6 +1848,14 @@ module muscatine_bhs_tb;
     if (error || readback !== model.bank[401]) fail($sformatf("context 401 reads %h, expected %h", readback, model.bank[401]));
     drain();
     check_counters();
+    hop_around_held_drop(480);
+    drain();
+    check_counters();
+    held_tag_between_blocks(490);
+    drain();
+    check_counters();
+    clear_counters();
+    check_counters();
   endtask
 
   task automatic run_stream_phase(int cycles);
@@ -1506,6 +1899,110 @@ module muscatine_bhs_tb;
       if (symbols_skipped[l] == 0) fail($sformatf("lane %0d dropped no symbol while sym_ready was held low", l));
     end
     check_counters();
+    clear_counters();
+    check_counters();
+  endtask
+
+  // One-sample blocks of the active tag at the full clk_chan rate. The lane takes a start of block at most every
+  // third cycle, so the tag queue fills and samples are lost. Each block that enters is cut by the next, so every
+  // sample shows either in BEAM_OVERFLOW or in PARTIAL_SYMBOLS, and the saved phase tells how many entered.
+  task automatic overflow_burst(int beam, int tag, int other);
+    localparam int BURST = 40;
+    int lane = model.scheduler.beam_lane(beam);
+    int one_i [];
+    int one_q [];
+    int phase;
+    int entered;
+    context_t expected;
+    context_t value;
+    logic [31:0] partial_before;
+    logic [31:0] partial_after;
+    logic [31:0] overflow_before;
+    logic [31:0] overflow_after;
+    bit error;
+    send_block(beam, tag, lane);
+    phase = model.lane[lane].phase;
+    core_cycles(30);
+    ahb_read(16'h0080 + 16'(4 * lane), partial_before);
+    ahb_read(16'h0040 + 16'(4 * beam), overflow_before);
+    one_i = new[1];
+    one_q = new[1];
+    @(posedge clk_chan);
+    for (int n = 0; n < BURST; n++) begin
+      one_i[0] = random_sample();
+      one_q[0] = random_sample();
+      drive_block(beam, tag, one_i, one_q, 0);
+    end
+    idle_chan(beam, 24);
+    send_block(beam, other, lane);
+    core_cycles(30);
+    ahb_read(16'h0080 + 16'(4 * lane), partial_after);
+    ahb_read(16'h0040 + 16'(4 * beam), overflow_after);
+    entered = partial_after - partial_before;
+    if (entered <= 0 || entered >= BURST || overflow_after - overflow_before != BURST - entered) begin
+      fail($sformatf("beam %0d: %0d one-sample blocks, %0d cut in PARTIAL_SYMBOLS[%0d] and %0d in BEAM_OVERFLOW", beam,
+                     BURST, entered, lane, overflow_after - overflow_before));
+    end
+    model.lane[lane].partial_symbols += entered;
+    overflow_count[beam] += overflow_after - overflow_before;
+    expected = model.bank[tag];
+    for (int n = 0; n < entered; n++) phase = next_phase(phase, 0, 6, expected.freq_offset);
+    expected.phase = phase[15:2];
+    context_read(tag, value, error);
+    if (error || value !== expected) begin
+      fail($sformatf("beam %0d: context %0d reads %h after %0d one-sample blocks, expected %h", beam, tag, value, entered,
+                     expected));
+    end
+    model.bank[tag] = expected;
+  endtask
+
+  task automatic overflow_bursts(int first_tag);
+    logic [7:0] masks [$] = '{8'h07, 8'h38, 8'hC0};
+    bit error;
+    for (int b = 0; b < BEAMS; b++) begin
+      context_write(first_tag + 2 * b, random_context(0), error);
+      context_write(first_tag + 2 * b + 1, random_context(0), error);
+    end
+    load_plan(masks);
+    for (int dwell = 0; dwell < 3; dwell++) begin
+      int lit [$];
+      hop_soon();
+      for (int b = 0; b < BEAMS; b++) begin
+        if (masks[dwell][b]) lit.push_back(b);
+      end
+      while (lit.size() < 3) lit.push_back(-1);
+      fork
+        if (lit[0] >= 0) overflow_burst(lit[0], first_tag + 2 * lit[0], first_tag + 2 * lit[0] + 1);
+        if (lit[1] >= 0) overflow_burst(lit[1], first_tag + 2 * lit[1], first_tag + 2 * lit[1] + 1);
+        if (lit[2] >= 0) overflow_burst(lit[2], first_tag + 2 * lit[2], first_tag + 2 * lit[2] + 1);
+      join
+    end
+  endtask
+
+  // restores whose timing offset within SF is exactly 8, with bits above SF set, which restore ignores
+  task automatic offset_eight(int first_tag);
+    bit error;
+    for (int b = 0; b < lanes; b++) begin
+      context_t value = random_context(b % 4);
+      int length = 1 << (6 + b % 4);
+      value.timing_offset = 9'h1FF & ~9'(length - 1) | 9'd8;
+      context_write(first_tag + b, value, error);
+      context_write(first_tag + 8 + b, random_context(0), error);
+    end
+    fork
+      offset_eight_beam(0, first_tag);
+      offset_eight_beam(1, first_tag);
+      offset_eight_beam(2, first_tag);
+      offset_eight_beam(3, first_tag);
+      offset_eight_beam(4, first_tag);
+    join
+  endtask
+
+  task automatic offset_eight_beam(int beam, int first_tag);
+    if (beam < lanes) begin
+      for (int n = 0; n < (2 << (beam % 4)); n++) send_block(beam, first_tag + beam, model.scheduler.beam_lane(beam));
+      send_block(beam, first_tag + 8 + beam, model.scheduler.beam_lane(beam));
+    end
   endtask
 
   // back-to-back packets at each SF with 66-cycle blocks, then interleaved packets
@@ -1547,7 +2044,13 @@ module muscatine_bhs_tb;
     context_write(81, random_context(0), error);
     for (int n = 0; n < 9; n++) send_block(0, 80, 0);
     send_block(0, 81, 0);
+    offset_eight(90);
     drain();
+    check_counters();
+    overflow_bursts(200);
+    drain();
+    check_counters();
+    clear_counters();
     check_counters();
   endtask
 
@@ -1638,7 +2141,7 @@ module muscatine_bhs_tb;
 
   // minimum reset lengths
   function automatic real chan_reset_ns();
-    return 4.0 * chan_period + 4.0 * core_period;
+    return 4.0 * chan_period + 12.0 * core_period;
   endfunction
 
   function automatic real core_reset_ns();
@@ -1675,6 +2178,7 @@ module muscatine_bhs_tb;
       symbols_received[l] = 0;
       symbols_skipped[l] = 0;
     end
+    for (int b = 0; b < BEAMS; b++) overflow_count[b] = 0;
     symbol_cycle.delete();
     symbol_lane.delete();
   endtask
@@ -1924,6 +2428,8 @@ module muscatine_bhs_tb;
     for (int j = 0; j < 12; j++) begin
       logic [31:0] old_value;
       logic [31:0] value = 32'(8'h10 + j);
+      // at most three beams lit, so the write after the reset is legal at every lane count
+      logic [31:0] fresh = 32'(8'h20 + j % 4);
       old_value = {24'h0, model.scheduler.plan[1 - model.scheduler.active_bank][j]};
       wait (!ahb_busy);
       ahb_busy = 1;
@@ -1942,16 +2448,16 @@ module muscatine_bhs_tb;
       repeat (j) @(posedge hclk);
       #(0.1 * ahb_period);
       ahb_reset_pulse(ahb_reset_ns());
-      ahb_issue(1, 16'h0140 + 16'(4 * j), 32'h0000_0020 + j, 3'd2, rdata, error);
+      ahb_issue(1, 16'h0140 + 16'(4 * j), fresh, 3'd2, rdata, error);
       if (error) fail($sformatf("write in the first cycle after hresetn (handshake cycle %0d) answered ERROR", j));
       ahb_busy = 0;
-      void'(model.scheduler.write_plan(16 + j, 32'h20 + j));
-      void'(planner.write_plan(16 + j, 32'h20 + j));
+      void'(model.scheduler.write_plan(16 + j, fresh));
+      void'(planner.write_plan(16 + j, fresh));
       ahb_read(16'h0100 + 16'(4 * j), rdata);
       if (rdata !== value && rdata !== old_value) fail($sformatf("PLAN[%0d] reads %h after a reset inside its write", j, rdata));
       void'(model.scheduler.write_plan(j, rdata));
       void'(planner.write_plan(j, rdata));
-      ahb_expect(16'h0140 + 16'(4 * j), 32'h20 + j, "PLAN written in the first cycle after hresetn");
+      ahb_expect(16'h0140 + 16'(4 * j), fresh, "PLAN written in the first cycle after hresetn");
     end
     sources_stop();
     drain();
@@ -2058,8 +2564,23 @@ module muscatine_bhs_tb;
     endcase
   endtask
 
+  // about two and a half times each run's length
   function automatic real test_time_limit(string name);
-    return 3.0e6;
+    case (name)
+      "workload": return 500.0e3;
+      "capacity": return 300.0e3;
+      "hops": return 700.0e3;
+      "cuts": return 550.0e3;
+      "ahb": return 500.0e3;
+      "contexts": return 650.0e3;
+      "stream": return 600.0e3;
+      "packets": return 700.0e3;
+      "requantizer": return 400.0e3;
+      "resets": return 500.0e3;
+      "reset_sweep": return 650.0e3;
+      "reset_random": return 200.0e3;
+      default: return 100.0e3;
+    endcase
   endfunction
 
   task automatic report();
@@ -2082,6 +2603,8 @@ module muscatine_bhs_tb;
   initial begin
     real period_arg;
     errors = 0;
+    lockstep_starts = 0;
+    for (int b = 0; b < BEAMS; b++) overflow_count[b] = 0;
     clocks_running = 0;
     ahb_busy = 0;
     core_reset_epoch = 0;
