@@ -35,6 +35,7 @@ module bhs_output_arbiter #(
   // a beat holds a slot for four cycles from its grant to the edge that takes it,
   // and the grant sees only registered state, so five slots keep one beat a cycle
   localparam int BEAT_SLOTS = 5;
+  // four skid entries, so the skid pointers wrap on their own
   localparam int SKID_DEPTH = BEAT_SLOTS - 1;
 
   localparam int LANE_BITS = $clog2(LANES);
@@ -97,8 +98,8 @@ module bhs_output_arbiter #(
   // skid buffer
   beat_t skid [SKID_DEPTH];
   beat_t skid_out;
-  logic [2:0] skid_head;
-  logic [2:0] skid_tail;
+  logic [1:0] skid_head;
+  logic [1:0] skid_tail;
   logic [2:0] skid_count;
   logic output_load;
   logic from_skid;
@@ -264,7 +265,7 @@ module bhs_output_arbiter #(
   always_comb begin
     skid_out = skid[0];
     for (int i = 1; i < SKID_DEPTH; i++) begin
-      if (skid_head == 3'(i)) begin
+      if (skid_head == 2'(i)) begin
         skid_out = skid[i];
       end
     end
@@ -290,10 +291,10 @@ module bhs_output_arbiter #(
       event_symbol_sent <= '0;
     end else begin
       if (skid_push) begin
-        skid_tail <= skid_tail == 3'(SKID_DEPTH - 1) ? 3'd0 : skid_tail + 3'd1;
+        skid_tail <= skid_tail + 2'd1;
       end
       if (from_skid) begin
-        skid_head <= skid_head == 3'(SKID_DEPTH - 1) ? 3'd0 : skid_head + 3'd1;
+        skid_head <= skid_head + 2'd1;
       end
       if (skid_push && !from_skid) begin
         skid_count <= skid_count + 3'd1;

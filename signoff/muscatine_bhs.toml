@@ -1,10 +1,14 @@
 include = "signoff/muscatine_bhs.limits.toml"
 design = "design.json"
 
+# the layout to judge; -D layout=DIR judges a saved copy
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/muscatine_bhs.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 # the flow's run-time copies of the SRAM LEFs, which add an antenna gate area to every input pin
 [[macro]]
@@ -96,3 +100,8 @@ scheme = "reset"
 modes = ["func"]
 from = ["rst_core_n", "rst_chan_n"]
 reason = "the raw resets enter only their reset synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave decodes every beat alone and treats SEQ like NONSEQ, so the burst type, the protection bits and the low bit of HTRANS carry nothing it needs; AHB-Lite still gives them to every slave"
