@@ -1,0 +1,117 @@
+Verification
+============
+
+The block is verified from its ports by one self-checking testbench, written from the specification and the
+interface specification against a bit-exact reference model, and by unit benches of the units. The context
+protocol is model-checked, and the project's own scripts cover the targets that the sign-off command does not
+measure. This chapter says what each covers, what it leaves out, and which weaknesses are known.
+
+Testbench
+---------
+
+``tb/muscatine_bhs_tb.sv`` drives every port of ``muscatine_bhs``: eight beam sources on clk_chan, the hop
+strobe, an AHB-Lite master on hclk, and a stream sink whose ready follows a pattern per run. It reads the lane
+count from ``ID``, so it needs no parameter. The reference model (``model/bhs_model_pkg.sv``) computes the
+quarter-wave table, the NCO phase and frequency, the mixer and the requantizer of Arithmetic, section 6.1.4,
+bit for bit, keeps each lane's active context with the save and restore rules, and allocates lanes as the
+scheduler does. Every beat on the stream is compared with the model's symbols, and every counter, status word
+and response is compared at the port. Each run has its own watchdog.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Contents
+   * - ``workload``
+     - Sustained traffic on the nominal clocks: every lane lit at full rate, hops with beams that stay lit,
+       packets changing block to block, sym_ready toggling. It gives the activity for power.
+   * - ``capacity``
+     - clk_chan at the clk_core period, every beam sending 64-sample blocks two idle cycles apart, contexts
+       changing packet to packet. It measures ``FIGURE block_cycles`` (66) and ``FIGURE throughput_msps``
+       (242 at three lanes) over a window with no sample lost, and every lane reading a start of block of
+       one bank in the same cycle with no drop.
+   * - ``hops``
+     - Beams lit across many hops (phase and symbol continuity), beams going dark mid-block, beams relit on
+       another lane, hops at the minimum dwell and strobes inside it, the guard times at their limits, a hop
+       cutting an SF 7 symbol, and the protocol models' cases of a tag leaving a lane at a hop.
+   * - ``cuts``
+     - A hop at each cycle of a restore window, the cancelled tag then restored on another lane.
+   * - ``ahb``
+     - Every register, the ERROR cases, a commit followed by plan writes before the strobe, counter clears
+       against hops at 16 offsets.
+   * - ``contexts``
+     - AHB context writes and reads racing restores of the same tag at each relative cycle, access to held
+       contexts, a hop around a dropped request while another lane holds the tag.
+   * - ``stream``
+     - Every lane at SF 9 with sym_ready held high, toggling and low in long bursts, one buffer overflow with
+       its counter and no damaged symbol leaving.
+   * - ``packets``
+     - Packet successions back to back at each SF, an interleaved case with its partial-symbol count, restores
+       with a timing offset inside the symbol, tag-queue overflow on every beam.
+   * - ``requantizer``
+     - SCALE 0, 1, 0x0FFF, 0x1000 and 0xFFFF at every SHIFT, and the clamp limits, through the whole path.
+   * - ``resets``
+     - Each reset alone in mid-traffic, at its minimum length, alone and together, and a transfer at the first
+       accepted edge and the edge before it.
+   * - ``reset_sweep``
+     - ``hresetn`` at each cycle of a bridge handshake and ``rst_chan_n`` at each clk_chan cycle of a block's
+       first samples, with the FIFO contents checked afterwards.
+   * - ``reset_random``
+     - The reset runs from a random start state of every register and memory.
+
+All twelve runs pass in Verilator, as the sign-off command runs them (run ``mut1`` and the later bench runs
+recorded in runs/), in about 14 s of simulation. The sign-off command also runs them on the synthesized and
+the final netlist from three random starts and from all ones (gatesim).
+
+Coverage and mutants
+--------------------
+
+Run ``mut1`` of the sign-off command on commit 3b9caa4 measured 99.7% of the RTL's lines and 99.3% of its
+branches, and the bench caught 30 of 30 mutants over all modules and 17 of 20 in control logic. The three
+survivors are:
+
+- ``bhs_control_registers.sv``, the saturation constant of a 16-bit counter. Reaching it takes 65,535 events,
+  which no run of the time limit can make, so saturation is not tested.
+- ``bhs_lane.sv``, the bookkeeping of the block before a dropped one (``previous_block_open``). The
+  testbench case of a dropped block between two blocks of one packet did not catch it; by reading the RTL,
+  the flag differs only after a reset or a hop, when no context can read it.
+- ``bhs_lane.sv``, ``hop_save_pending``. Since a context that leaves at a hop is saved as soon as its last
+  sample has passed the NCO, the pending flag is set only when the switch's marker reaches the NCO while the
+  lane's previous save is still unwritten. No run reaches that case.
+
+Unit benches
+------------
+
+``make units`` runs the benches of the beam FIFO (two asynchronous clocks, each reset alone at several offsets,
+the flush), the sample switch, the AHB slave with the bridge and registers (the first transfer after
+``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan writes while a commit is
+pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns, overflow, throughput) at
+three, four and five lanes. The datapath benches check every operand pair of the mixer's multipliers, the
+requantizer's boundaries at every shift, and the table against the sine. The lane bench checks every sample,
+save and restore of four lanes and the context engine against a model.
+
+Own checks
+----------
+
+- ``make xcheck``: a four-state simulation of the RTL that resets every domain, runs traffic and fails if any
+  control output is unknown. It fails on an RTL copy whose ``sym_valid`` has no reset.
+- ``make scan-shift``: a shift simulation of the routed netlist through every chain, which measures each
+  chain's length and compares it with the flow's list. It fails on a netlist with two scan outputs swapped.
+- ``make clock-targets``: clk_core insertion delay, skew among flops without an offset, each scheduled offset
+  against its plan, the hold-buffer share of cell area and utilization. It fails on a layout with a delay cell
+  in front of one leaf net.
+- ``make check-floorplan``: utilization, keep-outs, pin sides, macro orientation, chains and routing layers of
+  the placed design. It fails on a floorplan with a flipped macro row.
+
+Known gaps
+----------
+
+- Counter saturation at 0xFFFF is not tested.
+- Metastability is not modelled in simulation; the crossings rest on the sign-off command's structural check
+  and on the testbench's sweeps of resets over handshake cycles.
+- The guard time for a beam going dark is held at its limit only; a sample four cycles before the capture edge
+  still passed, so the stated 10 cycles is not shown to be tight.
+- The AHB and stream traffic of the four-state run is stimulus only; its data is checked by the main
+  testbench.
+- The protocol models stop at two lanes with hops and AHB; three lanes with both did not finish in five minutes.
