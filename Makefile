@@ -13,6 +13,7 @@ MACRO_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 export MACRO_VIEWS PNR_DIR SYNTH_NETLIST
 
 include tools/tools.mk
+include flow/post_place.mk
 
 .PHONY: all views synth floorplan global place eqcheck early bench check-floorplan check-floorplan-case ci clean
 
@@ -80,12 +81,79 @@ check-floorplan-case: $(PNR_DIR)/3_place.def
 		|| (echo "the check failed for another reason"; exit 1)
 
 ci: views
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench --out $(SIGNOFF_DIR)/ci
+	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci
 	$(MAKE) place
 	$(MAKE) eqcheck
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
+	$(MAKE) xcheck
+	$(MAKE) xcheck-case
+
+# protocol models of the context save and restore, outside CI
+MODEL_DIR := $(BUILD)/protocol
+PROTOCOL_MODELS := context_messages swap_pipeline
+
+.PHONY: model
+model: $(foreach m,$(PROTOCOL_MODELS),$(MODEL_DIR)/$(m).pass)
+$(MODEL_DIR)/%.pass: model/protocol/%.m
+	mkdir -p $(MODEL_DIR)
+	rumur --threads $(THREADS) --output $(MODEL_DIR)/$*.c $<
+	cc -std=c11 -O2 -mcx16 -o $(MODEL_DIR)/$* $(MODEL_DIR)/$*.c -lpthread
+	timeout 300 $(MODEL_DIR)/$* > $(MODEL_DIR)/$*.log 2>&1 || (tail -30 $(MODEL_DIR)/$*.log; exit 1)
+	grep -A2 "State Space Explored" $(MODEL_DIR)/$*.log
+	touch $@
+
+# unit benches of the units, each run at several lane counts
+.PHONY: units
+units:
+	sh tests/unit/run_front.sh
+	sh tests/unit/run_output_side.sh
+
+# the project's own checks of targets that sign-off does not measure, and the cases that must fail
+CHECKS_DIR := $(BUILD)/checks
+SCAN_NETLIST := $(PNR_DIR)/final.v
+SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
+CLOCK_DEF := $(PNR_DIR)/final.def
+CLOCK_SPEF := $(PNR_DIR)/7_eco_slow.spef
+SKEW_SCHEDULE := constraints/skew_schedule.tcl
+CLOCK_TARGETS = DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SCHEDULE=$(SKEW_SCHEDULE) openroad -exit -no_init -no_splash scripts/clock_targets.tcl
+
+# $(call must_fail,case,command): the command fails, and its output has a line that matches the case's "# expect:"
+define must_fail
+	mkdir -p $(CHECKS_DIR)
+	$(2) > $(CHECKS_DIR)/$(notdir $(1)).log 2>&1; status=$$?; grep -v '^\[INFO' $(CHECKS_DIR)/$(notdir $(1)).log | tail -12; \
+	if [ $$status -eq 0 ]; then echo "the check passed $(1)"; exit 1; fi; \
+	grep -q "$$(sed -n 's/^# expect: //p' $(1))" $(CHECKS_DIR)/$(notdir $(1)).log \
+		|| (echo "the check failed for another reason than $(1) expects"; exit 1)
+endef
+
+.PHONY: checks xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
+checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
+xcheck:
+	tools/xcheck.sh
+xcheck-case:
+	$(call must_fail,tests/cases/xcheck_unreset_valid.sed,tools/xcheck.sh tests/cases/xcheck_unreset_valid.sed)
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+scan-shift-case: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(call must_fail,tests/cases/scan_crossed_chains.sed,tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) tests/cases/scan_crossed_chains.sed)
+clock-targets: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
+	mkdir -p $(CHECKS_DIR)
+	$(CLOCK_TARGETS) > $(CHECKS_DIR)/clock_targets.log 2>&1 || (grep "^clock_targets\|ERROR" $(CHECKS_DIR)/clock_targets.log; exit 1)
+	grep "^clock_targets" $(CHECKS_DIR)/clock_targets.log
+clock-targets-case: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
+	$(call must_fail,tests/cases/clock_late_leaf.tcl,CASE=tests/cases/clock_late_leaf.tcl $(CLOCK_TARGETS))
+
+# every stage from a clean checkout to the GDS, then the whole sign-off and the project's own checks
+.PHONY: signoff
+signoff:
+	$(MAKE) clean
+	$(MAKE) gds
+	$(MAKE) pictures
+	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
+	$(MAKE) checks
+	$(MAKE) check-floorplan
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(MACRO_VIEWS) $(SIGNOFF_DIR)
