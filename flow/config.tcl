@@ -14,6 +14,9 @@ set bank_gap 200.0
 set macro_halo 10.0
 set south_orientation R0
 set north_orientation MX
+# the north row stands half a met3 pitch lower, so that its mirrored port 0 pins meet the met3 tracks as the south
+# row's pins do; at the row's own position the router left met3 spacing markers at six of those pins
+set north_shift 0.34
 set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
 set buffer_master sky130_sram_2kbyte_1rw1r_32x512_8
 

@@ -98,7 +98,7 @@ foreach inst $south x $columns {
 }
 foreach inst $north x [lrange $columns 0 [expr {[llength $north] - 1}]] {
     set height [expr {[[$inst getMaster] getHeight] / double($dbu)}]
-    set location [list [expr {$core_x0 + $x}] [expr {$core_y1 - $channel - $height}]]
+    set location [list [expr {$core_x0 + $x}] [expr {$core_y1 - $channel - $height - $north_shift}]]
     place_macro -macro_name [$inst getName] -location $location -orientation $north_orientation -exact
     $inst setPlacementStatus FIRM
 }
