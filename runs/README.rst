@@ -4,9 +4,11 @@ Runs
 ``runs.csv`` holds one row for each run that decided something, and each row names the record that explains it.
 Cell counts leave out the SRAM macros. The standard-cell area of a synthesis row is that of the netlist; in a
 layout row it counts every flop at the size of its scan twin, as the floorplan sizes the core. Slack is setup
-slack at ss_100C_1v60 with 5% derates and 0.36 ns of uncertainty, on ideal clocks and wires estimated from the
-placement, and rests on the SRAMs' typical-only views, so it is an estimate. Overflow is the density overflow at
-the end of global placement. Hold and DRC are not run before clock tree synthesis and routing.
+slack at ss_100C_1v60 with 5% derates and 0.36 ns of uncertainty, and hold slack is at ff_n40C_1v95. In placement
+rows the clocks are ideal and the wires estimated from the placement, and overflow is the density overflow at the
+end of global placement; hold and DRC are not run there. In rows after routing the clocks are propagated, the
+wires extracted (by the flow, or by the sign-off command in sign-off rows), and overflow is that of global
+routing. Every slack rests on the SRAMs' typical-only views, so it is an estimate.
 
 Records
 -------
@@ -16,6 +18,9 @@ Records
 - ``first_placement.rst``: the first floorplans and placements, the edge channels for port 0 and the placement
   density.
 - ``equivalence_reset.rst``: an equivalence run that ran out of time until the resets were named.
+- ``first_route.rst``: clock trees, the skew schedule, routing, the sign-off findings fed back into the flow,
+  and the north macro row.
+- ``first_signoff.rst``: the first whole sign-off run.
 
 Run times
 ---------

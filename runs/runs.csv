@@ -5,3 +5,6 @@ first_placement,working tree with LANES = 4,4,detailed placement,57548,13317,688
 three_lanes,53dcc8f,3,detailed placement,47999,11616,585678,2718.6 x 1727.2,47.9,0.31,0.00,not run,0.100,not run,first_placement.rst
 edge_channels,53dcc8f,3,detailed placement,47999,11616,585678,2718.6 x 1727.2,47.9,0.08,0.00,not run,0.100,not run,first_placement.rst
 effort_high,53dcc8f,3,detailed placement,44668,11616,574985,2718.6 x 1719.0,47.9,0.86,0.00,not run,0.098,not run,synthesis_effort.rst
+first_route,a1f1c5b,3,ECO,59408,11620,675831,2718.6 x 1719.0,50.1,0.79,0.00,0.110,0,5 router markers,first_route.rst
+trial1,27c41f7,3,sign-off,44178,11616,675883,2718.6 x 1719.0,50.1,1.285,0.00,0.130,0,3 DRC and 6 router markers,first_signoff.rst
+north_shift,9949b57,3,ECO,,11620,,2718.6 x 1719.0,50.1,0.49,0.00,0.138,0,0 router markers,first_route.rst
