@@ -138,6 +138,6 @@ The following figures are estimates and are replaced as runs give them.
   restore path, the lane-buffer read path and every macro timing in the slow and fast Liberty
   views of the block rest on that derate.
 * Macro power of 5 mW per macro, used for the IR drop analysis.
-* The outline and the cell count, from the plan's estimate until the first synthesis and
-  floorplan (see runs/).
+* The block's power of 142 mW in the workload run, of which 60.6 mW in the SRAMs, rests on the
+  macros' typical view and on 5 mW a macro where the view gives nothing.
 * The block's standard-cell power, from the workload run's activity.

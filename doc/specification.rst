@@ -19,6 +19,10 @@ the four planned lanes.
 The ports and registers are given in the interface specification, and the chip team's notes in
 the integration notes. The review of the plan is kept in the design review.
 
+The RTL is frozen at commit 2c322c4. A later change to it needs a reason from a sign-off report, a review or a
+failing test, and its commit names that reason. At 48% utilization the frozen design gives a core of
+2,718.6 x 1,719.0 um (4.673 mm2) and a die of 2,738.8 x 1,740.8 um (4.768 mm2).
+
 .. toctree::
    :maxdepth: 2
 

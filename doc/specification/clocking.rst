@@ -98,6 +98,6 @@ outputs tied low and are connected when the chains are stitched.
 In shift mode the reset synchronizers' outputs and the AHB slave's reset are held released, and
 the clock gates pass clk_scan. The contents of the macros are undefined after a scan test.
 
-The chain lengths follow from the flop count of the placed netlist. The first placed netlist has
-N flops in each clk_core chain, N in the clk_chan chain and N in the hclk chain (figures pending,
-see the scan run record in runs/).
+The chain lengths follow from the flop count of the placed netlist. The routed netlist of commit
+9949b57 has 1,322 or 1,323 flops in each clk_core chain, 3,506 in the clk_chan chain and 182 in
+the hclk chain, so shift time is set by the clk_chan chain.

@@ -5,35 +5,38 @@ Outline
 -------
 
 The core is a rectangle of 1.5:1, sized so that the standard cells, the tap cells and the macros
-fill 48% of it at the floorplan, as OpenROAD reports utilization. The macros take 1.901 mm2.
+fill 48% of it at the floorplan, as OpenROAD reports utilization. At four lanes the macros would
+take 1.901 mm2; at the three lanes that the first synthesis chose they take 1.616 mm2.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Item
-     - Plan estimate
-     - From the first synthesis
-   * - Macros, 4 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50 um) and
-       4 x ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 x 416.54 um)
-     - 1.901 mm2
-     - 1.901 mm2
-   * - Standard cells with scan
+     - Plan estimate (four lanes)
+     - Three lanes, from the first floorplan
+   * - Macros
+     - 4 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` and 4 x ``sky130_sram_2kbyte_1rw1r_32x512_8``,
+       1.901 mm2
+     - 4 x ``sky130_sram_1kbyte_1rw1r_32x256_8`` (479.78 x 397.50 um) and 3 x
+       ``sky130_sram_2kbyte_1rw1r_32x512_8`` (683.10 x 416.54 um), 1.616 mm2
+   * - Standard cells, every flop at its scan twin's size
      - 0.47 mm2 (40,000 cells)
-     - N mm2 (N cells)
+     - 0.575 mm2 (44,668 cells)
    * - Tap cells
      - 0.05 mm2
-     - N mm2
+     - counted in the core formula from the tap pitch
    * - Core area at 48%
      - 5.04 mm2
-     - N mm2
-   * - Core at 1.5:1
+     - 4.673 mm2
+   * - Core
      - 2,750 x 1,834 um
-     - N x N um
+     - 2,718.6 x 1,719.0 um (1.58:1), no narrower than the south macro row
 
-The plan estimates stand only until the first synthesis. The figures from it are pending (see
-the run records of the first synthesis and the first floorplan in runs/), and the outline joins
-the locked targets at RTL freeze.
+The plan estimates stood only until the first synthesis (the run record "First synthesis and the lane count" and
+the run record "First placements"). The die is 2,738.8 x 1,740.8 um with a 10 um margin. Utilization is
+47.9% at the floorplan and 50.1% after routing. The core is 1.58:1 rather than 1.5:1 because the
+south row of two bank macros and two lane buffers sets its width.
 
 Macros
 ------
@@ -98,5 +101,7 @@ Signals route on met1 to met4, and met5 carries power only.
 
 The static IR drop must stay within 3% on VPWR and on VGND, with 5 mW for each SRAM macro and the
 standard-cell power from the workload run's activity. The strap pitch is set from that analysis.
-The drop of the routed block is N% on VPWR and N% on VGND (figures pending, see the IR run record
-in runs/). Because the macro power is an assumption, the result is an estimate.
+In the first whole sign-off run the drop was 0.05% (0.82 mV) on each net, fed over the met5
+straps as the block's supply pins (the run record "First whole sign-off run"). Because the macro power is an
+assumption and the feed is the whole strap set, the result is an estimate; the share of the 3%
+that the chip's own grid takes is for the chip team.

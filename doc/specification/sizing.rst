@@ -164,8 +164,9 @@ arrives later than the mean gains that difference on an input and loses it on an
 bank macros and the shadow registers counts in the restore path, and the scheduled offsets
 recover it where placed timing needs them.
 
-The placed design's figures for these paths are pending (see the placement run record in
-runs/).
+Once routed and extracted (the run record "Clock trees, routing and the north macro row"), the restore path kept 2.00 ns of setup slack at
+the slow corner, so neither scheduled offset is needed, and the worst setup path of the block had
++0.49 ns.
 
 Number of lanes
 ---------------
@@ -205,6 +206,6 @@ floorplan and the throughput follow the choice.
 
 The plan estimates are 6,800 cells for the beam FIFOs, 6,700 per lane, 1,500 for the hop
 scheduler and plan, 1,500 for the context engine, 1,200 for the AHB slave, bridge and registers,
-and 1,400 for the sample switch and output arbiter. The first synthesis counted N cells at
-``LANES`` = 4, of which N per lane, and ``LANES`` was set to N (figures pending, see the run
-record of the first synthesis in runs/).
+and 1,400 for the sample switch and output arbiter. The first synthesis counted 57,158 cells at
+``LANES`` = 4, of which about 7,260 per lane with its symbol writer, and 48,006 at ``LANES`` = 3,
+so ``LANES`` was set to 3, the count nearest 36,000 (the run record "First synthesis and the lane count").
