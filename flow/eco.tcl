@@ -31,7 +31,7 @@ foreach inst [$block getInsts] {
 }
 
 # antenna pins that sign-off's reading fails: a net from a port gets a buffer beside the port, so that the long
-# wire hangs on that buffer's output; another gets two diodes beside the pin
+# wire hangs on that buffer's output, a macro input a buffer beside its pin, and another pin two diodes beside it
 set antenna_list [expr {[info exists ::env(ECO_ANTENNA)] ? $::env(ECO_ANTENNA) : ""}]
 if {$antenna_list ne "" && [file exists $antenna_list]} {
     set channel [open $antenna_list]
@@ -62,11 +62,24 @@ if {$antenna_list ne "" && [file exists $antenna_list]} {
             $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
             $buffer setPlacementStatus PLACED
         } else {
-            foreach copy {1 2} {
-                set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] antenna_diode_[incr index]]
-                [$diode findITerm DIODE] connect $net
-                $diode setLocation {*}[$inst getLocation]
-                $diode setPlacementStatus PLACED
+            if {[[$inst getMaster] isBlock]} {
+                # a macro input gets its own buffer beside the pin, so that only a short wire reaches the pin
+                set box [$iterm getBBox]
+                set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] antenna_buffer_[incr index]]
+                set pin_net [odb::dbNet_create $block antenna_buffer_${index}_net]
+                $iterm disconnect
+                $iterm connect $pin_net
+                [$buffer findITerm A] connect $net
+                [$buffer findITerm X] connect $pin_net
+                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setPlacementStatus PLACED
+            } else {
+                foreach copy {1 2} {
+                    set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] antenna_diode_[incr index]]
+                    [$diode findITerm DIODE] connect $net
+                    $diode setLocation {*}[$inst getLocation]
+                    $diode setPlacementStatus PLACED
+                }
             }
         }
     }
