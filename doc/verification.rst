@@ -60,22 +60,23 @@ and response is compared at the port. Each run has its own watchdog.
    * - ``reset_random``
      - The reset runs from a random start state of every register and memory.
 
-All twelve runs pass in Verilator, as the sign-off command runs them (run ``mut1`` and the later bench runs
-recorded in runs/), in about 14 s of simulation. The sign-off command also runs them on the synthesized and
+All twelve runs pass in Verilator, as the sign-off command runs them (run ``final``), in about 14 s of
+simulation. The sign-off command also runs them on the synthesized and
 the final netlist from three random starts and from all ones (gatesim).
 
 Coverage and mutants
 --------------------
 
-Run ``mut1`` of the sign-off command on commit 3b9caa4 measured 99.7% of the RTL's lines and 99.3% of its
-branches, and the bench caught 30 of 30 mutants over all modules and 17 of 20 in control logic. The three
-survivors are:
+The whole sign-off run ``final`` (its run record) measured 99.7% of the RTL's lines
+and 99.3% of its branches, and the bench caught 30 of 30 mutants over all modules and 19 of 20 in control logic.
+The survivor is the bookkeeping of the block before a dropped one in ``bhs_lane.sv`` (``previous_block_open``).
+The testbench case of a dropped block between two blocks of one packet did not catch it; by reading the RTL,
+the flag differs only after a reset or a hop, when no context can read it.
+
+An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which the later draw did not pick:
 
 - ``bhs_control_registers.sv``, the saturation constant of a 16-bit counter. Reaching it takes 65,535 events,
   which no run of the time limit can make, so saturation is not tested.
-- ``bhs_lane.sv``, the bookkeeping of the block before a dropped one (``previous_block_open``). The
-  testbench case of a dropped block between two blocks of one packet did not catch it; by reading the RTL,
-  the flag differs only after a reset or a hop, when no context can read it.
 - ``bhs_lane.sv``, ``hop_save_pending``. Since a context that leaves at a hop is saved as soon as its last
   sample has passed the NCO, the pending flag is set only when the switch's marker reaches the NCO while the
   lane's previous save is still unwritten. No run reaches that case.

@@ -21,6 +21,7 @@ Records
 - ``first_route.rst``: clock trees, the skew schedule, routing, the sign-off findings fed back into the flow,
   and the north macro row.
 - ``first_signoff.rst``: the first whole sign-off run.
+- ``final_signoff.rst``: the whole sign-off run that passed, recorded in ``signoff.csv``.
 
 Run times
 ---------
