@@ -151,6 +151,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds
 	$(MAKE) pictures
+	$(MAKE) handoff
 	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
 	$(MAKE) check-floorplan

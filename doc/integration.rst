@@ -82,7 +82,8 @@ Port timing
 Delays count from the mean clock arrival at the block's registers. The block is constrained with a
 ``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe
 and the beams that change at a hop must keep the guard times of the interface specification, and the sink
-must take at least 97% of the stream's cycles when four lanes run at full rate.
+must take at least 97% of the stream's cycles when four lanes run at full rate (73% at the three lanes
+that the first synthesis chose).
 
 Hand-off views
 --------------
@@ -107,7 +108,9 @@ Hand-off views
    * - SDC
      - One file per mode, func and shift.
 
-The Makefile builds every view from the repository.
+``make handoff`` builds every view from the repository into ``build/handoff``. Each Liberty view is written in
+a session that has only its own corner loaded, from the functional SDC without the port drivers, so the
+drivers are not counted into the block's arcs.
 
 Power
 -----

@@ -57,3 +57,17 @@ $(IMAGES)/layout.png: $(PNR_DIR)/final.def scripts/layout_pictures.tcl
 	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_pictures.tcl > $(PNR_DIR)/pictures.log 2>&1 \
 		|| (tail -20 $(PNR_DIR)/pictures.log; exit 1)
+
+# hand-off views: GDS, abstract LEF, a timing view and SPEF for each corner, the final netlist and both SDCs
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: handoff
+handoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(HANDOFF_CORNERS); do \
+		CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/$$corner.log) || exit 1; \
+	done
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/muscatine_bhs.gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/muscatine_bhs.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF_DIR)/
+	ls $(HANDOFF_DIR)

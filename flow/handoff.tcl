@@ -1,0 +1,48 @@
+# one corner a session, so that each timing view carries only its own corner's delays
+source flow/config.tcl
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set views $::env(MACRO_VIEWS)
+set results $::env(PNR_DIR)
+set out $::env(HANDOFF_DIR)
+set corner $::env(CORNER)
+file mkdir $out
+set_thread_count $threads
+
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set corner_rules [dict create \
+    ss_100C_1v60 $rules_dir/rules.openrcx.sky130A.max.calibre \
+    tt_025C_1v80 $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    ff_n40C_1v95 $rules_dir/rules.openrcx.sky130A.min.calibre]
+
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+foreach lef [lsort [glob $views/*.lef]] {
+    read_lef $lef
+}
+read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
+foreach lib [lsort [glob $views/*.lib]] {
+    read_liberty $lib
+}
+read_db $results/7_eco.odb
+
+# the functional constraints without the port drivers, which would count the driver into every arc of the view
+set source [open constraints/func.sdc]
+set sdc [open $out/func_views.sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match set_driving_cell* $line]} {
+        puts $sdc $line
+    }
+}
+close $source
+close $sdc
+set ::clock_tree_built 1
+read_sdc $out/func_views.sdc
+set_propagated_clock [all_clocks]
+
+extract_parasitics -ext_model_file [dict get $corner_rules $corner]
+write_spef $out/muscatine_bhs_$corner.spef
+write_timing_model $out/muscatine_bhs_$corner.lib
+
+if {$corner eq "ss_100C_1v60"} {
+    write_abstract_lef $out/muscatine_bhs.lef
+}
