@@ -73,3 +73,13 @@ worst sink against a 4.0 ns limit (mean 3.861 ns), skew 0.220 ns over 7,740 flop
 offsets planned at zero and at most 89 ps off, hold buffers 1.41% of standard-cell area, all eight scan chains
 shifted with the listed lengths (6 x 1,322, 3,506 and 182), and no control output unknown after reset. Each
 check's bad input failed as it must. The insertion delay has no margin left.
+
+Clean build
+-----------
+
+``make signoff`` then ran on a fresh clone of commit 8d3f459, with this run's ``runs/signoff.csv`` added before
+its sign-off step (the file as committed). It rebuilt synthesis, every layout stage, the GDS and the pictures
+in about six minutes, and its final DEF was byte-identical to the one judged above. The sign-off command
+ended with ``SIGNOFF PASS muscatine_bhs: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the
+record check among the passes (18 of 18 figures within 2%), and the own checks, the floorplan check and their
+bad inputs behaved as above. The whole target took 29 minutes with another sign-off run beside it.
