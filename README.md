@@ -83,7 +83,7 @@ what the machine lacks from Debian's packages.
 | `tests/unit/`, `tests/cases/` | unit benches, and the bad inputs that the own checks must fail on |
 | `constraints/` | SDC for the modes func and shift, and the skew schedule |
 | `flow/` | the layout scripts by stage |
-| `scripts/` | own checks and helpers that use OpenROAD or KLayout |
+| `scripts/` | own checks and the scripts that run in OpenROAD or KLayout |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
