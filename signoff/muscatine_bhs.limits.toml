@@ -91,3 +91,11 @@ load_ff = 10
 [[goal]]
 figure = "bench_block_cycles"
 max = 66
+
+[[goal]]
+figure = "bench_throughput_msps"
+min = 242
+
+[[goal]]
+figure = "die_area_um2"
+max = 4768000
