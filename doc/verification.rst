@@ -76,7 +76,8 @@ the flag differs only after a reset or a hop, when no context can read it.
 An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which the later draw did not pick:
 
 - ``bhs_control_registers.sv``, the saturation constant of a 16-bit counter. Reaching it takes 65,535 events,
-  which no run of the time limit can make, so saturation is not tested.
+  which no run of the top-level testbench can make within its time limit. Saturation is tested in the
+  registers' unit bench instead (below), which the sign-off command's mutant draw does not run.
 - ``bhs_lane.sv``, ``hop_save_pending``. Since a context that leaves at a hop is saved as soon as its last
   sample has passed the NCO, the pending flag is set only when the switch's marker reaches the NCO while the
   lane's previous save is still unwritten. No run reaches that case.
@@ -88,7 +89,19 @@ Unit benches
 the flush), the sample switch, the AHB slave with the bridge and registers (the first transfer after
 ``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan writes while a commit is
 pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns, overflow, throughput) at
-three, four and five lanes. The datapath benches check every operand pair of the mixer's multipliers, the
+three, four and five lanes.
+
+The registers' unit bench drives the event inputs of every counter (``HOP_COUNT``, ``HOPS_IGNORED``, the eight
+``BEAM_OVERFLOW`` counters and the four counters of each lane) past 65,535 events. Beam counters take one to three
+samples a cycle, so the last step lands exactly on 0xFFFF or overshoots it by one or two. Each counter must read
+0xFFFF and hold it through further events and reads while its neighbours keep their own counts, and a write with
+any data must clear it, losing an event in the clear's own cycle. Every read is also compared with a cycle-exact
+model of the counters. The bench fails on a copy of the registers whose saturation value is 0xFFFE, on one
+without saturation, on one where an event wins over the clear, and on one where a clear reaches the next counter.
+The two hop counters are driven from the bench at saturation; the scheduler's own hop events reach them only at
+low counts.
+
+The datapath benches check every operand pair of the mixer's multipliers, the
 requantizer's boundaries at every shift, and the table against the sine. The lane bench checks every sample,
 save and restore of four lanes and the context engine against a model.
 
@@ -108,7 +121,7 @@ Own checks
 Known gaps
 ----------
 
-- Counter saturation at 0xFFFF is not tested.
+- Counter saturation at 0xFFFF is tested in the registers' unit bench only, not at the block's ports.
 - Metastability is not modelled in simulation; the crossings rest on the sign-off command's structural check
   and on the testbench's sweeps of resets over handshake cycles.
 - The guard time for a beam going dark is held at its limit only; a sample four cycles before the capture edge

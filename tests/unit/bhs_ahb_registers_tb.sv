@@ -63,13 +63,15 @@ module bhs_ahb_registers_tb #(
   logic [LANES-1:0][2:0] lane_beam;
   logic [LANES-1:0] hop_switch;
   logic [LANES-1:0] lane_clock_enable;
+  logic scheduler_event_hop;
+  logic scheduler_event_hop_ignored;
   logic event_hop;
   logic event_hop_ignored;
-  logic [7:0][1:0] overflow_increment = '0;
-  logic [LANES-1:0] event_block_dropped = '0;
-  logic [LANES-1:0] event_partial_symbol = '0;
-  logic [LANES-1:0] event_symbol_dropped = '0;
-  logic [LANES-1:0] event_symbol_sent = '0;
+  logic [7:0][1:0] overflow_increment;
+  logic [LANES-1:0] event_block_dropped;
+  logic [LANES-1:0] event_partial_symbol;
+  logic [LANES-1:0] event_symbol_dropped;
+  logic [LANES-1:0] event_symbol_sent;
 
   bhs_reset_sync u_core_reset (
     .clk(core_clk),
@@ -173,8 +175,8 @@ module bhs_ahb_registers_tb #(
     .lane_beam(lane_beam),
     .hop_switch(hop_switch),
     .lane_clock_enable(lane_clock_enable),
-    .event_hop(event_hop),
-    .event_hop_ignored(event_hop_ignored),
+    .event_hop(scheduler_event_hop),
+    .event_hop_ignored(scheduler_event_hop_ignored),
     .plan_address(plan_address),
     .plan_write(plan_write),
     .plan_wdata(plan_wdata),
@@ -394,7 +396,7 @@ module bhs_ahb_registers_tb #(
   int hop_events = 0;
 
   always @(posedge core_clk) begin
-    if (event_hop === 1'b1) begin
+    if (scheduler_event_hop === 1'b1) begin
       hop_events++;
     end
   end
@@ -432,6 +434,213 @@ module bhs_ahb_registers_tb #(
     read_expect(16'h0010, expected, 1'b0);
   endtask
 
+  // counters in address order, each driven at the unit's event inputs
+  localparam int COUNTERS = 10 + 4 * LANES;
+  localparam int BEAM_STEP [8] = '{1, 2, 3, 2, 3, 3, 1, 3};
+  localparam int BEAM_SHORTFALL [8] = '{1, 2, 3, 1, 2, 1, 1, 1};
+
+  function automatic logic [15:0] counter_address(int k);
+    if (k < 2) begin
+      return 16'h0014 + 16'(4 * k);
+    end
+    if (k < 10) begin
+      return 16'h0040 + 16'(4 * (k - 2));
+    end
+    return 16'h0060 + 16'(32 * ((k - 10) / LANES)) + 16'(4 * ((k - 10) % LANES));
+  endfunction
+
+  function automatic int counter_index(logic [15:0] address);
+    for (int k = 0; k < COUNTERS; k++) begin
+      if (counter_address(k) == address) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string counter_name(int k);
+    string kinds [4] = '{"BLOCKS_DROPPED", "PARTIAL_SYMBOLS", "SYMBOLS_DROPPED", "SYMBOLS_SENT"};
+    if (k == 0) begin
+      return "HOP_COUNT";
+    end
+    if (k == 1) begin
+      return "HOPS_IGNORED";
+    end
+    if (k < 10) begin
+      return $sformatf("BEAM_OVERFLOW[%0d]", k - 2);
+    end
+    return $sformatf("%s[%0d]", kinds[(k - 10) / LANES], (k - 10) % LANES);
+  endfunction
+
+  // largest increment per cycle, several samples only for the beam counters
+  function automatic int counter_step(int k);
+    return k >= 2 && k < 10 ? BEAM_STEP[k - 2] : 1;
+  endfunction
+
+  // the last value below 0xFFFF before the crossing event, so the crossing lands exactly or overshoots by 1 or 2
+  function automatic logic [15:0] counter_below(int k);
+    return 16'hffff - 16'(k >= 2 && k < 10 ? BEAM_SHORTFALL[k - 2] : 1);
+  endfunction
+
+  // event drive, the scheduler's hop events pass unless overridden
+  logic event_override = 1'b0;
+  logic [1:0] event_drive [COUNTERS] = '{default: '0};
+
+  always_comb begin
+    event_hop = event_override ? event_drive[0][0] : scheduler_event_hop;
+    event_hop_ignored = event_override ? event_drive[1][0] : scheduler_event_hop_ignored;
+    for (int b = 0; b < 8; b++) begin
+      overflow_increment[b] = event_drive[2 + b];
+    end
+    for (int l = 0; l < LANES; l++) begin
+      event_block_dropped[l] = event_drive[10 + l][0];
+      event_partial_symbol[l] = event_drive[10 + LANES + l][0];
+      event_symbol_dropped[l] = event_drive[10 + 2 * LANES + l][0];
+      event_symbol_sent[l] = event_drive[10 + 3 * LANES + l][0];
+    end
+  end
+
+  function automatic int unit_increment(int k);
+    if (k == 0) begin
+      return int'(event_hop);
+    end
+    if (k == 1) begin
+      return int'(event_hop_ignored);
+    end
+    if (k < 10) begin
+      return int'(overflow_increment[k - 2]);
+    end
+    case ((k - 10) / LANES)
+      0: return int'(event_block_dropped[(k - 10) % LANES]);
+      1: return int'(event_partial_symbol[(k - 10) % LANES]);
+      2: return int'(event_symbol_dropped[(k - 10) % LANES]);
+      default: return int'(event_symbol_sent[(k - 10) % LANES]);
+    endcase
+  endfunction
+
+  // counter model, updated at the access's execution cycle as the unit sees it
+  logic [15:0] model_count [COUNTERS];
+  logic [15:0] model_read = '0;
+  int model_target;
+  int clears_with_event = 0;
+  int reads_with_event = 0;
+  int saturated_count = 0;
+
+  always @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      for (int k = 0; k < COUNTERS; k++) begin
+        model_count[k] = '0;
+      end
+    end else begin
+      model_target = reg_request ? counter_index(reg_address) : -1;
+      if (model_target >= 0 && !reg_write) begin
+        model_read = model_count[model_target];
+        if (unit_increment(model_target) != 0) begin
+          reads_with_event++;
+        end
+      end
+      for (int k = 0; k < COUNTERS; k++) begin
+        if (k == model_target && reg_write) begin
+          if (unit_increment(k) != 0 && model_count[k] == 16'hffff) begin
+            clears_with_event++;
+          end
+          model_count[k] = '0;
+        end else begin
+          model_count[k] = model_count[k] + 16'(unit_increment(k)) < model_count[k] ? 16'hffff :
+                           model_count[k] + 16'(unit_increment(k));
+        end
+      end
+    end
+  end
+
+  logic [15:0] counter_expected [COUNTERS];
+  int event_amount [COUNTERS];
+
+  // a read checked against the expected value and the model
+  task automatic read_counter(int k, bit exact);
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+    transfer(1'b0, counter_address(k), 3'd2, 32'd0, read_data, error, cycles);
+    if (error || read_data[31:16] !== 16'd0 || read_data[15:0] !== model_read) begin
+      fail($sformatf("%s read %h, response %0d, model %h", counter_name(k), read_data, error, model_read));
+    end else if (exact && read_data[15:0] !== counter_expected[k]) begin
+      fail($sformatf("%s read %h, expected %h", counter_name(k), read_data, counter_expected[k]));
+    end
+  endtask
+
+  task automatic read_counters();
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_counter(k, 1'b1);
+    end
+  endtask
+
+  // every counter k takes event_amount[k] at up to its step a cycle, all at once
+  task automatic drive_events();
+    bit busy;
+    @(posedge core_clk);
+    #1;
+    do begin
+      busy = 1'b0;
+      for (int k = 0; k < COUNTERS; k++) begin
+        event_drive[k] = 2'(event_amount[k] < counter_step(k) ? event_amount[k] : counter_step(k));
+        event_amount[k] -= int'(event_drive[k]);
+        busy |= event_drive[k] != 2'd0;
+      end
+      @(posedge core_clk);
+      #1;
+    end while (busy);
+  endtask
+
+  // one event of full step in the cycle in which the next access to counter k executes
+  task automatic event_at_access(int k);
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(reg_request && reg_address == counter_address(k)) && waited < 400);
+    if (waited >= 400) begin
+      fail($sformatf("%s access never reached the registers", counter_name(k)));
+    end
+    event_drive[k] = 2'(counter_step(k));
+    @(posedge core_clk);
+    #1;
+    event_drive[k] = 2'd0;
+  endtask
+
+  // saturation of every counter of one parity while the others hold their values
+  task automatic saturate_group(int parity);
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_amount[k] = k % 2 == parity ? int'(counter_below(k)) - int'(counter_expected[k]) : 0;
+    end
+    drive_events();
+    for (int k = parity; k < COUNTERS; k += 2) begin
+      counter_expected[k] = counter_below(k);
+    end
+    read_counters();
+
+    // the crossing event in the cycle of a read, which returns the count before it
+    for (int k = parity; k < COUNTERS; k += 2) begin
+      fork
+        event_at_access(k);
+        read_counter(k, 1'b1);
+      join
+      counter_expected[k] = 16'hffff;
+      read_counter(k, 1'b1);
+      saturated_count++;
+    end
+
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_amount[k] = k % 2 == parity ? 4096 * counter_step(k) : 0;
+    end
+    drive_events();
+    read_counters();
+  endtask
 
   // a dwell with as many beams as the lanes allow, up to four
   localparam logic [7:0] WIDE_DWELL = LANES >= 4 ? 8'ha5 : 8'h25;
@@ -609,30 +818,89 @@ module bhs_ahb_registers_tb #(
     write_expect(16'h0014, 32'd0, 1'b0);
     read_expect(16'h0014, 32'd0, 1'b0);
 
-    // counters: saturation and clear
-    for (int l = 0; l < LANES; l++) begin
-      @(posedge core_clk);
-      #1;
-      event_symbol_sent[l] = 1'b1;
-      event_block_dropped[l] = l % 2 == 1;
-      repeat (l + 1) @(posedge core_clk);
-      #1;
-      event_symbol_sent = '0;
-      event_block_dropped = '0;
+    // counters: start from zero with the events taken over
+    event_override = 1'b1;
+    for (int k = 0; k < COUNTERS; k++) begin
+      write_expect(counter_address(k), 32'hffff_ffff, 1'b0);
+      counter_expected[k] = '0;
     end
-    for (int l = 0; l < LANES; l++) begin
-      read_expect(16'h00c0 + 16'(4 * l), 32'(l + 1), 1'b0);
-      read_expect(16'h0060 + 16'(4 * l), l % 2 == 1 ? 32'(l + 1) : 32'd0, 1'b0);
+    read_counters();
+
+    // each counter at its own value below saturation
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_amount[k] = 32'hfff0 - 4 * k;
     end
-    @(posedge core_clk);
-    #1;
-    overflow_increment[5] = 2'd3;
-    wait_core(22000);
-    #1;
-    overflow_increment = '0;
-    read_expect(16'h0054, 32'hffff, 1'b0);
-    write_expect(16'h0054, 32'd0, 1'b0);
-    read_expect(16'h0054, 32'd0, 1'b0);
+    drive_events();
+    for (int k = 0; k < COUNTERS; k++) begin
+      counter_expected[k] = 16'(32'hfff0 - 4 * k);
+    end
+    read_counters();
+
+    // saturation, the even counters first so that every neighbour is still counting
+    saturate_group(0);
+    saturate_group(1);
+
+    // reads do not clear, with every event present
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_drive[k] = 2'(counter_step(k));
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_counter(k, 1'b1);
+      read_counter(k, 1'b1);
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_drive[k] = 2'd0;
+    end
+
+    // clear at saturation with an event in the same cycle, which is lost
+    for (int k = 0; k < COUNTERS; k++) begin
+      fork
+        event_at_access(k);
+        write_expect(counter_address(k), k % 3 == 0 ? 32'd0 : k % 3 == 1 ? 32'h0000_ffff : $urandom, 1'b0);
+      join
+      counter_expected[k] = '0;
+      read_counter(k, 1'b1);
+      if (k + 1 < COUNTERS) begin
+        read_counter(k + 1, 1'b1);
+      end
+    end
+    read_counters();
+
+    // saturate again, then clear with the events running before, at and after the clear
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_amount[k] = 32'h10000 + 16 * counter_step(k);
+      counter_expected[k] = 16'hffff;
+    end
+    drive_events();
+    read_counters();
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_drive[k] = 2'(counter_step(k));
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      write_expect(counter_address(k), 32'h8000_0001, 1'b0);
+      read_counter(k, 1'b0);
+      if (model_read == 16'd0 || model_read >= 16'h1000) begin
+        fail($sformatf("%s read %h after a clear with events running", counter_name(k), model_read));
+      end
+      if (k + 1 < COUNTERS) begin
+        read_counter(k + 1, 1'b1);
+      end
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      event_drive[k] = 2'd0;
+    end
+
+    $display("counters: %0d of %0d saturated, %0d clears at 0xFFFF against an event, %0d reads against an event",
+             saturated_count, COUNTERS, clears_with_event, reads_with_event);
+    if (saturated_count != COUNTERS || clears_with_event < 2 * COUNTERS || reads_with_event < 3 * COUNTERS) begin
+      fail("counter cases not all reached");
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      write_expect(counter_address(k), 32'd0, 1'b0);
+      counter_expected[k] = '0;
+    end
+    read_counters();
+    event_override = 1'b0;
 
     // context accesses pass through
     write_expect(16'h1808, 32'h1234_5678, 1'b0);
