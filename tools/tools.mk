@@ -4,6 +4,13 @@ LAYOUT_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 THREADS := 4
 
+# installed commands that the build needs besides make, tcl and python3
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klayout signoff verilator
+.PHONY: check-tools
+check-tools:
+	@missing=""; for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; echo "tools: $(REQUIRED_TOOLS)"
+
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 # $(call synthesize,netlist,stages,reports,log)
