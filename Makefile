@@ -15,7 +15,7 @@ export MACRO_VIEWS PNR_DIR SYNTH_NETLIST
 include tools/tools.mk
 include flow/post_place.mk
 
-.PHONY: all views synth floorplan global place eqcheck early bench check-floorplan check-floorplan-case ci clean
+.PHONY: all views synth floorplan global place equivalence early bench check-floorplan check-floorplan-case ci clean
 
 all: place
 
@@ -54,7 +54,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_global.odb $(FLOW_COMMON) flow/place.tcl
 $(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
 # equivalence of the placed netlist with the RTL (recipe in tools/tools.mk)
-eqcheck: $(EQUIV_DIR)/pass
+equivalence: $(EQUIV_DIR)/pass
 
 # sign-off's constraint and tap checks on the placed design
 early: $(PNR_DIR)/3_place.def
@@ -80,10 +80,10 @@ check-floorplan-case: $(PNR_DIR)/3_place.def
 	grep -q "$$(sed -n 's/^# expect: //p' tests/cases/floorplan_flipped.tcl)" $(PNR_DIR)/check_floorplan_case.log \
 		|| (echo "the check failed for another reason"; exit 1)
 
-ci: views
+ci: check-tools views
 	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci
 	$(MAKE) place
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case

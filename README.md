@@ -64,6 +64,7 @@ Open points, none of them a failing check:
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design, the floorplan and scan check with its failing case, and the four-state reset check with its failing case |
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `gds` | the flow stage by stage, each from the database of the one before, under `build/` |
+| `make equivalence` | equivalence of the placed netlist with the RTL |
 | `make signoff` | every stage from a clean checkout to the GDS, the whole sign-off run and the project's own checks |
 | `make checks` | the project's own checks (clock targets, scan shift through every chain, four-state reset check) and their failing cases |
 | `make units` | the unit benches |
@@ -71,8 +72,9 @@ Open points, none of them a failing check:
 
 Required tools: the sign-off command `signoff` (1.6d), the synthesis, layout, equivalence and four-state
 simulation tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Magic and Netgen (run by the
-sign-off command), the sky130A kit under `$PDK_ROOT`, and rumur for `make model`. `.ci/run` installs
-what the machine lacks from Debian's packages.
+sign-off command), the sky130A kit under `$PDK_ROOT`, and rumur for `make model`. `make check-tools`
+names any that is missing, and `make ci` runs it first. `.ci/run` installs make, Tcl and Python from Debian's
+packages.
 
 ## Layout of the repository
 
