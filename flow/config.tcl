@@ -4,6 +4,10 @@ set site unithd
 set threads 4
 
 # floorplan
+# the outline is fixed from RTL freeze; the floorplan still derives the core at the target utilization and
+# reports it beside the fixed one
+set core_size {2718.60 1719.04}
+set die_size {2738.84 1740.80}
 set target_utilization 0.48
 set utilization_tolerance 0.01
 set aspect_ratio 1.5

@@ -36,6 +36,19 @@ set die [$block getDieArea]
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 
+# the fixed outline of the settings
+lassign $core_size fixed_core_width fixed_core_height
+lassign $die_size fixed_die_width fixed_die_height
+if {abs($core_width - $fixed_core_width) > 0.005 || abs($core_height - $fixed_core_height) > 0.005
+        || abs([um [$die dx]] - $fixed_die_width) > 0.005 || abs([um [$die dy]] - $fixed_die_height) > 0.005} {
+    fail [format "outline: core %.2f x %.2f um and die %.2f x %.2f um, fixed at %.2f x %.2f and %.2f x %.2f um" \
+        $core_width $core_height [um [$die dx]] [um [$die dy]] \
+        $fixed_core_width $fixed_core_height $fixed_die_width $fixed_die_height]
+} else {
+    pass [format "outline: core %.2f x %.2f um, die %.2f x %.2f um, as fixed" $core_width $core_height \
+        [um [$die dx]] [um [$die dy]]]
+}
+
 # utilization at the floorplan: cells, taps and macros of the floorplan over the core
 set masters [dict create]
 set listing [open $floorplan_def]

@@ -38,6 +38,11 @@ the run record "First placements"). The die is 2,738.8 x 1,740.8 um with a 10 um
 47.9% at the floorplan and 50.1% after routing. The core is 1.58:1 rather than 1.5:1 because the
 south row of two bank macros and two lane buffers sets its width.
 
+From RTL freeze the outline is fixed: a core of 2,718.60 x 1,719.04 um and a die of 2,738.84 x 1,740.80 um,
+set in the flow's settings, so that an ECO or a later change can't move what the chip integrates. The floorplan
+still derives the core at 48% from the netlist and reports it beside the fixed one, and the floorplan check
+fails on any other outline and reports the utilization against the fixed core.
+
 Macros
 ------
 
