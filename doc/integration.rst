@@ -126,8 +126,8 @@ Scan
 
 ``scan_mode`` selects clk_scan on every clock mux, holds every reset released and must be low in
 functional use. ``scan_en`` enables shift in every scan flop and the test enable of every clock
-gate. The eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 5 hold clk_core
-flops, chain 6 clk_chan flops and chain 7 hclk flops. Only the shift mode is constrained, at
+gate. The eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 4 hold clk_core
+flops, chains 5 and 6 clk_chan flops and chain 7 hclk flops. Only the shift mode is constrained, at
 clk_scan. Capture cycles with ``scan_mode`` high and ``scan_en`` low are not timed by either
 mode's constraints, so the test program should run them no faster than clk_scan. Macro contents
 are undefined after a scan test.

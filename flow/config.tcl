@@ -48,7 +48,8 @@ set clock_layers met3-met4
 set supply_top_layer met5
 
 # scan
-set scan_chains {clk_core clk_core clk_core clk_core clk_core clk_core clk_chan hclk}
+# ports by domain in proportion to the flops, so that no chain is much longer than the others
+set scan_chains {clk_core clk_core clk_core clk_core clk_core clk_chan clk_chan hclk}
 set scan_twins {
     sky130_fd_sc_hd__dfxtp_ sky130_fd_sc_hd__sdfxtp_
     sky130_fd_sc_hd__dfrtp_ sky130_fd_sc_hd__sdfrtp_

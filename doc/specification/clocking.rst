@@ -89,15 +89,39 @@ Scan
 ----
 
 Every flop is a scan flop. The flops are swapped for scan flops after the floorplan and stitched
-by location after global placement into eight chains: six of clk_core flops (``scan_in[5:0]``),
-one of clk_chan flops (``scan_in[6]``) and one of hclk flops (``scan_in[7]``). Each chain ends on
-the ``scan_out`` bit of the same number. The chains of one domain are balanced in length. No
-chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with their
-outputs tied low and are connected when the chains are stitched.
+by location after global placement into eight chains. The scan ports are allotted to the domains
+in proportion to their flops: five chains of clk_core flops (``scan_in[4:0]``), two of clk_chan
+flops (``scan_in[6:5]``) and one of hclk flops (``scan_in[7]``). Each chain ends on the
+``scan_out`` bit of the same number, and the chains of one domain are balanced in length. No
+chain mixes domains, so the chains need no lockup latches. Mixing domains would shorten the
+longest chain only from about 1,750 to about 1,450 flops, for a lockup latch at every change of
+domain. No chain ends on the first stage of a synchronizer. The scan ports stand in the RTL with
+their outputs tied low and are connected when the chains are stitched.
 
 In shift mode the reset synchronizers' outputs and the AHB slave's reset are held released, and
 the clock gates pass clk_scan. The contents of the macros are undefined after a scan test.
 
-The chain lengths follow from the flop count of the placed netlist. The routed netlist of commit
-9949b57 has 1,322 or 1,323 flops in each clk_core chain, 3,506 in the clk_chan chain and 182 in
-the hclk chain, so shift time is set by the clk_chan chain.
+The chain lengths follow from the flop count of the placed netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20
+
+   * - Chain
+     - Domain
+     - Flops
+   * - 0 to 3
+     - clk_core
+     - 1,587 each
+   * - 4
+     - clk_core
+     - 1,584
+   * - 5, 6
+     - clk_chan
+     - 1,753 each
+   * - 7
+     - hclk
+     - 182
+
+The clk_chan chains set the shift time, 1,753 clk_scan cycles a pattern load, about half the
+3,506 of a single clk_chan chain.
