@@ -19,14 +19,45 @@ report_checks -scenes slow -from [get_pins g_lane*.u_buffer.u_macro/clk1] \
     -format full_clock_expanded -digits 3 > $reports/4_cts_buffer_read_placed.txt
 
 # clock trees: clk_core through its mux and the three lane gates, clk_chan and hclk through theirs
-# clock buffers drive up to 40 pins and leaves 32 flops, where the flow holds other nets to 16, and the tree uses
-# clkbuf_16 alone; with clkbuf_8 in the list clk_core reached 4.48 ns of insertion delay, and with a fanout of 32
-# 4.20 ns, against 4.0 ns allowed
+# clock buffers drive up to 40 pins and leaves 32 flops, where the flow holds other nets to 16
+# the trees are built of inverters with clkbuf_16: an inverter pair costs about what one clkbuf_16 stage costs
+# at ss, so an inverter tree reaches the same sinks sooner; clkbuf_16 alone put clk_core's latest sink 0.3 to
+# 0.6 ns later on two placements
+# the tree builder's latency with clkinv_8 in the list and without it differed by 0.3 to 0.5 ns on those two
+# placements, each list winning on one, so both are built and the one whose latest clk_core sink comes first is
+# kept
 # the clock muxes and lane gates stay single, as the netlist has them
+set tree_lists {
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
+    {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
+}
+proc build_trees {cells} {
+    clock_tree_synthesis -buf_list $cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
+        -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones
+    estimate_parasitics -placement
+    set latest 0.0
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+    return $latest
+}
 set_scene slow
 set_max_fanout 40 [current_design]
-clock_tree_synthesis -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones
+set trials [open $reports/4_cts_trees.txt w]
+set best_latest 1e9
+foreach cells $tree_lists {
+    begin_trial
+    set latest [build_trees $cells]
+    end_trial -undo
+    puts $trials [format "%s: latest clk_core sink %.3f ns at ss, placed wires" $cells $latest]
+    if {$latest < $best_latest} {
+        set best_latest $latest
+        set best_cells $cells
+    }
+}
+set latest [build_trees $best_cells]
+puts $trials [format "kept %s: latest clk_core sink %.3f ns" $best_cells $latest]
+close $trials
 report_cts -out_file $reports/4_cts_tree.txt
 
 # port budgets follow the tree from here on
@@ -47,7 +78,16 @@ proc driver_of {net} {
 }
 
 proc is_tree_buffer {inst} {
-    string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]
+    string match sky130_fd_sc_hd__clk{buf,inv}_* [[$inst getMaster] getName]
+}
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
 }
 
 proc pin_of {iterm} {
@@ -77,7 +117,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     set slow_leaves {}
     foreach inst [$block getInsts] {
         if {![is_tree_buffer $inst]} continue
-        set net [[$inst findITerm X] getNet]
+        set net [[output_of $inst] getNet]
         if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
         set sinks [lmap iterm [$net getITerms] {
             if {![$iterm isInputSignal] || [is_tree_buffer [$iterm getInst]]} continue
@@ -102,7 +142,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set net [odb::dbNet_create $block [$inst getName]_split${pass}_clock]
         $net setSigType CLOCK
         [$copy findITerm A] connect [[$inst findITerm A] getNet]
-        [$copy findITerm X] connect $net
+        [output_of $copy] connect $net
         foreach iterm $far {
             $iterm disconnect
             $iterm connect $net
@@ -137,7 +177,7 @@ proc branch_nets {net} {
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
         if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
-            set next [[$inst findITerm X] getNet]
+            set next [[output_of $inst] getNet]
             if {$next ne "NULL"} {
                 lappend nets {*}[branch_nets $next]
             }
