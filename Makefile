@@ -129,7 +129,7 @@ define must_fail
 endef
 
 .PHONY: checks xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
-checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
+checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case
 xcheck:
 	tools/xcheck.sh
 xcheck-case:
@@ -144,6 +144,23 @@ clock-targets: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	grep "^clock_targets" $(CHECKS_DIR)/clock_targets.log
 clock-targets-case: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	$(call must_fail,tests/cases/clock_late_leaf.tcl,CASE=tests/cases/clock_late_leaf.tcl $(CLOCK_TARGETS))
+
+# skew schedule table from the routed layout, one corner a session, and the case that must fail
+SKEW_TABLE := doc/skew_schedule_table.rst
+SKEW_SPEFS := $(PNR_DIR)/7_eco_slow.spef $(PNR_DIR)/7_eco_fast.spef
+SKEW_SCHEDULE_TABLE = DEF=$(CLOCK_DEF) SLOW_SPEF=$(PNR_DIR)/7_eco_slow.spef FAST_SPEF=$(PNR_DIR)/7_eco_fast.spef \
+	openroad -exit -no_init -no_splash scripts/skew_schedule_table.tcl
+
+.PHONY: skew-schedule skew-schedule-case
+skew-schedule: $(CLOCK_DEF) $(SKEW_SPEFS) $(SKEW_SCHEDULE) constraints/func.sdc scripts/skew_schedule_table.tcl
+	mkdir -p $(CHECKS_DIR)
+	SCHEDULE=$(SKEW_SCHEDULE) TABLE=$(SKEW_TABLE) WORK=$(CHECKS_DIR) $(SKEW_SCHEDULE_TABLE) \
+		> $(CHECKS_DIR)/skew_schedule_table.log 2>&1 || (cat $(CHECKS_DIR)/skew_schedule_table.log; exit 1)
+	grep -h "^skew_schedule_table" $(CHECKS_DIR)/skew_schedule_slow.log $(CHECKS_DIR)/skew_schedule_fast.log \
+		$(CHECKS_DIR)/skew_schedule_table.log
+skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
+	$(call must_fail,tests/cases/skew_schedule_unmatched.tcl,SCHEDULE=tests/cases/skew_schedule_unmatched.tcl \
+		TABLE=$(CHECKS_DIR)/skew_schedule_case.rst WORK=$(CHECKS_DIR)/skew_schedule_case $(SKEW_SCHEDULE_TABLE))
 
 # every stage from a clean checkout to the GDS, then the whole sign-off and the project's own checks
 .PHONY: signoff
