@@ -129,7 +129,7 @@ define must_fail
 endef
 
 .PHONY: checks xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
-checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case
+checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case handoff-case
 xcheck:
 	tools/xcheck.sh
 xcheck-case:
