@@ -68,8 +68,8 @@ set_false_path -hold -from [get_clocks clk_core] -to [get_clocks hclk]
 
 # scan ports
 # scan_en holds every scan flop on its D input, so these paths carry no data in functional operation; each port is
-# still timed, at half a period, on the clock of its chain: six on clk_core, then clk_chan and hclk
-foreach {clock half chains} {clk_core 6.0 {0 1 2 3 4 5} clk_chan 6.25 {6} hclk 12.5 {7}} {
+# still timed, at half a period, on the clock of its chain: five on clk_core, two on clk_chan and one on hclk
+foreach {clock half chains} {clk_core 6.0 {0 1 2 3 4} clk_chan 6.25 {5 6} hclk 12.5 {7}} {
     set outside [at_mean_arrival $clock]
     set inputs [get_ports [lmap chain $chains {string cat "scan_in\[" $chain "\]"}]]
     set outputs [get_ports [lmap chain $chains {string cat "scan_out\[" $chain "\]"}]]

@@ -231,7 +231,7 @@ and every output port is driven straight from a register.
      - 8
      - clk_scan
      - shift constraints
-     - Scan chain inputs. Chains 0 to 5 are clk_core flops, chain 6 clk_chan, chain 7 hclk.
+     - Scan chain inputs. Chains 0 to 4 are clk_core flops, chains 5 and 6 clk_chan, chain 7 hclk.
    * - ``scan_out``
      - out
      - 8
