@@ -295,6 +295,20 @@ if {$unconstrained} {
 
 set setup [worst_slack -max]
 set hold [worst_slack -min]
+
+# clock latency at the registers, which the chip's tree balances to
+foreach clock [all_clocks] {
+    set arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {[llength $arrivals]} {
+        puts [format "handoff_readback: %s: %s latency %.3f to %.3f ns, mean %.3f ns, over %d clock pins" $label \
+            [get_name $clock] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+    }
+}
+
 result $label [lrange $problems 0 9] [list \
     "[llength [get_cells *]] instances" \
     "[llength $sdc_unmatched] SDC and [llength $spef_unmatched] SPEF names not found" \
