@@ -129,7 +129,8 @@ define must_fail
 endef
 
 .PHONY: checks xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
-checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case handoff-case
+checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case handoff-case \
+	lane-checks lane-checks-case
 xcheck:
 	tools/xcheck.sh
 xcheck-case:
@@ -144,6 +145,15 @@ clock-targets: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	grep "^clock_targets" $(CHECKS_DIR)/clock_targets.log
 clock-targets-case: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	$(call must_fail,tests/cases/clock_late_leaf.tcl,CASE=tests/cases/clock_late_leaf.tcl $(CLOCK_TARGETS))
+
+# the testbench with assertions bound into every lane, and the RTL copies that they must catch
+.PHONY: lane-checks lane-checks-case
+lane-checks:
+	sh tests/lane_checks.sh
+lane-checks-case:
+	$(call must_fail,tests/cases/lane_save_late.sed,sh tests/lane_checks.sh tests/cases/lane_save_late.sed)
+	$(call must_fail,tests/cases/lane_hop_keeps_tag.sed,sh tests/lane_checks.sh tests/cases/lane_hop_keeps_tag.sed)
+	$(call must_fail,tests/cases/lane_block_never_open.sed,sh tests/lane_checks.sh tests/cases/lane_block_never_open.sed)
 
 # skew schedule table from the routed layout, one corner a session, and the case that must fail
 SKEW_TABLE := doc/skew_schedule_table.rst

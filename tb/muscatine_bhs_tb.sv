@@ -1257,6 +1257,9 @@ module muscatine_bhs_tb;
     guard_limits(400);
     drain();
     check_counters();
+    guard_edge(480);
+    drain();
+    check_counters();
     same_tag_after_hop(430);
     drain();
     check_counters();
@@ -1315,6 +1318,118 @@ module muscatine_bhs_tb;
       join
     end
     wait_hops_done();
+  endtask
+
+  // In simulation a synchronizer takes its input at the first clk_core edge after it changes. A sample is stored at
+  // the clk_chan edge after its pin edge, and it leaves the FIFO under the old lane assignment, at edge H+2 at the
+  // latest, when that store comes before edge H-1.
+  function automatic bit before_switch(real pin_ns, real capture_ns);
+    return pin_ns + chan_period < capture_ns - core_period;
+  endfunction
+
+  // capture cycle from earliest on that has a clk_chan edge exactly distance_ns before it
+  function automatic longint capture_at_distance(longint earliest, real distance_ns);
+    for (longint cycle = earliest; cycle < earliest + 25; cycle++) begin
+      real pin_ns = core_cycle_ns(cycle) - distance_ns;
+      if (pin_ns - chan_edge_at_or_before(pin_ns + 0.01) < 0.01) return cycle;
+    end
+    fail($sformatf("no clk_chan edge %.2f ns before a capture edge", distance_ns));
+    return earliest;
+  endfunction
+
+  // Beams 0 and 1 take turns on one lane. The last sample of the beam that goes dark is swept from the guard across
+  // the edge that the FIFO, synchronizer and switch latency give, and near that edge the first start of block of the
+  // beam that becomes lit is taken at the same clk_chan edge. The bench predicts which samples the old lane takes.
+  // The rest of the block is lost, which shows in the saved context, in PARTIAL_SYMBOLS and in the symbol that never
+  // leaves. A start of block taken before the edge is drained with its block.
+  task automatic guard_edge(int first_tag);
+    localparam real AT_GUARD = -12.0;
+    logic [7:0] masks [$] = '{8'h01, 8'h02};
+    real dark [$] = '{120.05, 47.55, 36.55, 26.55, 26.05, 25.55, 25.05, 24.55, 24.05, 23.55, 23.05, 22.55, 10.55};
+    real lit [$] = '{AT_GUARD, AT_GUARD, AT_GUARD, 26.55, 26.05, 25.55, 25.05, 24.55, 24.05, 23.55, 23.05, 22.55, AT_GUARD};
+    real read_nearest = 1.0e9;
+    real lost_farthest = 0.0;
+    real drained_nearest = 1.0e9;
+    real kept_farthest = 0.0;
+    bit error;
+    load_plan(masks);
+    hop_soon();
+    foreach (dark[n]) begin
+      int leaving_tag = first_tag + 2 * n;
+      int arriving_tag = first_tag + 2 * n + 1;
+      int leaving = (model.scheduler.beam_lane(0) >= 0) ? 0 : 1;
+      int lane = model.scheduler.beam_lane(leaving);
+      int leaving_i [];
+      int leaving_q [];
+      int arriving_i [];
+      int arriving_q [];
+      int taken_i [];
+      int taken_q [];
+      int taken = 0;
+      int found = -1;
+      bit kept;
+      longint capture;
+      real capture_ns;
+      real last_ns;
+      real first_ns;
+      context_t original;
+      context_t value;
+      bit partial;
+      context_write(leaving_tag, random_context(0), error);
+      context_write(arriving_tag, random_context(0), error);
+      original = model.bank[leaving_tag];
+      capture = capture_at_distance(capture_from(core_cycle_now() + 100), dark[n]);
+      capture_ns = core_cycle_ns(capture);
+      last_ns = capture_ns - dark[n];
+      first_ns = chan_edge_at_or_after(capture_ns - lit[n] - 0.01);
+      kept = !before_switch(first_ns, capture_ns);
+      plan_strobes('{capture});
+      if (hop_lane[hop_states - 1][1 - leaving] != lane) fail("the lit beam does not take the lane of the beam that went dark");
+      random_block(leaving_i, leaving_q);
+      random_block(arriving_i, arriving_q);
+      for (int s = 0; s < BLOCK_SAMPLES; s++) begin
+        if (before_switch(last_ns - real'(BLOCK_SAMPLES - 1 - s) * chan_period, capture_ns)) taken = s + 1;
+      end
+      taken_i = new[taken] (leaving_i);
+      taken_q = new[taken] (leaving_q);
+      model.block(lane, leaving_tag, taken_i, taken_q);
+      fork
+        drive_samples_at(leaving, leaving_tag, leaving_i, leaving_q, last_ns - real'(BLOCK_SAMPLES - 1) * chan_period);
+        drive_samples_at(1 - leaving, arriving_tag, arriving_i, arriving_q, first_ns);
+        begin
+          wait_hops_done();
+          if (kept) model.block(lane, arriving_tag, arriving_i, arriving_q);
+        end
+      join
+
+      // the block that went dark, saved at the hop
+      context_read(leaving_tag, value, error);
+      for (int k = 0; k <= BLOCK_SAMPLES && found < 0; k++) begin
+        if (after_cut(original, k, partial) == value) found = k;
+      end
+      if (error || value !== model.bank[leaving_tag]) begin
+        fail($sformatf("last sample %.2f ns before the capture edge: context %0d reads %h (%0d samples taken), expected %h (%0d)",
+                       dark[n], leaving_tag, value, found, model.bank[leaving_tag], taken));
+      end
+      if (found == BLOCK_SAMPLES && dark[n] < read_nearest) read_nearest = dark[n];
+      if (found >= 0 && found < BLOCK_SAMPLES && dark[n] > lost_farthest) lost_farthest = dark[n];
+
+      // the block of the lit beam is held by the lane if its start of block was kept
+      context_read(arriving_tag, value, error);
+      if (error != kept || (!error && value !== model.bank[arriving_tag])) begin
+        fail($sformatf("first start of block %.2f ns before the capture edge: context %0d %s, expected %s", lit[n],
+                       arriving_tag, error ? "held" : "free", kept ? "held" : "free"));
+      end
+      if (lit[n] != AT_GUARD) begin
+        if (error && lit[n] > kept_farthest) kept_farthest = lit[n];
+        if (!error && lit[n] < drained_nearest) drained_nearest = lit[n];
+      end
+    end
+    if (lost_farthest >= read_nearest || kept_farthest >= drained_nearest) fail("the switch does not change at one edge");
+    $display("guard edge: a last sample %.2f ns before the capture edge was read and one %.2f ns before it was lost;",
+             read_nearest, lost_farthest);
+    $display("guard edge: a first start of block %.2f ns before it was drained and one %.2f ns before it was kept (edge %.2f ns)",
+             drained_nearest, kept_farthest, core_period + chan_period);
   endtask
 
   // manual blocks
@@ -1483,6 +1598,89 @@ module muscatine_bhs_tb;
     end
     drain();
     check_counters();
+    saves_against_hop(0);
+    drain();
+    check_counters();
+  endtask
+
+  function automatic int beam_on_lane(int lane);
+    for (int b = 0; b < BEAMS; b++) begin
+      if (model.scheduler.beam_lane(b) == lane) return b;
+    end
+    return -1;
+  endfunction
+
+  // Lanes 0 to 2 start a block of bank 0 in the same cycle and save a context of bank 0, while AHB reads a context
+  // of bank 0, and a hop moves every beam at each cycle around the restores. Port 0 writes one save a cycle, ahead of
+  // the reads, so lane 2's save waits behind those of lanes 0 and 1, and a hop just after the restores puts its
+  // marker at the NCO soonest after that save.
+  task automatic saves_against_hop(int first_tag);
+    logic [7:0] masks [$] = '{8'h07, 8'h38};
+    int spare = first_tag + 90;
+    bit error;
+    context_write(spare, random_context(0), error);
+    load_plan(masks);
+    hop_soon();
+    for (int offset = 6; offset <= 17; offset++) begin
+      int round = offset - 6;
+      int beams [3];
+      int previous [3];
+      int starting [3];
+      int start_i [3][];
+      int start_q [3][];
+      context_t original [3];
+      longint capture;
+      real capture_ns;
+      real sob_ns;
+      for (int l = 0; l < 3; l++) begin
+        beams[l] = beam_on_lane(l);
+        previous[l] = first_tag + 3 * round + l;
+        starting[l] = first_tag + 40 + 3 * round + l;
+        context_write(previous[l], random_context(0), error);
+        context_write(starting[l], random_context(0), error);
+        original[l] = model.bank[starting[l]];
+        random_block(start_i[l], start_q[l]);
+      end
+      fork
+        send_block(beams[0], previous[0], 0);
+        send_block(beams[1], previous[1], 1);
+        send_block(beams[2], previous[2], 2);
+      join
+      capture = capture_from(core_cycle_now() + 20 + offset);
+      capture_ns = core_cycle_ns(capture);
+      sob_ns = chan_edge_at_or_after(capture_ns - real'(offset) * core_period);
+      plan_strobes('{capture});
+      fork
+        drive_samples_at(beams[0], starting[0], start_i[0], start_q[0], sob_ns);
+        drive_samples_at(beams[1], starting[1], start_i[1], start_q[1], sob_ns);
+        drive_samples_at(beams[2], starting[2], start_i[2], start_q[2], sob_ns);
+        begin
+          context_t value;
+          wait_until_ns(sob_ns - 2.0 * ahb_period);
+          for (int n = 0; n < 3; n++) begin
+            context_read(spare, value, error);
+            if (error || value !== model.bank[spare]) fail($sformatf("context %0d reads %h beside saves, expected %h", spare, value, model.bank[spare]));
+          end
+        end
+      join
+      wait_hops_done();
+      core_cycles(10);
+      for (int l = 0; l < 3; l++) begin
+        int found;
+        context_t value;
+        context_read(previous[l], value, error);
+        if (error || value !== model.bank[previous[l]]) begin
+          fail($sformatf("context %0d reads %h after its save beside a hop, expected %h", previous[l], value,
+                         model.bank[previous[l]]));
+        end
+        resolve_cut(starting[l], original[l], l, 64, found);
+        if (found == 0) expect_cancel(l, sob_ns, capture_ns);
+        ahb_expect(16'h0060 + 16'(4 * l), model.lane[l].blocks_dropped,
+                   $sformatf("BLOCKS_DROPPED[%0d] after a hop %0d cycles from a start of block on every lane", l, offset));
+        ahb_expect(16'h0080 + 16'(4 * l), model.lane[l].partial_symbols,
+                   $sformatf("PARTIAL_SYMBOLS[%0d] after a hop %0d cycles from a start of block on every lane", l, offset));
+      end
+    end
   endtask
 
   task automatic expect_transfer(bit write, logic [15:0] address, logic [2:0] size, bit expect_error, string what);
@@ -2569,8 +2767,8 @@ module muscatine_bhs_tb;
     case (name)
       "workload": return 500.0e3;
       "capacity": return 300.0e3;
-      "hops": return 700.0e3;
-      "cuts": return 550.0e3;
+      "hops": return 850.0e3;
+      "cuts": return 875.0e3;
       "ahb": return 500.0e3;
       "contexts": return 650.0e3;
       "stream": return 600.0e3;
