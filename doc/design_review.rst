@@ -96,7 +96,7 @@ Bench runs are named by their ``+test`` argument.
      - high
      - Guard times derived from the FIFO, synchronizer and switch latency: a beam's last sample
        10 cycles before the capture edge, and a new beam's first start of block 1 cycle after
-       it.
+       it. A closer derivation later lowered the first guard to 4 cycles.
      - ``hops``: samples at the guard limits on beams that go dark and beams that become lit,
        and blocks of a tag that another lane has just left at the hop.
    * - A hop cut an SF 7 symbol after 20 samples and offset 20 was saved. The terminal started

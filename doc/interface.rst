@@ -282,8 +282,8 @@ is first taken high (the capture edge, edge H of the hop scheduler).
    * - Beam
      - Guard time
    * - goes dark
-     - Its last sample of the dwell is taken at a clk_chan edge at least 10 clk_core cycles
-       (120 ns) before the capture edge.
+     - Its last sample of the dwell is taken at a clk_chan edge at least 4 clk_core cycles
+       (48 ns) before the capture edge.
    * - becomes lit
      - Its first start of block of the dwell is taken at a clk_chan edge at least 1 clk_core
        cycle (12 ns) after the capture edge.

@@ -33,10 +33,14 @@ and response is compared at the port. Each run has its own watchdog.
        one bank in the same cycle with no drop.
    * - ``hops``
      - Beams lit across many hops (phase and symbol continuity), beams going dark mid-block, beams relit on
-       another lane, hops at the minimum dwell and strobes inside it, the guard times at their limits, a hop
-       cutting an SF 7 symbol, and the protocol models' cases of a tag leaving a lane at a hop.
+       another lane, hops at the minimum dwell and strobes inside it, the guard times at their limits, the
+       last sample of a beam going dark and the first start of block of a beam becoming lit swept across the
+       switch edge in 0.5 ns steps with every loss predicted, a hop cutting an SF 7 symbol, and the protocol
+       models' cases of a tag leaving a lane at a hop.
    * - ``cuts``
-     - A hop at each cycle of a restore window, the cancelled tag then restored on another lane.
+     - A hop at each cycle of a restore window, the cancelled tag then restored on another lane. Every lane
+       starting a block of one bank in the same cycle and saving a context of that bank beside AHB reads of
+       it, with a hop at each cycle around the restores.
    * - ``ahb``
      - Every register, the ERROR cases, a commit followed by plan writes before the strobe, counter clears
        against hops at 16 offsets.
@@ -69,18 +73,20 @@ Coverage and mutants
 
 The whole sign-off run ``final`` (its run record) measured 99.7% of the RTL's lines
 and 99.3% of its branches, and the bench caught 30 of 30 mutants over all modules and 19 of 20 in control logic.
-The survivor is the bookkeeping of the block before a dropped one in ``bhs_lane.sv`` (``previous_block_open``).
-The testbench case of a dropped block between two blocks of one packet did not catch it; by reading the RTL,
-the flag differs only after a reset or a hop, when no context can read it.
+The survivor is the enable of ``previous_block_open`` in ``bhs_lane.sv`` (mutant 111), which the present bench
+leaves alive as well. The mutant changes what the flag restores only when the first block since a reset or a
+hop is dropped, and the lane then holds no context and expects no tag, so nothing reads it. The mutant proof
+found ``hop_save_pending`` stuck at 0 equivalent (mutant 107). A hop's marker reaches the NCO at least 4
+cycles after the lane's last save is acknowledged, so the flag is never set. The specification's context
+chapter gives both arguments, and the lane checks below assert them on every run.
 
 An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which the later draw did not pick:
 
 - ``bhs_control_registers.sv``, the saturation constant of a 16-bit counter. Reaching it takes 65,535 events,
   which no run of the top-level testbench can make within its time limit. Saturation is tested in the
   registers' unit bench instead (below), which the sign-off command's mutant draw does not run.
-- ``bhs_lane.sv``, ``hop_save_pending``. Since a context that leaves at a hop is saved as soon as its last
-  sample has passed the NCO, the pending flag is set only when the switch's marker reaches the NCO while the
-  lane's previous save is still unwritten. No run reaches that case.
+- ``bhs_lane.sv``, ``hop_save_pending``. The later draw picked another mutant of the flag (107), and the proof
+  found it equivalent (above).
 
 Unit benches
 ------------
@@ -115,6 +121,11 @@ Own checks
 - ``make clock-targets``: clk_core insertion delay, skew among flops without an offset, each scheduled offset
   against its plan, the hold-buffer share of cell area and utilization. It fails on a layout with a delay cell
   in front of one leaf net.
+- ``make lane-checks``: every run of the testbench with ``tb/bhs_lane_checks.sv`` bound into each lane, since
+  the sign-off bench may not reach inside the design. It asserts that ``hop_save_pending`` is never set and that
+  a start of block read with no block open is a restore that meets no active context, and it reports how close
+  a hop's marker came to a save. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop
+  keeps the expected tag, or whose start of block leaves no block open.
 - ``make check-floorplan``: utilization, keep-outs, pin sides, macro orientation, chains and routing layers of
   the placed design. It fails on a floorplan with a flipped macro row.
 
@@ -124,8 +135,8 @@ Known gaps
 - Counter saturation at 0xFFFF is tested in the registers' unit bench only, not at the block's ports.
 - Metastability is not modelled in simulation; the crossings rest on the sign-off command's structural check
   and on the testbench's sweeps of resets over handshake cycles.
-- The guard time for a beam going dark is held at its limit only; a sample four cycles before the capture edge
-  still passed, so the stated 10 cycles is not shown to be tight.
+- The guard edge is measured without a late synchronizer resolution, which the simulator does not model. The
+  12 ns that such a resolution adds rests on the derivation in the specification.
 - The AHB and stream traffic of the four-state run is stimulus only; its data is checked by the main
   testbench.
 - The protocol models stop at two lanes with hops and AHB; three lanes with both did not finish in five minutes.

@@ -66,6 +66,29 @@ The engine arbitrates each bank's ports separately.
 * Port 0 writes one save a cycle, lowest lane number first. An AHB access is issued only in a
   cycle with no save pending for that bank.
 
+Logic that never acts
+---------------------
+
+Two pieces of the lane's bookkeeping are in the RTL for cases that the timing above rules out. They are
+listed here because no test can reach them, and the lane checks (``make lane-checks``) assert on every run of
+the testbench that they never act.
+
+``hop_save_pending`` holds a hop's leave when the switch's marker reaches the NCO while the lane's previous
+save is still unwritten. That case cannot occur. While a context is active, any save that the lane still has
+outstanding was made at or before the context's activation. The block that activated it was read DELAY - 1
+cycles earlier, and a hop in that time cancels the restore, so the lane's hop register changes at least one
+cycle after the activation, and the marker reaches the NCO DELAY cycles later. Port 0 writes one save a cycle,
+lowest lane first and ahead of AHB accesses, so the save of lane l is acknowledged at most l + 2 cycles after
+it is made. The marker therefore arrives at least DELAY - ``LANES`` = 4 cycles after the lane's last save. The
+``cuts`` run drives the closest case, and the lane checks measured 4 cycles on lane 2.
+
+``previous_block_open`` returns the block bookkeeping to its state before a dropped block. After a reset or a
+hop no block is open. If the first start of block that the lane then reads is dropped, the flag restores that
+closed state, so the next start of block is not a cut, and a cut there would change nothing either. A reset or
+a hop also clears the expected tag, so that start of block is a restore, which never realigns a symbol. No
+context is active when its block reaches the NCO, because the block follows the leaving context's last sample
+down the delay line at least three stages behind. The value restored after such a drop therefore never acts.
+
 AHB access to contexts
 ----------------------
 

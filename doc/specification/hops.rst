@@ -81,28 +81,44 @@ capture edge H.
    * - Step
      - Earliest
      - Latest
-   * - pin register to FIFO storage (1 clk_chan cycle), write pointer through the two-flop
-       synchronizer, registered FIFO head (3 to 6 clk_core edges after t)
-     - t + 24 ns
-     - t + 72 ns
-   * - read of the head by the lane or by the drain (next edge)
-     - t + 36 ns
-     - t + 84 ns
-   * - backlog of the 2 swap cycles at the last block start
-     -
-     - t + 108 ns
+   * - FIFO storage at the next clk_chan edge
+     - t + 12.5 ns
+     - t + 12.5 ns
+   * - first synchronizer flop, at the first clk_core edge after the storage, or one edge later
+       when it resolves late
+     - after t + 12.5 ns
+     - t + 36.5 ns
+   * - second synchronizer flop, registered FIFO head, and read of the head by the lane or by the
+       drain (3 clk_core edges)
+     - after t + 48.5 ns
+     - t + 72.5 ns
 
-A beam that goes dark is read by its lane at edges up to H+2, which is H + 24 ns. Its last sample
-must therefore be taken at t = H - 84 ns at the latest, which is 7 cycles before the capture
-edge. The guard of 10 cycles leaves 3 cycles of margin.
+A lane holds a start of block for the 2 swap cycles, so up to 2 samples queue behind it. The lane
+then reads one sample every 12.0 ns while the beam delivers one every 12.5 ns, so the queue is gone
+48 samples after the start of block and does not delay the last sample of a 64-sample block.
 
-A beam that becomes lit is drained at edges up to H+2. Its first start of block survives if its
-earliest read comes after that edge, that is t + 36 ns > H + 24 ns, or t later than H - 12 ns.
-The guard of 1 cycle after the capture edge leaves 2 cycles of margin. There is no later limit,
-because a lane waits for the first start of block of its new beam.
+The switch changes at one edge. A sample that the first synchronizer flop takes at edge H-1 or
+earlier leaves the FIFO at edge H+2 at the latest, under the old lane assignment, and a later one
+leaves under the new assignment.
 
-Together, the beams that change at a hop need a gap of 11 clk_core cycles (132 ns) around the
-capture edge, 10 cycles before it and 1 after it.
+A beam that goes dark is read by its lane at edges up to H+2. Its last sample is read even after a
+late resolution if it is stored before edge H-2, that is, if it is taken more than 36.5 ns before
+the capture edge. The interface therefore asks for 4 cycles (48 ns), which leaves 11.5 ns over that
+limit. Until this derivation the guard was 10 cycles, and the earlier estimate of 7 cycles had
+counted a backlog of 2 samples that has cleared long before a block's last sample. The simulator
+takes every synchronizer input at the first edge, which puts the limit at 24.5 ns. The ``hops`` run measured it: a last sample taken
+24.55 ns before the capture edge was read, and one taken 24.05 ns before it was lost, with the loss
+in the saved context and in ``PARTIAL_SYMBOLS`` as predicted.
+
+A beam that becomes lit is drained at edges up to H+2. Its first start of block survives if the
+first synchronizer flop takes it at edge H or later, which holds for a start of block taken later
+than H - 24.5 ns, and a late resolution only delays it. The guard of 1 cycle after the capture edge
+leaves 36.5 ns, 3 cycles, of margin. The ``hops`` run measured the same edge: a start of block taken
+24.55 ns before the capture edge was drained with its block, and one taken 24.05 ns before it was
+kept. There is no later limit, because a lane waits for the first start of block of its new beam.
+
+Together, the guards keep the beams that change at a hop out of 5 clk_core cycles (60 ns) around
+the capture edge, 4 cycles before it and 1 after it.
 
 Lane clocks
 -----------
