@@ -126,8 +126,15 @@ Own checks
   a start of block read with no block open is a restore that meets no active context, and it reports how close
   a hop's marker came to a save. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop
   keeps the expected tag, or whose start of block leaves no block open.
-- ``make check-floorplan``: utilization, keep-outs, pin sides, macro orientation, chains and routing layers of
-  the placed design. It fails on a floorplan with a flipped macro row.
+- ``make check-floorplan``: the fixed outline, utilization, keep-outs, pin sides, macro orientation, chains and
+  routing layers of the placed design. It fails on a floorplan with a flipped macro row.
+- ``make skew-schedule``: the skew schedule's table from the routed layout, with each group's clock latency at
+  ss and ff and the slack of the paths that each offset would move. It fails on a group without a sink, a
+  missing SPEF or a missing slack, and on a schedule whose bank pattern matches nothing.
+- ``make handoff``: builds the hand-off views and reads every one back in fresh timer sessions, failing on a
+  name that the SDC or SPEF reader does not find, an unconstrained endpoint, a loaded net without parasitics, a
+  command that is not plain SDC, or a view that does not load. It fails on a functional SDC with a misspelled
+  port (``make handoff-case``).
 
 Known gaps
 ----------
