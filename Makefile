@@ -172,7 +172,7 @@ skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
 	$(call must_fail,tests/cases/skew_schedule_unmatched.tcl,SCHEDULE=tests/cases/skew_schedule_unmatched.tcl \
 		TABLE=$(CHECKS_DIR)/skew_schedule_case.rst WORK=$(CHECKS_DIR)/skew_schedule_case $(SKEW_SCHEDULE_TABLE))
 
-# every stage from a clean checkout to the GDS, then the whole sign-off and the project's own checks
+# every stage from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule
 .PHONY: signoff
 signoff:
 	$(MAKE) clean
@@ -182,6 +182,7 @@ signoff:
 	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
 	$(MAKE) check-floorplan
+	$(MAKE) skew-schedule
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(MACRO_VIEWS) $(SIGNOFF_DIR)
