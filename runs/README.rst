@@ -21,7 +21,11 @@ Records
 - ``first_route.rst``: clock trees, the skew schedule, routing, the sign-off findings fed back into the flow,
   and the north macro row.
 - ``first_signoff.rst``: the first whole sign-off run.
-- ``final_signoff.rst``: the whole sign-off run that passed, recorded in ``signoff.csv``.
+- ``final_signoff.rst``: the whole sign-off run that passed first.
+- ``clock_tree_margin.rst``: clk_core's insertion delay taken apart stage by stage, the candidates judged, and
+  the inverter trees that gave it margin.
+- ``closure_signoff.rst``: the whole sign-off run of the fixed outline, the balanced scan chains and the new
+  clock trees, with the worst path of each clock group; recorded in ``signoff.csv``.
 
 Run times
 ---------

@@ -9,3 +9,6 @@ first_route,a1f1c5b,3,ECO,59408,11620,675831,2718.6 x 1719.0,50.1,0.79,0.00,0.11
 trial1,27c41f7,3,sign-off,44178,11616,675883,2718.6 x 1719.0,50.1,1.285,0.00,0.130,0,3 DRC and 6 router markers,first_signoff.rst
 north_shift,9949b57,3,ECO,,11620,,2718.6 x 1719.0,50.1,0.49,0.00,0.138,0,0 router markers,first_route.rst
 final,8d3f459,3,sign-off,44348,11620,679061,2718.6 x 1719.0,50.2,0.481,0.00,0.128,0,0,final_signoff.rst
+layout_b,f35d8e1,3,ECO,,11620,,2718.6 x 1719.0,50.0,0.381 (flow),0.00,0.145 (flow),0,0 router markers,clock_tree_margin.rst
+layout_c_ports,dbe650d,3,ECO,,11620,,2718.6 x 1719.0,,0.521 (flow),0.00,0.144 (flow),0,0 router markers,clock_tree_margin.rst
+closure,6a765a5,3,sign-off,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,closure_signoff.rst
