@@ -1,9 +1,110 @@
 Integration notes
 =================
 
-``muscatine_bhs`` is delivered as a hard block for the payload die. This note lists what the
-chip must provide and what it receives. The ports, registers and protocols are specified in
-the interface specification.
+``muscatine_bhs`` is delivered as a hard block for the payload die. These notes give what chip integration
+needs to place, supply, clock, route over and test the block. The ports, registers, protocols and reset rules
+are specified in the interface specification. Every figure below names the run that measured it. Run
+``closure`` is the whole sign-off run of the released layout, and ``make handoff`` is the hand-off read-back
+of the same layout.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the routed database into ``build/handoff`` and then reads each one
+back in fresh timer sessions. The read-back fails on a name that the SDC or SPEF reader does not find, an
+unconstrained endpoint, a loaded net without parasitics, a command that is not plain SDC, or a view that does
+not load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - View
+     - Corners and modes
+     - Rests on
+   * - ``muscatine_bhs.gds``
+     - all
+     - The routed block, merged with the kit's cell and SRAM layouts.
+   * - ``muscatine_bhs.lef``
+     - all
+     - The routed database. Geometry only, written with the ss session.
+   * - ``muscatine_bhs_<corner>.lib``
+     - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95, func mode only
+     - Each corner's own timing with the functional constraints without the port drivers, written in a session
+       that has only that corner loaded. The SRAM arcs inside rest on the macros' typical view.
+   * - ``muscatine_bhs.v``
+     - all
+     - The routed netlist with the eight scan chains, physical cells included.
+   * - ``muscatine_bhs_<corner>.spef``
+     - ss (max RC), tt (nominal RC), ff (min RC)
+     - The kit's extraction rules for each corner.
+   * - ``muscatine_bhs_func.sdc``, ``muscatine_bhs_shift.sdc``
+     - one file a mode, valid at every corner with propagated clocks
+     - Plain SDC written by the timer from the routed database. Each port delay counts from the clock arrival
+       at a named register (``-reference_pin``), the one nearest the mean arrival of its clock. Every timing
+       exception carries its written reason as a comment.
+
+The SRAM macros have a typical view only, which stands in at the slow and fast corners with twice the cells'
+derate (10%), so every timing view of the block and every timing figure below is an estimate.
+
+Outline and pins
+----------------
+
+The block is 2,738.84 x 1,740.80 um, with a core of 2,718.60 x 1,719.04 um 10.12 um and 10.88 um inside the die
+edges. The outline is fixed. The macros stand in two rows along the south and north core edges (the
+specification's floorplan chapter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Edge
+     - Layer
+     - Pins
+   * - west
+     - met3
+     - ``beam_*``, ``clk_chan``, ``rst_chan_n``, along the band between the macro rows
+   * - east
+     - met3
+     - ``sym_*``, along the band between the macro rows
+   * - south
+     - met2
+     - ``ahb_*``, ``hop_strobe``, ``scan_*``, ``clk_scan``, ``hclk``, ``hresetn``, ``clk_core``,
+       ``rst_core_n``, in the gap between the south context bank and its lane buffers
+
+The abstract's ports also carry the short via and wire shapes that join each pin inside the block. Signals are
+routed on met1 to met4. Met5 holds only the supply straps, and the abstract blocks met5 over the whole core, so
+the chip routes nothing over the block and joins its supply to the straps from met5 or above.
+
+Power
+-----
+
+The supply pins are the met5 straps ``VPWR`` and ``VGND``, 1.6 um wide at a pitch of 27.2 um, which run east
+to west across the core. They join met4 straps (1.6 um at a pitch of 27.6 um) and the met1 rails below, and
+run on over the SRAMs to the macros' met4 ``vccd1`` and ``vssd1`` pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Value
+     - Run
+   * - Power in the workload run, typical corner
+     - 143.0 mW
+     - ``closure``
+   * - of which in the SRAMs
+     - 60.6 mW
+     - ``closure``
+   * - Static IR drop of the block's own grid, VPWR and VGND, fed over every met5 strap
+     - 0.046% (0.82 mV) on VPWR, 0.041% (0.75 mV) on VGND
+     - ``closure``
+
+The requirements allow 3% of static IR drop in all. Fed with ideal supplies over every met5 strap, the block's
+own grid takes 0.046%, about 1.5% of that budget, so the chip's grid and bumps may take the rest. The figure
+holds only where the chip feeds all 63 straps of each net; fewer feed points raise the block's share, and that
+case was not analysed. The figure rests on the workload's activity and on
+5 mW for each SRAM macro where the macro view gives nothing.
 
 Clocks
 ------
@@ -28,27 +129,44 @@ Clocks
      - 50.0 ns
      - Test pin. Scan shift only.
 
-The functional clocks are asynchronous to each other, and the block needs no phase relation
-between them. The restore path and the lane-buffer read path use half a clk_core period, and
-they are timed with a 50% duty cycle. The duty-cycle error of clk_core at the block pin must
-therefore be given to the block owner so that it can be added to the clock uncertainty.
+The functional clocks are asynchronous to each other, and the block needs no phase relation between them. The
+insertion delay of each clock from its pin to the register clock pins, late arrival with the constraints'
+derates, from the hand-off read-back:
 
-The block's clk_core insertion delay is at most 4.0 ns, scheduled offsets included. Its port
-timing is given in the block's Liberty views relative to the clock pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-Resets
-------
+   * - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_core``
+     - 3.497 (3.374 to 3.633)
+     - 1.917 (1.854 to 1.989)
+     - 1.289 (1.241 to 1.329)
+   * - ``clk_chan``
+     - 2.409 (2.384 to 2.437)
+     - 1.367 (1.352 to 1.385)
+     - 0.943 (0.933 to 0.956)
+   * - ``hclk``
+     - 1.379 (1.374 to 1.387)
+     - 0.771 (0.767 to 0.776)
+     - 0.524 (0.520 to 0.528)
+   * - ``clk_scan`` (shift)
+     - 4.552 (4.282 to 4.749)
+     - 2.495 (2.350 to 2.643)
+     - 1.664 (1.558 to 1.779)
 
-``rst_core_n`` and ``rst_chan_n`` may be asserted and released at any time, and the block
-synchronizes their release. ``hresetn`` may be asserted at any time and must be released
-synchronously to hclk, as AHB-Lite requires. Each reset must be held for its minimum length with
-every clock running, and the minimum lengths are given in the interface specification. At power-up all three
-are asserted. The context banks are not reset, so software writes every packet's context before
-its first block. After ``rst_core_n`` software writes the plan and any context that a lane held
-again.
+Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them on the released
+layout. The chip's tree balances to the mean. The clk_core figures include the SRAM clock pins, and clk_scan
+reaches every register through the clock muxes.
 
-``rst_core_n`` clears ``sym_valid`` asynchronously. A sink that is not reset with the block must
-discard a symbol whose last beat it has not received.
+The SRAMs give their read data after the falling edge of clk_core, so the restore path and the lane-buffer
+read path take half a period and are timed with a 50% duty cycle. No path is captured at the falling edge. The
+worst path launched at it (context-bank read data into the engine's read register) keeps 1.65 ns of setup slack
+at ss in run ``closure``, so the low phase of clk_core at the block pin must be at least 4.4 ns, a high phase of
+at most 7.6 ns (63%). The chip must hold clk_core's duty-cycle error within that.
 
 Port timing
 -----------
@@ -80,67 +198,58 @@ Port timing
      - Set by the shift constraints.
 
 Delays count from the mean clock arrival at the block's registers. The block is constrained with a
-``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe
-and the beams that change at a hop must keep the guard times of the interface specification, and the sink
-must take at least 97% of the stream's cycles when four lanes run at full rate (73% at the three lanes
-that the first synthesis chose).
+``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe and the beams
+that change at a hop must keep the guard times of the interface specification, and the sink must take at least
+73% of the stream's cycles when the three lanes run at full rate.
 
-Hand-off views
---------------
+Resets
+------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 26 74
+``rst_core_n`` and ``rst_chan_n`` may be asserted and released at any time, and the block synchronizes their
+release. ``hresetn`` may be asserted at any time and must be released synchronously to hclk, as AHB-Lite
+requires. Each reset must be held for its minimum length with every clock running, as the interface
+specification gives them. At power-up all three are asserted. The context banks are not reset, so software
+writes every packet's context before its first block. After ``rst_core_n`` software writes the plan and any
+context that a lane held again.
 
-   * - View
-     - Content
-   * - GDS
-     - The routed block, merged with the standard cells and the SRAM macros.
-   * - LEF
-     - Abstract with pins, obstructions on met1 to met4 and the met5 supply straps.
-   * - Liberty
-     - One view per corner, ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written from that
-       corner's timing alone.
-   * - Netlist
-     - The routed Verilog netlist with scan chains stitched.
-   * - SPEF
-     - Parasitics for the max, nominal and min RC corners.
-   * - SDC
-     - One file per mode, func and shift.
-
-``make handoff`` builds every view from the repository into ``build/handoff``. Each Liberty view is written in
-a session that has only its own corner loaded, from the functional SDC without the port drivers, so the
-drivers are not counted into the block's arcs.
-
-Power
------
-
-The supply pins are the met5 straps ``VPWR`` and ``VGND``, which run horizontally across the
-block. The chip's grid connects to them on met5 or from above. The block keeps its own static IR
-drop within 3% on VPWR and on VGND. Drops of the levels add, so the chip's own grid must keep its
-drop to these straps within the rest of the chip budget. Macro power is taken as 5 mW per SRAM
-macro, 40 mW for eight.
+``rst_core_n`` clears ``sym_valid`` asynchronously. A sink that is not reset with the block must discard a
+symbol whose last beat it has not received.
 
 Scan
 ----
 
-``scan_mode`` selects clk_scan on every clock mux, holds every reset released and must be low in
-functional use. ``scan_en`` enables shift in every scan flop and the test enable of every clock
-gate. The eight chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 4 hold clk_core
-flops, chains 5 and 6 clk_chan flops and chain 7 hclk flops. Only the shift mode is constrained, at
-clk_scan. Capture cycles with ``scan_mode`` high and ``scan_en`` low are not timed by either
-mode's constraints, so the test program should run them no faster than clk_scan. Macro contents
-are undefined after a scan test.
+Every flop of the block is a scan flop, in eight chains.
 
-Estimates
----------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20
 
-The following figures are estimates and are replaced as runs give them.
+   * - Ports
+     - Domain
+     - Flops
+   * - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
+     - clk_core
+     - 1,587 each
+   * - ``scan_in[4]``, ``scan_out[4]``
+     - clk_core
+     - 1,584
+   * - ``scan_in[5]``, ``scan_in[6]``, ``scan_out[5]``, ``scan_out[6]``
+     - clk_chan
+     - 1,753 each
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - hclk
+     - 182
 
-* SRAM timing. The macros have typical Liberty only, derated by 10% at the slow corner, so the
-  restore path, the lane-buffer read path and every macro timing in the slow and fast Liberty
-  views of the block rest on that derate.
-* Macro power of 5 mW per macro, used for the IR drop analysis.
-* The block's power of 142 mW in the workload run, of which 60.6 mW in the SRAMs, rests on the
-  macros' typical view and on 5 mW a macro where the view gives nothing.
-* The block's standard-cell power, from the workload run's activity.
+``make scan-shift`` shifts a pattern through every chain of the routed netlist and measures these lengths. A
+pattern load takes 1,753 clk_scan cycles, set by the clk_chan chains.
+
+To shift, hold ``scan_mode`` and ``scan_en`` high and run clk_scan at up to 20 MHz (50 ns). ``scan_mode``
+selects clk_scan on every clock mux and holds every reset released, and ``scan_en`` selects the scan input of
+every flop and opens every clock gate. Data on ``scan_in`` is taken and ``scan_out`` changes at the rising edge
+of clk_scan, with the budgets of the shift constraints. For a capture cycle drop ``scan_en`` with ``scan_mode``
+still high. Capture is not timed by either mode's constraints, so the test program runs it no faster than
+clk_scan. ``scan_mode`` must be low in functional use.
+
+Scan does not test the SRAM arrays. The seven macros are black boxes to the chains, their contents are
+undefined after a scan test, and they need a memory test of their own. The clock muxes' functional inputs and
+the reset synchronizers' raw reset inputs are bypassed in scan mode and are not covered by it either.

@@ -64,21 +64,26 @@ and response is compared at the port. Each run has its own watchdog.
    * - ``reset_random``
      - The reset runs from a random start state of every register and memory.
 
-All twelve runs pass in Verilator, as the sign-off command runs them (run ``final``), in about 14 s of
+All twelve runs pass in Verilator, as the sign-off command runs them (run ``closure``), in about 20 s of
 simulation. The sign-off command also runs them on the synthesized and
 the final netlist from three random starts and from all ones (gatesim).
 
 Coverage and mutants
 --------------------
 
-The whole sign-off run ``final`` (its run record) measured 99.7% of the RTL's lines
-and 99.3% of its branches, and the bench caught 30 of 30 mutants over all modules and 19 of 20 in control logic.
-The survivor is the enable of ``previous_block_open`` in ``bhs_lane.sv`` (mutant 111), which the present bench
-leaves alive as well. The mutant changes what the flag restores only when the first block since a reset or a
-hop is dropped, and the lane then holds no context and expects no tag, so nothing reads it. The mutant proof
-found ``hop_save_pending`` stuck at 0 equivalent (mutant 107). A hop's marker reaches the NCO at least 4
-cycles after the lane's last save is acknowledged, so the flag is never set. The specification's context
-chapter gives both arguments, and the lane checks below assert them on every run.
+The whole sign-off run ``closure`` (its run record) measured 99.7% of the RTL's lines and 99.3% of its
+branches, and the bench caught 29 of 30 mutants over all modules and 19 of 20 in control logic.
+
+- Mutant 29, bit 1 of the arbiter's ``queue_tag`` write stuck at 0, survived because its equivalence proof did
+  not finish in that run, which shared the machine with other work. Run ``final`` and a mutants-only sign-off
+  run on the present bench proved it equivalent, so no test can kill it.
+- Mutant 111, the enable of ``previous_block_open`` in ``bhs_lane.sv``, survived as in run ``final``. It
+  changes what the flag restores only when the first block since a reset or a hop is dropped, and the lane then
+  holds no context and expects no tag, so nothing reads it.
+
+The mutant proof found ``hop_save_pending`` stuck at 0 equivalent (mutant 107). A hop's marker reaches the NCO
+at least 4 cycles after the lane's last save is acknowledged, so the flag is never set. The specification's
+context chapter gives both arguments, and the lane checks below assert them on every run.
 
 An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which the later draw did not pick:
 

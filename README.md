@@ -10,53 +10,60 @@ stream. Packet state is saved to and restored from two context banks, so bursts 
 The first synthesis set `LANES` to 3 (`runs/first_synthesis.rst`), which gives seven SRAM macros and a
 capacity of 242 Msample/s.
 
-![layout](doc/images/layout.png)
+<img src="doc/images/layout.png" alt="layout of the released block" width="480">
 
 The specification is `doc/specification.rst` with its chapters, the ports and registers are in
-`doc/interface.rst`, and the review of the plan is `doc/design_review.rst`.
+`doc/interface.rst`, the hand-off to chip integration is `doc/integration.rst`, the skew schedule is
+`doc/skew_schedule.rst`, and the review of the plan is `doc/design_review.rst`. The tools that build the block,
+with their versions, are in `tools/README.rst`.
 
 ## Status
 
-The RTL is frozen at commit 2c322c4. The figures below come from the runs named in the last column;
-`runs/` keeps the table of runs and a record of each that decided something.
+The RTL is frozen at commit 2c322c4. The layout is built from commit 6a765a5; no later commit changes an input
+of it. The figures below come from the runs named in the last column: `closure` is the whole sign-off run of
+that layout (`runs/closure_signoff.rst`, recorded in `runs/signoff.csv`), `make checks` and `make handoff` are
+the project's own checks on the same layout. `runs/` keeps the table of runs and a record of each run that
+decided something.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty (func / shift) | >= 0 | +0.481 ns / +10.84 ns | final |
-| Hold, ss and ff, 50 ps uncertainty (func, worst at ff) | >= 0 | +0.532 ns (ss), +0.128 ns (ff) | final |
-| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | final |
-| clk_core insertion delay, with offsets | <= 4.0 ns | 4.000 ns worst, 3.861 ns mean | clock-targets on 8d3f459 |
-| Skew among clk_core flops without an offset | <= 0.6 ns | 0.220 ns | clock-targets on 8d3f459 |
-| Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; worst 89 ps off | clock-targets on 8d3f459 |
-| Hold buffers | < 8% of cell area | 1.41% | clock-targets on 8d3f459 |
-| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.2% (final) | check-floorplan, final |
-| Static IR drop, VPWR and VGND, 5 mW a macro | <= 3% | 0.05% (0.82 mV), fed over the met5 pins | final |
-| Block time | 66 cycles | 66 cycles | bench, capacity run |
+| Setup, ss_100C_1v60, 5% OCV, 0.36 ns uncertainty (func / shift) | >= 0 | +0.320 ns / +10.71 ns | closure |
+| Hold, ss and ff, 50 ps uncertainty (func, worst at ff) | >= 0 | +0.562 ns (ss), +0.132 ns (ff) | closure |
+| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | closure |
+| clk_core insertion delay, with offsets | <= 4.0 ns (3.8 ns aimed) | 3.630 ns worst, 3.496 ns mean | make checks |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.210 ns | make checks |
+| Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; worst pin 126 ps off | make checks |
+| Hold buffers | < 8% of cell area | 1.08% | make checks |
+| Die area (locked goal) | <= 4,768,000 um2 | 4,767,773 um2 (2,738.84 x 1,740.80 um, fixed) | closure |
+| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.4% (final) | check-floorplan, closure |
+| Static IR drop, VPWR and VGND, 5 mW a macro | <= 3% | 0.046% (0.82 mV), fed over the met5 pins | closure |
+| Block time | 66 cycles | 66 cycles | closure, capacity run |
 | Swap, grant to loaded shadow | <= 4 cycles | 2 cycles (edge g+2) | bench, swap model |
-| Throughput | 323 Msample/s at 4 lanes | 242 Msample/s at 3 lanes | bench, capacity run |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | final |
-| Mutants, all / control | >= 85% / >= 70% | 100% / 95% | final |
-| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | final |
-| Cells (planned 36,000; locked limit 72,000) | <= 108,000 synthesized | 44,739 synthesized, 44,348 logic | final |
+| Throughput (locked goal) | >= 242 Msample/s at 3 lanes | 242 Msample/s | closure, capacity run |
+| Longest scan chain | balanced by domain | 1,753 flops (5 x 1,584 to 1,587 clk_core, 2 x 1,753 clk_chan, 182 hclk) | make checks |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | closure |
+| Mutants, all / control | >= 85% / >= 70% | 96.7% / 95% | closure |
+| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | closure |
+| Cells (planned 36,000; locked limit 72,000) | <= 108,000 synthesized | 44,739 synthesized, 44,348 logic | closure |
+| Power, workload run at tt | reported | 143.0 mW, 60.6 mW of it in the SRAMs | closure |
 
-Run `final` is the whole sign-off run of the layout built from commit 8d3f459 (RTL frozen at 2c322c4),
-recorded with `--record` in `runs/signoff.csv`; `clock-targets` is `make checks` on the same layout.
-Figures that rest on the SRAMs, which have typical Liberty only, are estimates.
+Figures that rest on the SRAMs, which have typical Liberty only, are estimates: every slack through a macro,
+the power and the IR drop.
 
-**Signed off.** Run `final` gave `SIGNOFF PASS muscatine_bhs: 29 passed`. `make signoff` on a clean
-checkout of commit 8d3f459, with the recorded `runs/signoff.csv` added, rebuilt every stage to the GDS
-(a final DEF byte-identical to run `final`'s), gave `SIGNOFF PASS muscatine_bhs: 30 passed` including the
-record check, and the project's own checks passed. `signoff/pending` is empty, so it is not committed.
+**Signed off.** Run `closure` gave `SIGNOFF PASS muscatine_bhs: 29 passed`, with both locked goals, and the
+project's own checks passed on the same layout. `signoff/pending` is empty, so it is not committed.
 
 Open points, none of them a failing check:
 
 - The sizing rule set three lanes, so throughput is 242 Msample/s, not the 323 Msample/s of the planned four
   lanes, and the north macro row has an empty slot.
-- The clk_core insertion delay sits at its 4.0 ns limit and has moved between 3.85 and 4.20 ns across
-  placements, so any layout change must pass `make checks` again.
+- The tree builder's clk_core latency moves by several tenths of a ns with the placement, and the flow keeps
+  the earliest of four trees; any layout change must pass `make checks` again. The lane-buffer macros' worst
+  clock pin lies 126 ps from the mean, against 150 ps allowed.
 - Both scheduled clock offsets are zero; the method of applying offsets has been shown only for zero.
 - The locked limits plan 72,000 cells, twice the 36,000 of the requirements; it loosens only the size bar.
-- Known gaps of verification are listed in `doc/verification.rst`.
+- Known gaps of verification are listed in `doc/verification.rst`, among them two pieces of lane logic that no
+  test can reach and that the lane checks assert never act.
 
 ## Building
 
@@ -65,8 +72,9 @@ Open points, none of them a failing check:
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design, the floorplan and scan check with its failing case, and the four-state reset check with its failing case |
 | `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `gds` | the flow stage by stage, each from the database of the one before, under `build/` |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
-| `make signoff` | every stage from a clean checkout to the GDS, the whole sign-off run and the project's own checks |
-| `make checks` | the project's own checks (clock targets, scan shift through every chain, four-state reset check) and their failing cases |
+| `make signoff` | every stage from a clean checkout to the GDS, the hand-off views with their read-back, the whole sign-off run, the project's own checks and the skew schedule table |
+| `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, stand-alone SDC per mode), read back in fresh timer sessions |
+| `make checks` | the project's own checks (four-state reset check, scan shift through every chain, clock targets, lane checks) and their failing cases |
 | `make units` | the unit benches |
 | `make model` | the Murphi models of the context protocol (outside CI) |
 
