@@ -10,6 +10,8 @@ REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klay
 check-tools:
 	@missing=""; for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
 	if [ -n "$$missing" ]; then echo "missing tools:$$missing"; exit 1; fi; echo "tools: $(REQUIRED_TOOLS)"
+	@test -d "$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd" || { echo "PDK_ROOT does not hold sky130A"; exit 1; }
+	@test -f "$(FLOW_HOME)/platforms/sky130hd/setRC.tcl" || { echo "FLOW_HOME does not hold the sky130hd platform"; exit 1; }
 
 KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
