@@ -80,8 +80,9 @@ Open points, none of them a failing check:
 
 Required tools: the sign-off command `signoff` (1.6d), the synthesis, layout, equivalence and four-state
 simulation tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Magic and Netgen (run by the
-sign-off command), the sky130A kit under `$PDK_ROOT`, and rumur for `make model`. `make check-tools`
-names any that is missing, and `make ci` runs it first. `.ci/run` installs make, Tcl and Python from Debian's
+sign-off command), the sky130A kit under `$PDK_ROOT`, OpenROAD's flow folder under `$FLOW_HOME` (for the
+sky130hd platform's RC settings, tracks and KLayout technology), and rumur for `make model`. `make
+check-tools` names any that is missing, and `make ci` runs it first. `.ci/run` installs make, Tcl and Python from Debian's
 packages.
 
 ## Layout of the repository
