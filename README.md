@@ -67,6 +67,15 @@ Open points, none of them a failing check:
 
 ## Building
 
+From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME` set:
+
+1. `make check-tools` lists the tools and fails on any that is missing.
+2. `make ci` runs the test command, in about 10 minutes.
+3. `make signoff` rebuilds every result from the committed files: synthesis, every layout stage, the GDS, the
+   pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It takes about
+   an hour on four threads and up to 30 GB of memory, and writes under `build/`, which may be a link to a
+   folder elsewhere.
+
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design, the floorplan and scan check with its failing case, and the four-state reset check with its failing case |
