@@ -26,6 +26,7 @@ Records
   the inverter trees that gave it margin.
 - ``closure_signoff.rst``: the whole sign-off run of the fixed outline, the balanced scan chains and the new
   clock trees, with the worst path of each clock group; recorded in ``signoff.csv``.
+- ``release_1_0.rst``: the release run and the clean build of release 1.0.
 
 Run times
 ---------
@@ -44,3 +45,6 @@ early sign-off, both modes               67 s
 floorplan check, and its failing case    46 s
 testbench (sign-off's bench runs)        35 s
 =======================================  ====
+
+Release 1.0 from a clean clone on four threads: ``make ci`` took 10 minutes 41 seconds, and ``make signoff``
+50 minutes, of which about six for synthesis, layout and the GDS and 28 for the whole sign-off run.

@@ -12,3 +12,5 @@ final,8d3f459,3,sign-off,44348,11620,679061,2718.6 x 1719.0,50.2,0.481,0.00,0.12
 layout_b,f35d8e1,3,ECO,,11620,,2718.6 x 1719.0,50.0,0.381 (flow),0.00,0.145 (flow),0,0 router markers,clock_tree_margin.rst
 layout_c_ports,dbe650d,3,ECO,,11620,,2718.6 x 1719.0,,0.521 (flow),0.00,0.144 (flow),0,0 router markers,clock_tree_margin.rst
 closure,6a765a5,3,sign-off,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,closure_signoff.rst
+release,e709b1e,3,sign-off --release,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst
+release_clean,e709b1e (clean clone),3,make signoff,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst

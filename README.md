@@ -51,7 +51,10 @@ Figures that rest on the SRAMs, which have typical Liberty only, are estimates: 
 the power and the IR drop.
 
 **Signed off.** Run `closure` gave `SIGNOFF PASS muscatine_bhs: 29 passed`, with both locked goals, and the
-project's own checks passed on the same layout. `signoff/pending` is empty, so it is not committed.
+project's own checks passed on the same layout. `signoff run --release` on that layout gave `SIGNOFF PASS
+muscatine_bhs: 30 passed`, and `make signoff` on a clean clone of the release commit rebuilt a byte-identical
+final DEF and gave the same verdict, with the own checks passing (`runs/release_1_0.rst`). `signoff/pending` is
+empty, so it is not committed.
 
 Open points, none of them a failing check:
 
@@ -65,6 +68,15 @@ Open points, none of them a failing check:
 - Known gaps of verification are listed in `doc/verification.rst`, among them two pieces of lane logic that no
   test can reach and that the lane checks assert never act.
 
+## Releases
+
+| Release | Commit | Status | Open |
+|---|---|---|---|
+| 1.0 | e709b1e (layout built from 6a765a5, RTL frozen at 2c322c4) | signed off: `signoff run --release` and a clean `make signoff` both gave SIGNOFF PASS | the open points above; the SRAM timing, power and IR figures are estimates on typical-only views |
+
+The release record is `runs/release_1_0.rst`, and `make handoff` builds the views that chip integration takes,
+as `doc/integration.rst` describes.
+
 ## Building
 
 From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME` set:
@@ -72,9 +84,9 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
 1. `make check-tools` lists the tools and fails on any that is missing.
 2. `make ci` runs the test command, in about 10 minutes.
 3. `make signoff` rebuilds every result from the committed files: synthesis, every layout stage, the GDS, the
-   pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It takes about
-   an hour on four threads and up to 30 GB of memory, and writes under `build/`, which may be a link to a
-   folder elsewhere.
+   pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It took 50
+   minutes on four threads for release 1.0 and needs up to 30 GB of memory. It writes under `build/`, which may
+   be a link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
