@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 netlist=$1
 chains=$2
 case_file=$3
-work=$root/build/checks/scan_shift${case_file:+_$(basename "$case_file" .sed)}
+work=${CHECKS_DIR:-$root/build/checks}/scan_shift${case_file:+_$(basename "$case_file" .sed)}
 cd "$root"
 for input in "$netlist" "$chains" $case_file; do
   [ -r "$input" ] || { echo "scan_shift: FAIL, cannot read $input"; exit 1; }

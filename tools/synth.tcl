@@ -33,7 +33,14 @@ set_design_rules -same_polarity
 # units stay apart only for counting; logic is still optimized across their borders
 set_keep_hierarchy -all -across
 
-read_rtl -top $top $sources
+# the level's defines, such as the derivative's lane count
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines $sources
 link_design $top
 
 # clock muxes and lane clock gates are placed by hand in the RTL

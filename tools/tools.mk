@@ -17,7 +17,7 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_
 
 # $(call synthesize,netlist,stages,reports,log)
 define synthesize
-$(SYNTH_TOOL) tools/synth.tcl $(TOP) $(1) $(2) $(3) constraints/func.sdc $(MACRO_VIEWS) $(RTL_FILES) > $(4) 2>&1 \
+RTL_DEFINES="$(RTL_DEFINES)" $(SYNTH_TOOL) tools/synth.tcl $(TOP) $(1) $(2) $(3) constraints/func.sdc $(MACRO_VIEWS) $(RTL_FILES) > $(4) 2>&1 \
 	|| (tail -30 $(4); exit 1)
 endef
 
@@ -28,7 +28,7 @@ endef
 
 # equivalence of the placed netlist with the RTL; scan_out leaves both, since the RTL only ties it low, and scan_en
 # is held low, so that every scan flop takes its functional input
-EQUIV_DIR := $(BUILD)/eqcheck
+EQUIV_DIR := $(LEVEL_BUILD)/eqcheck
 EQUIV_NETLIST := $(PNR_DIR)/3_place.v
 EQUIV_BUDGET_S := 900
 
@@ -36,7 +36,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(RTL_FILES) $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/inputs
 	$(SYNTH_TOOL) ref --top $(TOP) --lib $(KIT_LIB) $(addprefix --lib ,$(filter %.lib,$(VIEW_FILES))) \
-		--all-boxes --remove-port scan_out --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES) \
+		--all-boxes --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
 	sed -e '/^\s*scan_out,\s*$$/d' -e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/net.v

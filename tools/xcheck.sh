@@ -4,13 +4,15 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 case_file=$1
-work=$root/build/checks/xcheck${case_file:+_$(basename "$case_file" .sed)}
+work=${CHECKS_DIR:-$root/build/checks}/xcheck${case_file:+_$(basename "$case_file" .sed)}
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+design=${DESIGN:-designs/muscatine_bhs.json}
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+defines=$(python3 -c "import json; print(' '.join('-D' + d for d in json.load(open('$design')).get('defines') or []))")
 if [ -n "$case_file" ]; then
   target=$(sed -n 's/^# file: //p' "$case_file")
   sed -f "$case_file" "$target" > "$work/$(basename "$target")"
@@ -21,6 +23,7 @@ fi
 {
   echo "-DFUNCTIONAL"
   echo "-DUNIT_DELAY="
+  for define in $defines; do echo "$define"; done
   echo "-nospecify"
   echo "$kit/primitives.v"
   echo "$kit/sky130_fd_sc_hd.v"
