@@ -1,19 +1,28 @@
+# one level a call: make LEVEL=muscatine_bhs4 place; targets named for every level run each level in turn
+LEVELS := muscatine_bhs muscatine_bhs4
+LEVEL ?= muscatine_bhs
 TOP := muscatine_bhs
 BUILD := build
-SYNTH_DIR := $(BUILD)/synth
-PNR_DIR := $(BUILD)/pnr
+DESIGN := designs/$(LEVEL).json
+CONFIG := signoff/$(LEVEL).toml
+LEVEL_BUILD := $(BUILD)/$(LEVEL)
+SYNTH_DIR := $(LEVEL_BUILD)/synth
+PNR_DIR := $(LEVEL_BUILD)/pnr
+SIGNOFF_DIR := $(LEVEL_BUILD)/signoff
 MACRO_VIEWS := $(BUILD)/lib
-SIGNOFF_DIR := $(BUILD)/signoff
-CONFIG := signoff/muscatine_bhs.toml
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_DEFINES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)')).get('defines') or []))")
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 MACROS := sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
 MACRO_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-export MACRO_VIEWS PNR_DIR SYNTH_NETLIST
+# the level's pictures, skew schedule and its table
+include flow/$(LEVEL)/level.mk
+
+export LEVEL DESIGN MACRO_VIEWS PNR_DIR SYNTH_NETLIST CHECKS_DIR
 
 include tools/tools.mk
-include flow/post_place.mk
+include flow/stages.mk
 
 .PHONY: all views synth floorplan global place equivalence early bench check-floorplan check-floorplan-case ci clean
 
@@ -27,7 +36,7 @@ $(MACRO_VIEWS)/%.lef $(MACRO_VIEWS)/%_TT_1p8V_25C.lib: scripts/macro_views.tcl
 
 # synthesis
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl $(VIEW_FILES)
+$(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) constraints/func.sdc tools/synth.tcl $(VIEW_FILES)
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$@,$(SYNTH_DIR)/stages,$(SYNTH_DIR)/reports,$(SYNTH_DIR)/synth.log)
@@ -35,20 +44,20 @@ $(SYNTH_NETLIST): $(RTL_FILES) design.json constraints/func.sdc tools/synth.tcl 
 	cat $(SYNTH_DIR)/reports/units.txt
 
 # layout stages, each from the database of the one before
-FLOW_COMMON := flow/config.tcl flow/setup.tcl constraints/func.sdc
+FLOW_COMMON := flow/$(LEVEL)/setup.tcl flow/lib/common.tcl constraints/func.sdc
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan_swap.tcl
 	mkdir -p $(PNR_DIR)
-	$(call layout,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+	$(call layout,flow/$(LEVEL)/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 
 global: $(PNR_DIR)/2_global.odb
-$(PNR_DIR)/2_global.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl
-	$(call layout,flow/global_place.tcl,$(PNR_DIR)/2_global.log)
+$(PNR_DIR)/2_global.odb: $(PNR_DIR)/1_floorplan.odb $(FLOW_COMMON) flow/lib/global_place.tcl flow/lib/scan_stitch.tcl
+	$(call layout,flow/lib/global_place.tcl,$(PNR_DIR)/2_global.log)
 
 place: $(PNR_DIR)/3_place.odb
-$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_global.odb $(FLOW_COMMON) flow/place.tcl
-	$(call layout,flow/place.tcl,$(PNR_DIR)/3_place.log)
+$(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_global.odb $(FLOW_COMMON) flow/lib/place.tcl $(PLACE_EXTRA)
+	$(call layout,flow/lib/place.tcl,$(PNR_DIR)/3_place.log)
 	grep -h "slack\|tns" $(PNR_DIR)/reports/3_place_setup.txt | head -3
 
 $(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
@@ -65,7 +74,7 @@ bench:
 	signoff run -j $(THREADS) $(CONFIG) --only design,bench --out $(SIGNOFF_DIR)/bench
 
 # floorplan and scan targets of the placed design, and the case that must fail
-CHECK_FLOORPLAN := PLACED_DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/config.tcl \
+CHECK_FLOORPLAN := PLACED_DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/$(LEVEL)/setup.tcl \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/3_place.def
@@ -80,8 +89,13 @@ check-floorplan-case: $(PNR_DIR)/3_place.def
 	grep -q "$$(sed -n 's/^# expect: //p' tests/cases/floorplan_flipped.tcl)" $(PNR_DIR)/check_floorplan_case.log \
 		|| (echo "the check failed for another reason"; exit 1)
 
+# the test command: every level in turn
+.PHONY: ci-level
 ci: check-tools views
-	signoff run -j $(THREADS) $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_DIR)/ci
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
+
+ci-level:
+	signoff run -j $(THREADS) $(CONFIG) --only $(CI_GROUPS) --out $(SIGNOFF_DIR)/ci
 	$(MAKE) place
 	$(MAKE) equivalence
 	$(MAKE) early
@@ -111,12 +125,11 @@ units:
 	sh tests/unit/run_output_side.sh
 
 # the project's own checks of targets that sign-off does not measure, and the cases that must fail
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR := $(LEVEL_BUILD)/checks
 SCAN_NETLIST := $(PNR_DIR)/final.v
 SCAN_CHAINS := $(PNR_DIR)/scan_chains.txt
 CLOCK_DEF := $(PNR_DIR)/final.def
 CLOCK_SPEF := $(PNR_DIR)/7_eco_slow.spef
-SKEW_SCHEDULE := constraints/skew_schedule.tcl
 CLOCK_TARGETS = DEF=$(CLOCK_DEF) SPEF=$(CLOCK_SPEF) SCHEDULE=$(SKEW_SCHEDULE) openroad -exit -no_init -no_splash scripts/clock_targets.tcl
 
 # $(call must_fail,case,command): the command fails, and its output has a line that matches the case's "# expect:"
@@ -156,7 +169,6 @@ lane-checks-case:
 	$(call must_fail,tests/cases/lane_block_never_open.sed,sh tests/lane_checks.sh tests/cases/lane_block_never_open.sed)
 
 # skew schedule table from the routed layout, one corner a session, and the case that must fail
-SKEW_TABLE := doc/skew_schedule_table.rst
 SKEW_SPEFS := $(PNR_DIR)/7_eco_slow.spef $(PNR_DIR)/7_eco_fast.spef
 SKEW_SCHEDULE_TABLE = DEF=$(CLOCK_DEF) SLOW_SPEF=$(PNR_DIR)/7_eco_slow.spef FAST_SPEF=$(PNR_DIR)/7_eco_fast.spef \
 	openroad -exit -no_init -no_splash scripts/skew_schedule_table.tcl
@@ -172,9 +184,13 @@ skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
 	$(call must_fail,tests/cases/skew_schedule_unmatched.tcl,SCHEDULE=tests/cases/skew_schedule_unmatched.tcl \
 		TABLE=$(CHECKS_DIR)/skew_schedule_case.rst WORK=$(CHECKS_DIR)/skew_schedule_case $(SKEW_SCHEDULE_TABLE))
 
-# every stage from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule
-.PHONY: signoff
+# every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule
+.PHONY: signoff signoff-level
 signoff:
+	rm -rf $(MACRO_VIEWS)
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
+
+signoff-level:
 	$(MAKE) clean
 	$(MAKE) gds
 	$(MAKE) pictures
@@ -185,4 +201,4 @@ signoff:
 	$(MAKE) skew-schedule
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(MACRO_VIEWS) $(SIGNOFF_DIR)
+	rm -rf $(LEVEL_BUILD)

@@ -103,7 +103,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/config.tcl",
+    "config": "flow/muscatine_bhs/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]

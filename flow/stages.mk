@@ -1,6 +1,5 @@
 # stages after placement, each from the database of the one before; included by the Makefile after tools/tools.mk
-POST_PLACE_COMMON := $(FLOW_COMMON) flow/corners.tcl
-IMAGES := doc/images
+POST_PLACE_COMMON := $(FLOW_COMMON) flow/lib/corners.tcl
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 GDS_LEFS := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -10,18 +9,18 @@ GDS_LAYOUTS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach mac
 .PHONY: cts route finish eco gds pictures
 
 cts: $(PNR_DIR)/4_cts.odb
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(POST_PLACE_COMMON) flow/cts.tcl constraints/skew_schedule.tcl
-	$(call layout,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/clock.tcl $(SKEW_SCHEDULE) $(CLOCK_EXTRA)
+	$(call layout,flow/$(LEVEL)/clock.tcl,$(PNR_DIR)/4_cts.log)
 	cat $(PNR_DIR)/reports/4_cts_skew.txt $(PNR_DIR)/reports/4_cts_corners.txt
 
 route: $(PNR_DIR)/5_route.odb
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(POST_PLACE_COMMON) flow/route.tcl
-	$(call layout,flow/route.tcl,$(PNR_DIR)/5_route.log)
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(POST_PLACE_COMMON) flow/lib/route.tcl
+	$(call layout,flow/lib/route.tcl,$(PNR_DIR)/5_route.log)
 	cat $(PNR_DIR)/reports/5_route_corners.txt
 
 finish: $(PNR_DIR)/6_final.odb
-$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb flow/config.tcl flow/setup.tcl flow/finish.tcl
-	$(call layout,flow/finish.tcl,$(PNR_DIR)/6_final.log)
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/lib/finish.tcl
+	$(call layout,flow/lib/finish.tcl,$(PNR_DIR)/6_final.log)
 
 # antenna pins over their ratio as sign-off reads them, with the platform's LEF views
 ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_init -no_splash scripts/antenna_check.tcl \
@@ -31,13 +30,13 @@ ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_
 # electrical limits leave, the second the antenna pins that the first leaves as sign-off reads them
 # ECO_PARASITICS names a folder of sign-off's SPEF files to repair against, else each round extracts its own
 eco: $(PNR_DIR)/final.def
-$(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) flow/eco.tcl
-	ECO_FROM=6_final ECO_TO=7_1_eco $(call layout,flow/eco.tcl,$(PNR_DIR)/7_1_eco.log)
+$(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/eco.tcl
+	ECO_FROM=6_final ECO_TO=7_1_eco $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_1_eco.log)
 	cat $(PNR_DIR)/reports/7_1_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_1_eco.def,$(PNR_DIR)/7_1_eco_antenna.txt)
 
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) flow/eco.tcl
-	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/eco.tcl,$(PNR_DIR)/7_eco.log)
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/eco.tcl
+	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_eco.log)
 	cat $(PNR_DIR)/reports/7_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_eco.def,$(PNR_DIR)/7_eco_antenna.txt)
 
@@ -60,7 +59,7 @@ $(IMAGES)/layout.png: $(PNR_DIR)/final.def scripts/layout_pictures.tcl
 
 # hand-off views: GDS, abstract LEF, a timing view and SPEF for each corner, the final netlist, and the constraints of
 # each mode as plain SDC; the sessions' logs and files in between go to work/
-HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_DIR := $(LEVEL_BUILD)/handoff
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 .PHONY: handoff handoff-readback handoff-case
@@ -69,10 +68,10 @@ handoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.v
 	mkdir -p $(HANDOFF_DIR)/work
 	for corner in $(HANDOFF_CORNERS); do \
 		CORNER=$$corner HANDOFF_DIR=$(HANDOFF_DIR) \
-			$(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log) || exit 1; \
+			$(call layout,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/$$corner.log) || exit 1; \
 	done
 	for mode in $(HANDOFF_MODES); do \
-		MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.log) || exit 1; \
+		MODE=$$mode HANDOFF_DIR=$(HANDOFF_DIR) $(call layout,flow/lib/handoff.tcl,$(HANDOFF_DIR)/work/$$mode.log) || exit 1; \
 		tclsh scripts/standalone_sdc.tcl constraints/$$mode.sdc $(HANDOFF_DIR)/work/$${mode}_timer.sdc \
 			$(HANDOFF_DIR)/muscatine_bhs_$$mode.sdc || exit 1; \
 	done

@@ -1,5 +1,10 @@
+// the four-lane derivative defines BHS_LANES in its design description
+`ifndef BHS_LANES
+`define BHS_LANES 3
+`endif
+
 module muscatine_bhs #(
-  parameter int LANES = 3
+  parameter int LANES = `BHS_LANES
 ) (
   input  logic clk_core,
   input  logic clk_chan,

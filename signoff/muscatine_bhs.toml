@@ -1,12 +1,12 @@
 include = "signoff/muscatine_bhs.limits.toml"
-design = "design.json"
+design = "designs/muscatine_bhs.json"
 
 # the layout to judge; -D layout=DIR judges a saved copy
 [vars]
-layout = "build/pnr"
+layout = "build/muscatine_bhs/pnr"
 
 [files]
-synth = "build/synth/muscatine_bhs.v"
+synth = "build/muscatine_bhs/synth/muscatine_bhs.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 

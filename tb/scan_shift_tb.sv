@@ -117,7 +117,7 @@ module scan_shift_tb;
     logic [7:0] seen;
 
     if (!$value$plusargs("chains=%s", path)) begin
-      path = "build/pnr/scan_chains.txt";
+      path = "build/muscatine_bhs/pnr/scan_chains.txt";
     end
     if (!$value$plusargs("limit=%d", limit)) begin
       limit = 16384;

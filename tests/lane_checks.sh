@@ -4,15 +4,17 @@
 set -e
 root=$(cd "$(dirname "$0")/.." && pwd)
 case_file=$1
-work=${BUILD_DIR:-$root/build/checks}/lane_checks${case_file:+_$(basename "$case_file" .sed)}
+work=${CHECKS_DIR:-$root/build/checks}/lane_checks${case_file:+_$(basename "$case_file" .sed)}
 cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
-sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-bench=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
-python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > "$work/plusargs.txt"
+design=${DESIGN:-designs/muscatine_bhs.json}
+sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
+defines=$(python3 -c "import json; print(' '.join('-D' + d for d in json.load(open('$design')).get('defines') or []))")
+bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")
+python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))" > "$work/plusargs.txt"
 if [ -n "$case_file" ]; then
   target=$(sed -n 's/^# file: //p' "$case_file")
   sed -f "$case_file" "$target" > "$work/$(basename "$target")"
@@ -21,7 +23,7 @@ if [ -n "$case_file" ]; then
 fi
 
 # the bench stays outside the design, so the checks reach the lanes by a bind of their own
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= -j 4 \
+verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $defines -j 4 \
   --x-assign unique --x-initial unique --top-module muscatine_bhs_tb -Mdir "$work/obj" \
   "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $sources $bench tb/bhs_lane_checks.sv \
   > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }

@@ -1,4 +1,5 @@
-source flow/config.tcl
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
 
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set views $::env(MACRO_VIEWS)

@@ -1,4 +1,4 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 read_db $results/1_floorplan.odb
 read_constraints
@@ -8,7 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # a first placement by wire length gives the places that the chains are stitched by
 global_placement -density $place_density
-source flow/scan_stitch.tcl
+source flow/lib/scan_stitch.tcl
 
 global_placement -incremental -timing_driven -density $place_density
 

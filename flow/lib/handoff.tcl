@@ -1,6 +1,7 @@
 # one corner a session, so that each timing view carries only its own corner's delays; then one session a mode for
 # the constraints, with the parasitics of all three corners
-source flow/config.tcl
+set level $::env(LEVEL)
+source flow/$level/setup.tcl
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set views $::env(MACRO_VIEWS)
 set results $::env(PNR_DIR)

@@ -1,4 +1,4 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 read_db $results/2_global.odb
 read_constraints

@@ -1,7 +1,7 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 read_db $results/4_cts.odb
-source flow/corners.tcl
+source flow/lib/corners.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,7 +1,7 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 read_db $results/3_place.odb
-source flow/corners.tcl
+source flow/lib/corners.tcl
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -1,10 +1,10 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 # a round reads the database of the one before and writes its own
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "6_final"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "7_eco"}]
 read_db $results/$eco_from.odb
-source flow/corners.tcl
+source flow/lib/corners.tcl
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]

@@ -1,4 +1,4 @@
-source flow/setup.tcl
+source flow/lib/common.tcl
 
 read_verilog $::env(SYNTH_NETLIST)
 link_design $top
@@ -162,7 +162,7 @@ create_blockage -region [list $core_x0 [expr {$core_y1 - $channel}] $core_x1 $co
 # rows cut around the macros with a halo, then taps
 tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-source flow/pdn.tcl
+source flow/lib/pdn.tcl
 
 # pins by edge: beam ports on the west edge and the symbol stream on the east edge, both along the middle band;
 # AHB, hop strobe, scan, clocks and resets on the south edge below the gap between the south bank and its buffers
@@ -187,7 +187,7 @@ foreach {edge patterns} $pin_edges {
 }
 place_pins -hor_layers met3 -ver_layers met2
 
-source flow/scan_swap.tcl
+source flow/lib/scan_swap.tcl
 
 require_supplies floorplan
 report_design_area

@@ -10,7 +10,7 @@ stream. Packet state is saved to and restored from two context banks, so bursts 
 The first synthesis set `LANES` to 3 (`runs/first_synthesis.rst`), which gives seven SRAM macros and a
 capacity of 242 Msample/s.
 
-<img src="doc/images/layout.png" alt="layout of the released block" width="480">
+<img src="doc/images/muscatine_bhs/layout.png" alt="layout of the released block" width="480">
 
 The specification is `doc/specification.rst` with its chapters, the ports and registers are in
 `doc/interface.rst`, the hand-off to chip integration is `doc/integration.rst`, the skew schedule is
