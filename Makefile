@@ -23,6 +23,7 @@ export LEVEL DESIGN MACRO_VIEWS PNR_DIR SYNTH_NETLIST CHECKS_DIR
 
 include tools/tools.mk
 include flow/stages.mk
+include flow/handoff.mk
 
 .PHONY: all views synth floorplan global place equivalence early bench check-floorplan check-floorplan-case ci clean
 

@@ -1,0 +1,80 @@
+source flow/lib/common.tcl
+source flow/lib/floorplan.tcl
+
+read_verilog $::env(SYNTH_NETLIST)
+link_design $top
+read_constraints
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# counted area, then the core area: taps take one site in every tap pitch of the rows left free by the macros
+lassign [counted_area] cell_area macro_area
+lassign [site_size] site_width row_height
+set tap_share [expr {$site_width / (2.0 * $tap_distance)}]
+set core_area [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($target_utilization - $tap_share)}]
+
+set banks [macros_of $bank_master]
+set buffers [macros_of $buffer_master]
+set south_count [expr {([llength $buffers] + 1) / 2}]
+set south [concat [lrange $banks 0 1] [lrange $buffers 0 [expr {$south_count - 1}]]]
+set north [concat [lrange $banks 2 3] [lrange $buffers $south_count end]]
+set columns [macro_columns $south]
+set row_width [expr {[lindex $columns end] + [[[lindex $south end] getMaster] getWidth] / double($dbu)}]
+
+lassign [derived_outline $core_area $row_width] core_width core_height
+set margin_x [expr {ceil($die_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($die_margin / $row_height) * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core at %.0f%% %.1f x %.1f um, die %.1f x %.1f um" \
+    $cell_area $macro_area [expr {100 * $target_utilization}] $core_width $core_height \
+    [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
+
+# the derived outline until the first full pass fixes it in the settings
+if {[info exists core_size]} {
+    lassign $core_size core_width core_height
+    lassign $die_size die_width die_height
+} else {
+    set die_width [expr {2 * $margin_x + $core_width}]
+    set die_height [expr {2 * $margin_y + $core_height}]
+}
+set margin_x [expr {($die_width - $core_width) / 2.0}]
+set margin_y [expr {($die_height - $core_height) / 2.0}]
+foreach {value step} [list $core_width $site_width $core_height $row_height $margin_x $site_width $margin_y $row_height] {
+    if {abs($value / $step - round($value / $step)) > 1e-6} {
+        error "outline: $value um is no multiple of $step um"
+    }
+}
+set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+set die [list 0 0 $die_width $die_height]
+puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, cells and macros at %.1f%% of the core" \
+    $core_width $core_height $die_width $die_height \
+    [expr {100 * ($cell_area + $macro_area * (1.0 - $tap_share) + $core_width * $core_height * $tap_share) / ($core_width * $core_height)}]]
+
+initialize_floorplan -die_area $die -core_area $core -site $site
+source $::env(FLOW_HOME)/platforms/sky130hd/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+lassign $core core_x0 core_y0 core_x1 core_y1
+set channel [expr {ceil($edge_channel / $row_height) * $row_height}]
+place_macro_rows $south $north $columns $core $channel
+
+set macros [concat $south $north]
+check_macros $macros [llength [concat $banks $buffers]]
+channel_blockages [list $south $north] $core $channel
+
+# rows cut around the macros with a halo, then taps
+tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+source flow/lib/pdn.tcl
+
+# clk_core enters at the sinks' centroid on the south edge, where the trunk starts; the other pins keep their
+# sides and order
+place_pin -pin_name clk_core -layer met2 -location [list $clock_pin_x 0] -pin_size {0.28 2.0} -force_to_die_boundary
+place_pins_by_edge $south $north clk_core
+
+source flow/lib/scan_swap.tcl
+
+require_supplies floorplan
+report_design_area
+write_stage 1_floorplan

@@ -1,0 +1,63 @@
+# design
+set top muscatine_bhs
+set site unithd
+set threads 4
+
+# floorplan
+# the outline is derived at the target utilization until the first full pass fixes it
+set target_utilization 0.48
+set utilization_tolerance 0.01
+set aspect_ratio 1.5
+set die_margin 10.0
+set edge_channel 40.0
+set macro_spacing 60.0
+set bank_gap 200.0
+set macro_halo 10.0
+set south_orientation R0
+set north_orientation MX
+# the north row stands half a met3 pitch lower, so that its mirrored port 0 pins meet the met3 tracks as the south
+# row's pins do; at the row's own position the router left met3 spacing markers at six of those pins
+set north_shift 0.34
+set bank_master sky130_sram_1kbyte_1rw1r_32x256_8
+set buffer_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# pins by edge
+set pin_edges {
+    west  {beam_* clk_chan rst_chan_n}
+    east  {sym_*}
+    south {ahb_* hop_strobe scan_* clk_scan hclk hresetn clk_core rst_core_n}
+}
+
+# taps
+set tap_master sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+
+# power grid
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set vertical_strap {met4 1.6 27.6}
+set horizontal_strap {met5 1.6 27.2}
+
+# routing
+set signal_layers met1-met4
+set clock_layers met3-met4
+set supply_top_layer met5
+
+# scan
+# ports by domain in proportion to the flops: 9,870 clk_core, 3,510 clk_chan and 180 hclk flops at four lanes
+# give chains of at most 1,975 flops this way, against 3,510 with one clk_chan chain
+set scan_chains {clk_core clk_core clk_core clk_core clk_core clk_chan clk_chan hclk}
+set scan_twins {
+    sky130_fd_sc_hd__dfxtp_ sky130_fd_sc_hd__sdfxtp_
+    sky130_fd_sc_hd__dfrtp_ sky130_fd_sc_hd__sdfrtp_
+    sky130_fd_sc_hd__dfstp_ sky130_fd_sc_hd__sdfstp_
+}
+set scan_out_buffer sky130_fd_sc_hd__buf_2
+
+# placement
+set place_density 0.35
+
+# clock
+# x of the clk_core pin on the south edge, at the centroid of the clk_core sinks of a first placement
+set clock_pin_x 1400.0
