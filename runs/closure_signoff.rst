@@ -81,8 +81,8 @@ DRC, router markers, antennas  0, 0, 0                              0, 0, 0
 =============================  ===================================  ===================================
 
 The setup slack fell by 0.16 ns. The worst path is the same kind as before, from ``sym_ready`` into the
-arbiter, and its capturing flop now sees clk_core 0.37 ns before the registers' mean, where the input budget
-counts from. The tree kept here was built without the builder's timing-driven choices (``-no_timing``), and
+arbiter's stream register, and its capturing flop now sees clk_core 0.37 ns before the registers' mean, where
+the input budget counts from. The tree kept here was built without the builder's timing-driven choices (``-no_timing``), and
 the early capture clock costs the path those 0.37 ns.
 
 Mutant 29 (the arbiter's ``queue_tag``, bit 1 stuck at 0) survived this draw. The sign-off command proved it
@@ -108,8 +108,9 @@ The worst path of each clock group in the sign-off command's timing reports (``t
      - clk_core
      - ``sym_ready`` to ``u_arbiter.sym_tag[6]``
      - +0.320
-     - ``or2b_4`` 0.55, ``a221o_1`` 0.52 and 0.51 ns. The port budget leaves 5.4 ns of the 12 ns period; the
-       arbiter's ready-to-grant logic and the tag select take 3.7 ns of it in 14 stages.
+     - ``or2b_4`` 0.55, ``a221o_1`` 0.52 and 0.51 ns. The port budget leaves 5.4 ns of the 12 ns period, and
+       the stream register's hold select and data mux take 3.7 ns of it in 12 cells (the stages are named
+       below the table).
    * - func, ss, setup
      - clk_chan
      - ``scan_in[6]`` to ``g_beam[3].u_fifo.sample_memory[2][0]``
@@ -176,6 +177,55 @@ The worst path of each clock group in the sign-off command's timing reports (``t
 
 Every hold path is one that the hold repair left at its margin: a flop straight into the next, where only the
 skew between two leaves of the tree can take the time.
+
+The worst setup path
+--------------------
+
+An earlier version of this record put the worst path on the arbiter's ready-to-grant logic. The RTL does not
+allow that: the grant waits on registered state, and the pin's ``sym_ready`` drives only the hold select of
+the stream and skid registers (``output_load``, ``from_skid`` and ``from_arrival`` in the output arbiter), the
+count of beats in flight and the symbol-sent event. The stages of the path, from
+``timing/func/ss_100C_1v60/setup.rpt``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 16 32
+
+   * - Cells
+     - Types
+     - Delay (ns)
+     - Function
+   * - ``input14868``
+     - ``buf_6``
+     - 0.177
+     - port buffer
+   * - ``_3098_``
+     - ``and2b_4``
+     - 0.374
+     - ``transfer``, ``sym_valid`` and ready
+   * - ``_3119_``
+     - ``or2b_4``
+     - 0.552
+     - ``output_load``, no ``sym_valid`` or a transfer
+   * - ``_3128_``, ``_3129_``
+     - ``nand2b_2``, ``and2b_4``
+     - 0.133, 0.385
+     - ``from_skid`` and ``from_arrival``, with the skid count and stage 3 valid
+   * - ``rebuffer14520``, ``rebuffer14521``, ``_3132_``, ``_5823_``
+     - ``inv_4``, ``clkinv_8``, ``inv_8``, ``buf_12``
+     - 0.148, 0.129, 0.093, 0.260
+     - select buffering to the 86 bits of the stream register (fanout 14 on the last)
+   * - ``_5789_``, ``_5790_``, ``_5791_``
+     - ``a22o_1``, two ``a221o_1``
+     - 0.386, 0.509, 0.516
+     - data mux of ``sym_tag[6]`` (hold, skid output or arrival), a chain in which the select enters the first cell
+
+The select could be built shallower. Every term except ``sym_ready`` is a register (``sym_valid``, the skid count,
+stage 3 valid, the skid head), so each bit's next value can be formed for both values of ready ahead of time,
+and ready then drives only a two-input mux in front of each of the 86 flops, through a buffer tree of two or three
+stages. That would take about four of the twelve cells off the path, some 1.5 to 2 ns at ss by the delays above.
+The RTL is frozen and the path meets its budget, so the change was not made. The four-lane derivative has the
+same output arbiter and the same path.
 
 Own checks
 ----------
