@@ -209,3 +209,57 @@ scheduler and plan, 1,500 for the context engine, 1,200 for the AHB slave, bridg
 and 1,400 for the sample switch and output arbiter. The first synthesis counted 57,158 cells at
 ``LANES`` = 4, of which about 7,260 per lane with its symbol writer, and 48,006 at ``LANES`` = 3,
 so ``LANES`` was set to 3, the count nearest 36,000 (the run record "First synthesis and the lane count").
+
+Four-lane derivative
+--------------------
+
+The derivative ``muscatine_bhs4`` is the same RTL at ``LANES`` = 4 (``DELAY`` = 8), with eight macros and
+323 Msample/s. Its first synthesis counted 54,228 cells against 44,739 for the released three-lane block
+(``make LEVEL=muscatine_bhs4 synth``, ``reports/units.txt``). The count by unit, beside the plan's estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Unit
+     - Plan estimate
+     - Three lanes
+     - Four lanes
+   * - Beam FIFOs (eight)
+     - 6,800
+     - 11,618
+     - 11,410
+   * - Lanes with their symbol writers
+     - 26,800
+     - 20,126
+     - 26,179
+   * - Hop scheduler and plan
+     - 1,500
+     - 2,346
+     - 2,301
+   * - Context engine
+     - 1,500
+     - 2,365
+     - 3,801
+   * - AHB slave, bridge and registers
+     - 1,200
+     - 2,948
+     - 3,228
+   * - Output arbiter, sample switch and top-level logic
+     - 1,400
+     - 5,282
+     - 7,280
+   * - Lane buffers and clock gates, muxes and reset synchronizers
+     -
+     - 54
+     - 29
+   * - Total
+     - 39,200
+     - 44,739
+     - 54,228
+
+A fourth lane adds 6,053 cells with its writer, and the units that grow with the lane count add 3,436 more: the
+context engine's crossbar and save queue (1,436), the output arbiter's descriptor queue and read pipeline
+(1,153), the sample switch and the other top-level logic (845), and the status counters of the extra lane (282),
+while the beam FIFOs and the scheduler came out 253 cells smaller in this synthesis. The size of the derivative is
+therefore about 54,000 synthesized cells, and its core is derived from that count in the floorplan chapter.
