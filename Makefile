@@ -48,7 +48,8 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN) constraints/func.sdc tools/synth.tcl $(
 FLOW_COMMON := flow/$(LEVEL)/setup.tcl flow/lib/common.tcl constraints/func.sdc
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
-$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl flow/lib/pdn.tcl flow/lib/scan_swap.tcl
+$(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl \
+		flow/lib/scan_swap.tcl
 	mkdir -p $(PNR_DIR)
 	$(call layout,flow/$(LEVEL)/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 

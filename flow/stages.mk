@@ -1,5 +1,6 @@
 # stages after placement, each from the database of the one before; included by the Makefile after tools/tools.mk
 POST_PLACE_COMMON := $(FLOW_COMMON) flow/lib/corners.tcl
+ECO_SCRIPTS := flow/$(LEVEL)/eco.tcl flow/lib/eco.tcl
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 GDS_LEFS := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \
@@ -30,12 +31,12 @@ ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_
 # electrical limits leave, the second the antenna pins that the first leaves as sign-off reads them
 # ECO_PARASITICS names a folder of sign-off's SPEF files to repair against, else each round extracts its own
 eco: $(PNR_DIR)/final.def
-$(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/eco.tcl
+$(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
 	ECO_FROM=6_final ECO_TO=7_1_eco $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_1_eco.log)
 	cat $(PNR_DIR)/reports/7_1_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_1_eco.def,$(PNR_DIR)/7_1_eco_antenna.txt)
 
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/eco.tcl
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
 	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_eco.log)
 	cat $(PNR_DIR)/reports/7_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_eco.def,$(PNR_DIR)/7_eco_antenna.txt)

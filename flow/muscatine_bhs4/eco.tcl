@@ -1,0 +1,1 @@
+source flow/lib/eco.tcl
