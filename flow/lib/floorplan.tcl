@@ -168,3 +168,20 @@ proc place_macro_rows {south north columns core channel} {
         $inst setPlacementStatus FIRM
     }
 }
+
+# the fixed outline of the settings, on the site grid: {core die} as boxes in um
+proc fixed_outline {} {
+    lassign [site_size] site_width row_height
+    lassign $::core_size core_width core_height
+    lassign $::die_size die_width die_height
+    set margin_x [expr {($die_width - $core_width) / 2.0}]
+    set margin_y [expr {($die_height - $core_height) / 2.0}]
+    foreach {value step} [list $core_width $site_width $core_height $row_height $margin_x $site_width $margin_y $row_height] {
+        if {abs($value / $step - round($value / $step)) > 1e-6} {
+            error "fixed outline: $value um is no multiple of $step um"
+        }
+    }
+    set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+    set die [list 0 0 $die_width $die_height]
+    return [list $core $die]
+}

@@ -31,17 +31,9 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core at %.0f%% %.1f x 
     [expr {2 * $margin_x + $core_width}] [expr {2 * $margin_y + $core_height}]]
 
 # the fixed outline, which the derivation above only reports
+lassign [fixed_outline] core die
 lassign $core_size core_width core_height
 lassign $die_size die_width die_height
-set margin_x [expr {($die_width - $core_width) / 2.0}]
-set margin_y [expr {($die_height - $core_height) / 2.0}]
-foreach {value step} [list $core_width $site_width $core_height $row_height $margin_x $site_width $margin_y $row_height] {
-    if {abs($value / $step - round($value / $step)) > 1e-6} {
-        error "fixed outline: $value um is no multiple of $step um"
-    }
-}
-set core [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-set die [list 0 0 $die_width $die_height]
 puts [format "floorplan: fixed core %.2f x %.2f um, die %.2f x %.2f um, cells and macros at %.1f%% of the core" \
     $core_width $core_height $die_width $die_height \
     [expr {100 * ($cell_area + $macro_area * (1.0 - $tap_share) + $core_width * $core_height * $tap_share) / ($core_width * $core_height)}]]

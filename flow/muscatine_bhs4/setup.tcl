@@ -4,7 +4,10 @@ set site unithd
 set threads 4
 
 # floorplan
-# the outline is derived at the target utilization until the first full pass fixes it
+# the outline is fixed from the first full pass; the floorplan still derives the core at the target utilization
+# and reports it beside the fixed one
+set core_size {2873.62 1917.60}
+set die_size {2893.86 1939.36}
 set target_utilization 0.48
 set utilization_tolerance 0.01
 set aspect_ratio 1.5
