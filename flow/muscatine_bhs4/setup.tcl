@@ -48,8 +48,8 @@ set clock_layers met3-met4
 set supply_top_layer met5
 
 # scan
-# ports by domain in proportion to the flops: 9,870 clk_core, 3,510 clk_chan and 180 hclk flops at four lanes
-# give chains of at most 1,975 flops this way, against 3,510 with one clk_chan chain
+# ports by domain in proportion to the flops: 9,872 clk_core, 3,506 clk_chan and 182 hclk flops at four lanes
+# give chains of at most 1,975 flops this way, against 3,506 with one clk_chan chain
 set scan_chains {clk_core clk_core clk_core clk_core clk_core clk_chan clk_chan hclk}
 set scan_twins {
     sky130_fd_sc_hd__dfxtp_ sky130_fd_sc_hd__sdfxtp_
