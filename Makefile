@@ -92,7 +92,7 @@ check-floorplan-case: $(PNR_DIR)/3_place.def
 
 # the test command: every level in turn
 .PHONY: ci-level
-ci: check-tools views
+ci: check-tools views power-sources-case
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
 
 ci-level:
@@ -144,7 +144,7 @@ endef
 
 .PHONY: checks xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case
 checks: xcheck xcheck-case scan-shift scan-shift-case clock-targets clock-targets-case skew-schedule-case handoff-case \
-	lane-checks lane-checks-case
+	lane-checks lane-checks-case power-sources-case
 xcheck:
 	tools/xcheck.sh
 xcheck-case:
@@ -159,6 +159,14 @@ clock-targets: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	grep "^clock_targets" $(CHECKS_DIR)/clock_targets.log
 clock-targets-case: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	$(call must_fail,tests/cases/clock_late_leaf.tcl,CASE=tests/cases/clock_late_leaf.tcl $(CLOCK_TARGETS))
+
+# feed points at both ends of the met5 straps, for the [power] table of the level's configuration
+.PHONY: power-sources power-sources-case
+power-sources: $(PNR_DIR)/1_floorplan.def
+	python3 scripts/power_sources.py $< > $(PNR_DIR)/power_sources.toml
+	grep "^# V" $(PNR_DIR)/power_sources.toml
+power-sources-case:
+	$(call must_fail,tests/cases/power_sources_no_met5.def,python3 scripts/power_sources.py tests/cases/power_sources_no_met5.def)
 
 # the testbench with assertions bound into every lane, and the RTL copies that they must catch
 .PHONY: lane-checks lane-checks-case
