@@ -161,12 +161,25 @@ clock-targets-case: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)
 	$(call must_fail,tests/cases/clock_late_leaf.tcl,CASE=tests/cases/clock_late_leaf.tcl $(CLOCK_TARGETS))
 
 # feed points at both ends of the met5 straps, for the [power] table of the level's configuration
-.PHONY: power-sources power-sources-case
+.PHONY: power-sources power-sources-case grid-drop grid-drop-case
 power-sources: $(PNR_DIR)/1_floorplan.def
 	python3 scripts/power_sources.py $< > $(PNR_DIR)/power_sources.toml
 	grep "^# V" $(PNR_DIR)/power_sources.toml
 power-sources-case:
 	$(call must_fail,tests/cases/power_sources_no_met5.def,python3 scripts/power_sources.py tests/cases/power_sources_no_met5.def)
+
+# static drop of the block's own grid fed only at those points, with the level's current estimate, against the
+# block's share of the limit
+GRID_DROP = DEF=$(PNR_DIR)/3_place.def MACRO_VIEWS=$(MACRO_VIEWS) CELL_MW=$(GRID_CELL_MW) MACRO_MW="$(GRID_MACRO_MW)" \
+	LIMIT_PCT=$(GRID_LIMIT_PCT) openroad -exit -no_init -no_splash -threads $(THREADS) scripts/grid_drop.tcl
+grid-drop: $(PNR_DIR)/3_place.def
+	mkdir -p $(CHECKS_DIR)
+	SOURCES=$(CONFIG) OUT=$(CHECKS_DIR)/grid_drop $(GRID_DROP) > $(CHECKS_DIR)/grid_drop.log 2>&1 \
+		|| (grep "^grid_drop\|ERROR\|Error" $(CHECKS_DIR)/grid_drop.log; exit 1)
+	grep "^grid_drop" $(CHECKS_DIR)/grid_drop.log
+grid-drop-case: $(PNR_DIR)/3_place.def
+	$(call must_fail,tests/cases/grid_drop_one_strap.toml,SOURCES=tests/cases/grid_drop_one_strap.toml \
+		OUT=$(CHECKS_DIR)/grid_drop_case $(GRID_DROP))
 
 # the testbench with assertions bound into every lane, and the RTL copies that they must catch
 .PHONY: lane-checks lane-checks-case

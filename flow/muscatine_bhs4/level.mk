@@ -2,3 +2,9 @@ IMAGES := doc/images/muscatine_bhs4
 SKEW_SCHEDULE := constraints/skew_schedule_bhs4.tcl
 SKEW_TABLE := doc/skew_schedule_table_bhs4.rst
 CI_GROUPS := lock,design,bench,coverage,mutants
+
+# current for the grid estimate until the workload runs on the derivative's own layout: the standard cells share
+# 98.5 mW by cell area, and each macro draws its typical Liberty power plus the specification's 5 mW
+GRID_CELL_MW := 98.5
+GRID_MACRO_MW := sky130_sram_1kbyte_1rw1r_32x256_8 8.2 sky130_sram_2kbyte_1rw1r_32x512_8 9.25
+GRID_LIMIT_PCT := 1.0

@@ -36,8 +36,11 @@ set tap_distance 14
 set power_net VPWR
 set ground_net VGND
 set rail_width 0.48
-set vertical_strap {met4 1.6 27.6}
-set horizontal_strap {met5 1.6 27.2}
+# the chip feeds the met5 straps only at their ends on the west and east edges, so met5 carries the current across
+# the block and is drawn twice the minimum width; met4 only ties met5 to the rails, and at twice the released
+# pitch its straps stand between met4 tracks and take 4 of every 60
+set vertical_strap {met4 1.6 55.2}
+set horizontal_strap {met5 3.2 27.2}
 
 # routing
 set signal_layers met1-met4
