@@ -190,6 +190,9 @@ lane-checks-case:
 	$(call must_fail,tests/cases/lane_save_late.sed,sh tests/lane_checks.sh tests/cases/lane_save_late.sed)
 	$(call must_fail,tests/cases/lane_hop_keeps_tag.sed,sh tests/lane_checks.sh tests/cases/lane_hop_keeps_tag.sed)
 	$(call must_fail,tests/cases/lane_block_never_open.sed,sh tests/lane_checks.sh tests/cases/lane_block_never_open.sed)
+	$(call must_fail,tests/cases/stream_never_drop.sed,sh tests/lane_checks.sh tests/cases/stream_never_drop.sed)
+	$(call must_fail,tests/cases/stream_drop_early.sed,sh tests/lane_checks.sh tests/cases/stream_drop_early.sed)
+	$(call must_fail,tests/cases/stream_drop_late.sed,sh tests/lane_checks.sh tests/cases/stream_drop_late.sed)
 
 # skew schedule table from the routed layout, one corner a session, and the case that must fail
 SKEW_SPEFS := $(PNR_DIR)/7_eco_slow.spef $(PNR_DIR)/7_eco_fast.spef

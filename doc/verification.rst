@@ -48,8 +48,8 @@ and response is compared at the port. Each run has its own watchdog.
      - AHB context writes and reads racing restores of the same tag at each relative cycle, access to held
        contexts, a hop around a dropped request while another lane holds the tag.
    * - ``stream``
-     - Every lane at SF 9 with sym_ready held high, toggling and low in long bursts, one buffer overflow with
-       its counter and no damaged symbol leaving.
+     - Every lane at SF 9 with sym_ready held high, toggling and low in long bursts, then an overflow from
+       empty lane buffers in which every symbol sent or dropped is predicted, and traffic after it.
    * - ``packets``
      - Packet successions back to back at each SF, an interleaved case with its partial-symbol count, restores
        with a timing offset inside the symbol, tag-queue overflow on every beam.
@@ -63,6 +63,26 @@ and response is compared at the port. Each run has its own watchdog.
        first samples, with the FIFO contents checked afterwards.
    * - ``reset_random``
      - The reset runs from a random start state of every register and memory.
+
+The long bursts of the ``stream`` run hold ``sym_ready`` low for 600 of every 1,400 cycles, so the sink takes at
+most 57% of the beats. The block gap of that phase is 80 x ``LANES`` / 3 - 64 clk_chan cycles, rounded up (16 at
+three lanes, 43 at four), which keeps the stream load of three lanes at a gap of 16. A fixed gap of 16 loads the
+stream to 77% at four lanes. Every lane buffer then filled to 512 unread words 337 cycles into a low burst, and
+the symbol in assembly was dropped as the lane buffer rule of the specification requires, while the phase
+expected no loss. The peak fill in that phase is now 483 words at three lanes and 414 at four.
+
+The overflow phase holds ``sym_ready`` low from empty lane buffers, and the last lane starts 200 cycles after the
+others. The beats in flight before the arbiter stops then come from the other lanes, and none of the last lane's
+words is read. Every lane must send its first two SF 9 symbols, the last lane's second one taking the 512th word,
+and drop and count every later one. The run fails on RTL copies whose symbol writer never drops
+(``tests/cases/stream_never_drop.sed``), or finds its buffer full one word early or one word late
+(``stream_drop_early.sed``, ``stream_drop_late.sed``). The phase used to skip expected symbols that did not
+arrive, and it passed the copy that drops one word early.
+
+Two weaknesses of the corrected run are known. At three lanes the long-burst phase still loads the stream about
+0.5% above the sink's share and passes because it is short, with 29 words of the lane buffer to spare. The run no
+longer raises ``sym_ready`` in the middle of a symbol while traffic runs into a full buffer, because the
+specification does not fix which symbol is then dropped.
 
 All twelve runs pass in Verilator, as the sign-off command runs them (run ``closure``), in about 20 s of
 simulation. The sign-off command also runs them on the synthesized and

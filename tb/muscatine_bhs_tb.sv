@@ -484,8 +484,7 @@ module muscatine_bhs_tb;
   int rx_beats [MAX_LANES];
   bhs_symbol rx_symbol [MAX_LANES];
   int symbols_received [MAX_LANES];
-  int symbols_skipped [MAX_LANES];
-  bit drops_allowed;
+  int symbols_dropped [MAX_LANES];
   longint symbol_cycle [$];
   int symbol_lane [$];
   bit previous_stall;
@@ -500,12 +499,6 @@ module muscatine_bhs_tb;
       return;
     end
     expected = model.lane[lane].expected.pop_front();
-    if (drops_allowed) begin
-      while ((expected.tag != rx_tag[lane] || expected.index != rx_index[lane]) && model.lane[lane].expected.size() > 0) begin
-        symbols_skipped[lane]++;
-        expected = model.lane[lane].expected.pop_front();
-      end
-    end
     if (expected.tag != rx_tag[lane] || expected.index != rx_index[lane]) begin
       fail($sformatf("lane %0d: symbol tag %0d index %0d, expected tag %0d index %0d", lane, rx_tag[lane],
                      rx_index[lane], expected.tag, expected.index));
@@ -827,7 +820,7 @@ module muscatine_bhs_tb;
       values.push_back(model.lane[l].partial_symbols);
       names.push_back($sformatf("PARTIAL_SYMBOLS[%0d]", l));
       addresses.push_back(16'h00A0 + 16'(4 * l));
-      values.push_back(symbols_skipped[l]);
+      values.push_back(symbols_dropped[l]);
       names.push_back($sformatf("SYMBOLS_DROPPED[%0d]", l));
       addresses.push_back(16'h00C0 + 16'(4 * l));
       values.push_back(symbols_received[l]);
@@ -860,7 +853,7 @@ module muscatine_bhs_tb;
       ahb_write(16'h00C0 + 16'(4 * l), 0);
       model.lane[l].blocks_dropped = 0;
       model.lane[l].partial_symbols = 0;
-      symbols_skipped[l] = 0;
+      symbols_dropped[l] = 0;
       symbols_received[l] = 0;
     end
     ahb_write(16'h0014, 0);
@@ -881,11 +874,10 @@ module muscatine_bhs_tb;
       quiet = (pending || sym_valid) ? 0 : quiet + 1;
     end
     for (int l = 0; l < lanes; l++) begin
-      if (model.lane[l].expected.size() > 0 && !drops_allowed) begin
+      if (model.lane[l].expected.size() > 0) begin
         fail($sformatf("lane %0d: %0d expected symbols never left (next tag %0d index %0d)", l,
                        model.lane[l].expected.size(), model.lane[l].expected[0].tag, model.lane[l].expected[0].index));
       end
-      symbols_skipped[l] += drops_allowed ? model.lane[l].expected.size() : 0;
       model.lane[l].expected.delete();
     end
   endtask
@@ -945,7 +937,6 @@ module muscatine_bhs_tb;
     ready_burst_period = 0;
     ready_burst_low = 0;
     ready_hold_low = 0;
-    drops_allowed = 0;
   endtask
 
   function automatic logic [31:0] id_value();
@@ -2066,6 +2057,7 @@ module muscatine_bhs_tb;
   // every lane at SF 9 under sym_ready patterns, then an overflow
   task automatic test_stream();
     logic [7:0] masks [$];
+    int late_beam;
     start_bench();
     for (int b = 0; b < lanes; b++) setup_pool(b, 32 * b, 4, 3, 3);
     packet_symbols_max = 2;
@@ -2078,24 +2070,47 @@ module muscatine_bhs_tb;
     ready_burst_low = 1;
     block_gap = 70;
     run_stream_phase(3000);
+    // The sink takes beats in 800 of every 1400 cycles, close to the stream load of three lanes at a gap of 16.
+    // The gap grows with the lane count to keep that load, because a larger load fills the lane buffers, and
+    // symbols are then dropped as the specification requires.
     ready_burst_period = 1400;
     ready_burst_low = 600;
-    block_gap = 16;
+    block_gap = (80 * lanes + 2) / 3 - 64;
     run_stream_phase(4000);
     check_counters();
+
+    // Overflow from empty buffers with ready held low. A lane buffer holds exactly two SF 9 symbols, and the
+    // arbiter reads only the few beats in flight before it stops, so each lane sends its first two symbols and
+    // drops every later one. The last lane starts after the others have filled the stream and skid registers, so
+    // none of its words is read and its second symbol takes the last free word.
     ready_burst_period = 0;
     block_gap = 0;
-    drops_allowed = 1;
     ready_hold_low = 1;
-    all_sources_on();
-    core_cycles(3000);
-    ready_hold_low = 0;
-    core_cycles(600);
-    sources_stop();
-    drain();
-    for (int l = 0; l < lanes; l++) begin
-      if (symbols_skipped[l] == 0) fail($sformatf("lane %0d dropped no symbol while sym_ready was held low", l));
+    late_beam = 0;
+    for (int b = 0; b < BEAMS; b++) begin
+      if (model.scheduler.beam_lane(b) == lanes - 1) late_beam = b;
     end
+    for (int b = 0; b < BEAMS; b++) source_on[b] = b != late_beam;
+    core_cycles(200);
+    source_on[late_beam] = 1;
+    core_cycles(3000);
+    sources_stop();
+    core_cycles(200);
+    for (int l = 0; l < lanes; l++) begin
+      if (model.lane[l].expected.size() < 3) begin
+        fail($sformatf("lane %0d completed %0d symbols while sym_ready was held low", l, model.lane[l].expected.size()));
+      end
+      while (model.lane[l].expected.size() > 2) begin
+        void'(model.lane[l].expected.pop_back());
+        symbols_dropped[l]++;
+      end
+    end
+    ready_hold_low = 0;
+    drain();
+    check_counters();
+
+    // traffic after the overflow
+    run_stream_phase(1200);
     check_counters();
     clear_counters();
     check_counters();
@@ -2374,7 +2389,7 @@ module muscatine_bhs_tb;
     hops_ignored = 0;
     for (int l = 0; l < lanes; l++) begin
       symbols_received[l] = 0;
-      symbols_skipped[l] = 0;
+      symbols_dropped[l] = 0;
     end
     for (int b = 0; b < BEAMS; b++) overflow_count[b] = 0;
     symbol_cycle.delete();
@@ -2816,7 +2831,7 @@ module muscatine_bhs_tb;
     for (int l = 0; l < lanes; l++) begin
       receiving[l] = 0;
       symbols_received[l] = 0;
-      symbols_skipped[l] = 0;
+      symbols_dropped[l] = 0;
     end
     rst_core_n = 0;
     rst_chan_n = 0;
