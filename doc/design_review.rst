@@ -113,3 +113,60 @@ Bench runs are named by their ``+test`` argument.
      - Plan writes get ERROR while a commit is pending, and ``STATUS`` shows the pending bit.
      - ``ahb``: plan writes between a commit and the next hop, checked for ERROR and for the
        unchanged plan that the hop makes active.
+
+Four-lane derivative
+--------------------
+
+The plan's section on the four-lane derivative ``muscatine_bhs4`` was reviewed in the same way, and a run of the
+released testbench at four lanes added the third case below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The derivative's tree aims at 3.8 ns at the worst sink at ss. Both restore offsets were to be applied
+       whenever the restore path kept less than 2.0 ns, and a shadow register at 3.8 ns with a +0.6 ns offset
+       reaches 4.4 ns (4.55 ns with the 150 ps tolerance), over the 4.0 ns limit that includes offsets.
+     - high
+     - An offset is applied only where a half-cycle path keeps less than 0.3 ns at ss. The early bank-macro
+       offset comes first. A late shadow offset is used only where the shadows' own latency leaves room under
+       4.0 ns. The restore path kept 1.98 ns at the derivative's first placement, so both offsets are zero.
+     - Clock targets check on the derivative, and its skew schedule table with each offset's achieved
+       latency.
+   * - The plan let the output stage know only the ready of the cycle before. A beat is then lost when ready
+       falls and sent twice when it rises, and the only safe form caps the stream at 50%, where four lanes
+       need 97%.
+     - high
+     - The plan follows the specification: the pin's ``sym_ready`` drives the hold select of the stream and
+       skid registers, and the grant waits on the registered count of beats held.
+     - ``stream`` at four lanes, with ready toggling and low in long bursts.
+   * - The released testbench's ``stream`` run failed at four lanes with 28 mismatches. In its long-burst
+       phase the sink takes 57% of the beats while four lanes load the stream to 77%, so every lane buffer
+       filled and dropped a symbol as the specification requires, and the testbench expected no loss.
+     - high
+     - The testbench was wrong, not the RTL. The phase's block gap grows with the lane count to keep the
+       three-lane load, and the overflow phase now predicts every symbol sent or dropped exactly.
+     - ``stream`` at both lane counts, and three damaged copies of the drop rule that it must fail
+       (``make lane-checks-case``).
+   * - Release 1.1's GDS top cell, LEF macro and Liberty cell would carry the name ``muscatine_bhs`` of release
+       1.0, for a larger block, so a library or GDS that holds both keeps one without warning.
+     - medium
+     - The derivative's hand-off views carry the cell name ``muscatine_bhs4`` and are read back under it.
+     - Hand-off read-back of the derivative.
+   * - The plan's test section still allotted six clk_core chains and one each to clk_chan and hclk. At four
+       lanes clk_chan holds 3,506 of 13,560 flops, so one clk_chan chain would double the shift time.
+     - medium
+     - One rule: chains by flop count, at least one for each domain, none mixed. That gives five clk_core
+       chains, two clk_chan and one hclk, of at most 1,975 flops.
+     - Floorplan and scan check and scan shift check on the derivative.
+   * - sky130 has no layer above met5, so the chip reaches the block's met5 straps only at the block's edges.
+       A run that feeds every strap over its length misses the drop along the straps, and a grid thinned on
+       that model could exceed its share.
+     - medium
+     - The derivation and the sign-off IR run feed each met5 strap at its two ends on the block's edges
+       (``power.sources``). Fed that way the released grid drops 0.34% against 0.046%.
+     - The derivative's whole sign-off run (ir group) with the sources in its configuration.

@@ -12,9 +12,11 @@ The lane buffer gives read data after the falling edge, so the data have half a 
 the arbiter's read register, over a short wire because the arbiter stands between the lane
 buffers.
 
-``sym_ready`` is taken by a register at its pin, which the arbiter uses to stop. The arbiter
-learns of a stop one cycle late and has beats in flight from its read pipeline, so a two-beat
-skid buffer in front of the stream register takes them. The stream register itself must hold
+The arbiter grants a beat only while fewer than five beats are held between the grant and the
+stream register, and it counts a beat as released when the stream takes it. A beat holds its
+slot for four cycles from the grant, and the grant sees only registered state, so five slots keep
+one beat a cycle. The beats in flight when the stream stops are held in a skid buffer of four
+entries in front of the stream register. The stream register itself must hold
 in the cycle in which ``sym_ready`` is low, so ``sym_ready`` also drives the hold select of the
 stream and skid registers. That path ends on registers at the east edge within the input budget
 of the port.
