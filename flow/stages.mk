@@ -9,7 +9,8 @@ GDS_LAYOUTS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach mac
 .PHONY: cts route finish eco gds pictures
 
 cts: $(PNR_DIR)/4_cts.odb
-$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/clock.tcl $(SKEW_SCHEDULE) $(CLOCK_EXTRA)
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SKEW_SCHEDULE) \
+	$(CLOCK_EXTRA)
 	$(call layout,flow/$(LEVEL)/clock.tcl,$(PNR_DIR)/4_cts.log)
 	cat $(PNR_DIR)/reports/4_cts_skew.txt $(PNR_DIR)/reports/4_cts_corners.txt
 
