@@ -41,8 +41,15 @@ proc driver_of {net} {
     return ""
 }
 
+# cells of the clock trees, by the patterns in tree_cells that each level sets
 proc is_tree_buffer {inst} {
-    string match sky130_fd_sc_hd__clk{buf,inv}_* [[$inst getMaster] getName]
+    set name [[$inst getMaster] getName]
+    foreach pattern $::tree_cells {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc output_of {inst} {

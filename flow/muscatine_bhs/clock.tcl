@@ -46,6 +46,9 @@ puts $trials [format "kept %s: latest clk_core sink %.3f ns" $best_trial $latest
 close $trials
 report_cts -out_file $reports/4_cts_tree.txt
 
+# string match does not expand {buf,inv}, so this pattern names no cell, and the leaf split and the early hanging
+# of the skew schedule never act here; the layout was released so, and the pattern stays to keep it
+set tree_cells {sky130_fd_sc_hd__clk{buf,inv}_*}
 follow_tree
 split_slow_leaves
 apply_skew_schedule constraints/skew_schedule.tcl
