@@ -73,6 +73,33 @@ source flow/lib/pdn.tcl
 place_pin -pin_name clk_core -layer met2 -location [list $clock_pin_x 0] -pin_size {0.28 2.0} -force_to_die_boundary
 place_pins_by_edge $south $north clk_core
 
+# the scan clock mux in the first row of the edge channel, beside the clk_core pin, at the first site east of
+# the pin that no tap holds; fixed, so that the trunk starts where it was planned
+set mux [$block findInst u_core_clock_mux.u_mux]
+set mux_width [[$mux getMaster] getWidth]
+set site_step [expr {round($site_width * $dbu)}]
+set mux_y [expr {round($core_y0 * $dbu)}]
+set mux_x [expr {round($clock_pin_x * $dbu / $site_step) * $site_step + round($core_x0 * $dbu) % $site_step}]
+set blocked 1
+while {$blocked} {
+    set blocked 0
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$inst isPlaced] && [$box yMin] <= $mux_y && [$box yMax] > $mux_y
+                && [$box xMin] < $mux_x + $mux_width && [$box xMax] > $mux_x} {
+            set mux_x [expr {$mux_x + $site_step}]
+            set blocked 1
+        }
+    }
+}
+foreach row [$block getRows] {
+    if {[lindex [$row getOrigin] 1] == $mux_y} {
+        $mux setOrient [$row getOrient]
+    }
+}
+$mux setLocation $mux_x $mux_y
+$mux setPlacementStatus FIRM
+
 source flow/lib/scan_swap.tcl
 
 require_supplies floorplan

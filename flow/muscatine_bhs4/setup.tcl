@@ -59,5 +59,7 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 set place_density 0.35
 
 # clock
-# x of the clk_core pin on the south edge, at the centroid of the clk_core sinks of a first placement
-set clock_pin_x 1400.0
+# x of the clk_core pin on the south edge: the clock pins of the 9,888 clk_core sinks (flops and macros) of the
+# placement with the pin at 1,400 um had their centroid at (1,572.2, 959.8) um, and the clock step reports it
+# again on every run
+set clock_pin_x 1572.0

@@ -1,0 +1,255 @@
+source flow/lib/common.tcl
+source flow/lib/clock.tcl
+
+open_clock_stage
+report_placed_half_cycle_paths
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc place_of {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc mean_place {places} {
+    set xs 0.0
+    set ys 0.0
+    foreach place $places {
+        lassign $place x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    list [expr {round($xs / [llength $places])}] [expr {round($ys / [llength $places])}]
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
+# a trunk cell at a planned point, driving a net of its own; it takes its input from net
+proc trunk_buffer {name master net place} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set output [odb::dbNet_create $::block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [output_of $buffer] connect $output
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    lappend ::trunk_cells $buffer
+    return $output
+}
+
+proc move_loads {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# clk_core sinks as the netlist hangs them: the mux drives the four lane gates, the macros' ungated clock pins and
+# the ungated flops; each gate drives its lane's flops and its lane buffer's write clock
+set mux [$block findInst u_core_clock_mux.u_mux]
+set mux_net [[$mux findITerm X] getNet]
+set gates {}
+set macro_pins {}
+set ungated {}
+foreach iterm [loads_of $mux_net] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates [list [$inst getName] $inst]
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } else {
+        lappend ungated $iterm
+    }
+}
+set gates [lmap pair [lsort -dictionary -index 0 $gates] {lindex $pair 1}]
+if {[llength $gates] != 4} {
+    error "clock trunk: [llength $gates] lane gates on [$mux_net getName], 4 expected"
+}
+set lane_sinks [lmap gate $gates {loads_of [[$gate findITerm GCLK] getNet]}]
+set sinks [concat $macro_pins $ungated {*}$lane_sinks]
+set sink_centre [mean_place [lmap iterm $sinks {place_of $iterm}]]
+set report [open $reports/4_cts_trunk.txt w]
+puts $report [format "clk_core sinks: %d clock pins, centroid (%.1f, %.1f) um; pin at %.1f um" [llength $sinks] \
+    [um [lindex $sink_centre 0]] [um [lindex $sink_centre 1]] [um [[[$block findBTerm clk_core] getBBox] xMin]]]
+
+# ungated flops in four quadrants of equal count: the median x splits west from east, and the median y of each
+# half splits south from north; quadrant n is taken with lane n, whose buffer stands in the same corner
+proc halves {iterms axis} {
+    set sorted [lsort -integer -index $axis [lmap iterm $iterms {concat $iterm [place_of $iterm]}]]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lmap entry [lrange $sorted 0 [expr {$middle - 1}]] {lindex $entry 0}] \
+        [lmap entry [lrange $sorted $middle end] {lindex $entry 0}]
+}
+lassign [halves $ungated 1] west east
+set quadrants [concat [halves $west 2] [halves $east 2]]
+set quadrants [lmap index {0 2 1 3} {lindex $quadrants $index}]
+
+# macro clock pins by row
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set south_pins {}
+set north_pins {}
+foreach iterm $macro_pins {
+    if {[lindex [place_of $iterm] 1] < $core_middle} {
+        lappend south_pins $iterm
+    } else {
+        lappend north_pins $iterm
+    }
+}
+
+# trunk: pin, mux, a root buffer beside the mux, and two branches that leave the south edge channel between the
+# south macros, since the macros block met1 to met4: the west one up the bank gap to the west quadrants, the east
+# one up the channel between lane buffers 0 and 1 to the east quadrants; each quadrant has a buffer at the centroid
+# of what it drives: its lane gate, its ungated tap, and in the two west quadrants the macro row tap
+# the branch and quadrant cells are inverters, so that the gates and taps see the clock's own polarity
+set trunk_cells {}
+set mux_box [$mux getBBox]
+set root_net [trunk_buffer clock_trunk_root clkbuf_16 $mux_net [list [$mux_box xMax] [$mux_box yMin]]]
+set south_row [lsort -unique [lmap iterm $south_pins {$iterm getInst}]]
+set south_row [lmap entry [lsort -integer -index 1 [lmap inst $south_row {list $inst [[$inst getBBox] xMin]}]] {lindex $entry 0}]
+proc gap_middle {left right} {
+    expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}
+}
+set bank_gap_x [gap_middle [lindex $south_row 1] [lindex $south_row 2]]
+set channel_x [gap_middle [lindex $south_row 2] [lindex $south_row 3]]
+set branch_nets [list \
+    [trunk_buffer clock_trunk_west clkinv_16 $root_net [list $bank_gap_x [$mux_box yMin]]] \
+    [trunk_buffer clock_trunk_east clkinv_16 $root_net [list $channel_x [$mux_box yMin]]]]
+
+# lane gates at the centroid of their flops
+foreach gate $gates sinks $lane_sinks {
+    $gate setLocation {*}[mean_place [lmap iterm $sinks {place_of $iterm}]]
+    $gate setPlacementStatus PLACED
+}
+
+set tap_nets {}
+set row_taps [list 0 [list clock_tap_south $south_pins] 2 [list clock_tap_north $north_pins]]
+foreach quadrant {0 1 2 3} gate $gates flops $quadrants {
+    set taps [list [list clock_tap_$quadrant $flops]]
+    if {[dict exists $row_taps $quadrant]} {
+        lappend taps [dict get $row_taps $quadrant]
+    }
+    set tap_places [lmap tap $taps {mean_place [lmap iterm [lindex $tap 1] {place_of $iterm}]}]
+    set quadrant_net [trunk_buffer clock_trunk_$quadrant clkinv_16 [lindex $branch_nets [expr {$quadrant % 2}]] [mean_place [concat [list [$gate getLocation]] $tap_places]]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $quadrant_net
+    lappend tap_nets [[$gate findITerm GCLK] getNet]
+    foreach tap $taps place $tap_places {
+        lassign $tap name iterms
+        set tap_net [trunk_buffer $name clkbuf_16 $quadrant_net $place]
+        move_loads $iterms $tap_net
+        lappend tap_nets $tap_net
+    }
+}
+if {[llength [loads_of $mux_net]] != 1} {
+    error "clock trunk: [expr {[llength [loads_of $mux_net]] - 1}] sinks left on [$mux_net getName]"
+}
+
+# trunk cells are legalized once with the rest and then stay where they are
+detailed_placement
+foreach cell [concat $trunk_cells $gates] {
+    $cell setPlacementStatus FIRM
+}
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+foreach net [concat [list $mux_net $root_net] $branch_nets [lmap index {0 1 2 3} {$block findNet clock_trunk_${index}_clock}]] {
+    set_dont_touch [get_nets [$net getName]]
+}
+
+# leaves below the taps, and the clk_chan and hclk trees below their muxes; the tree cells as in the released
+# level, clkbuf_16 and clkinv_16, with leaves of 32 flops
+set chan_net [[[$block findInst u_chan_clock_mux.u_mux] findITerm X] getNet]
+set ahb_net [[[$block findInst u_ahb_clock_mux.u_mux] findITerm X] getNet]
+set leaf_nets [lmap net [concat $tap_nets [list $chan_net $ahb_net]] {$net getName}]
+set_scene slow
+set_max_fanout 40 [current_design]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones -no_tree_balance
+report_cts -out_file $reports/4_cts_tree.txt
+
+set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+follow_tree
+
+# trunk cells at ss on placed wires, before the leaves are touched again
+# late arrival of the clock's rising edge at a pin; behind an odd number of inverters that edge falls
+proc late {iterm {edge rise}} {
+    get_property [pin_of $iterm] arrival_max_$edge
+}
+puts $report "\ntrunk cells, output arrival"
+foreach inst [concat [list $mux] $trunk_cells $gates] {
+    lassign [$inst getLocation] x y
+    set edge [expr {[$inst getName] in {clock_trunk_west clock_trunk_east} ? "fall" : "rise"}]
+    puts $report [format "  %-32s (%4.0f, %4.0f) um %6.3f ns %s" [$inst getName] [um $x] [um $y] \
+        [late [output_of $inst] $edge] [expr {$edge eq "fall" ? "(falling)" : ""}]]
+}
+flush $report
+
+split_slow_leaves
+apply_skew_schedule constraints/skew_schedule_bhs4.tcl
+
+# tap figures at ss on placed wires, and the path to the latest sink stage by stage; taken ahead of the scan
+# clock lines, since the arrivals then count shift mode too
+proc tap_of {net taps} {
+    while {[$net getName] ni $taps} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return [$net getName]
+}
+
+set tap_names [lrange $leaf_nets 0 end-2]
+set by_tap [dict create]
+set latest_arrival 0.0
+foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend by_tap [tap_of [$iterm getNet] $tap_names] $arrival
+    if {$arrival > $latest_arrival} {
+        set latest_arrival $arrival
+        set latest $iterm
+    }
+}
+puts $report "\ntaps: sinks, earliest, mean and latest arrival"
+dict for {tap arrivals} $by_tap {
+    puts $report [format "  %-28s %5d %6.3f %6.3f %6.3f ns" $tap [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+set path {}
+set iterm $latest
+set edge rise
+while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set wire [expr {[late $iterm $edge] - [late $driver $edge]}]
+    set path [linsert $path 0 [format "  %-40s %-28s %6.3f ns, wire after it %5.3f ns" [$inst getName] \
+        [[$inst getMaster] getName] [late $driver $edge] $wire]]
+    if {[string match *clkinv* [[$inst getMaster] getName]]} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
+    }
+    set iterm [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+    if {[$inst getName] eq [$mux getName]} {
+        set iterm [$inst findITerm A0]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
+}
+puts $report [format "\nlatest sink %s/%s at %.3f ns; its path, output arrival of each cell" \
+    [[$latest getInst] getName] [[$latest getMTerm] getName] $latest_arrival]
+puts $report [join $path \n]
+close $report
+
+balance_scan_clock
+close_clock_stage
