@@ -161,9 +161,6 @@ foreach cell [concat $trunk_cells $gates] {
 foreach cell $trunk_cells {
     set_dont_touch [get_cells [$cell getName]]
 }
-foreach net [concat [list $mux_net $root_net] $branch_nets [lmap index {0 1 2 3} {$block findNet clock_trunk_${index}_clock}]] {
-    set_dont_touch [get_nets [$net getName]]
-}
 
 # leaves below the taps, and the clk_chan and hclk trees below their muxes; the tree cells as in the released
 # level, clkbuf_16 and clkinv_16, with leaves of 32 flops
@@ -193,11 +190,10 @@ foreach inst [concat [list $mux] $trunk_cells $gates] {
 }
 flush $report
 
-split_slow_leaves
-apply_skew_schedule constraints/skew_schedule_bhs4.tcl
-
-# tap figures at ss on placed wires, and the path to the latest sink stage by stage; taken ahead of the scan
-# clock lines, since the arrivals then count shift mode too
+# the tree builder balances the sinks of one tap net but not one tap against another, so each quadrant tap that
+# comes early gets delay cells ahead of its buffer until its sinks' mean arrival comes within 0.05 ns of the mean
+# of the gated flops; the shadow registers and lane buffers are among those, and the skew schedule holds them
+# there
 proc tap_of {net taps} {
     while {[$net getName] ni $taps} {
         set driver [driver_of $net]
@@ -210,6 +206,77 @@ proc tap_of {net taps} {
 }
 
 set tap_names [lrange $leaf_nets 0 end-2]
+
+proc tap_means {taps} {
+    set by_tap [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        set tap [tap_of [[sta::sta_to_db_pin $pin] getNet] $taps]
+        if {$tap ne ""} {
+            dict lappend by_tap $tap [get_property $pin arrival_max_rise]
+        }
+    }
+    dict map {tap arrivals} $by_tap {
+        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+    }
+}
+
+foreach quadrant {0 1 2 3} {
+    unset_dont_touch [get_cells clock_tap_$quadrant]
+}
+set means [tap_means $tap_names]
+set gated [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set target [expr {[tcl::mathop::+ {*}[lmap net $gated {dict get $means $net}]] / [llength $gated]}]
+set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
+puts $report [format "\ntaps brought to the gated flops' mean of %.3f ns" $target]
+foreach quadrant {0 1 2 3} {
+    set tap [$block findInst clock_tap_$quadrant]
+    set input [$tap findITerm A]
+    set need [expr {$target - [dict get $means clock_tap_${quadrant}_clock]}]
+    set start [late $input]
+    set index 0
+    foreach master $tap_delays {
+        while {$need - ([late $input] - $start) > 0.05} {
+            set before [late $input]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_tap_${quadrant}_delay_[incr index]]
+            set net [odb::dbNet_create $block clock_tap_${quadrant}_delay_${index}_clock]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect [$input getNet]
+            [$cell findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $cell setLocation {*}[$tap getLocation]
+            $cell setPlacementStatus PLACED
+            estimate_parasitics -placement
+            # a cell that overshoots by more than the tolerance goes again, and the next smaller one is tried
+            if {[late $input] - $start > $need + 0.05} {
+                $input disconnect
+                $input connect [[$cell findITerm A] getNet]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+                estimate_parasitics -placement
+                break
+            }
+            lappend trunk_cells $cell
+        }
+    }
+    puts $report [format "  clock_tap_%d: %+.3f ns needed, %+.3f ns added by %d cells" $quadrant $need \
+        [expr {[late $input] - $start}] [llength [lsearch -all -glob [lmap cell $trunk_cells {$cell getName}] clock_tap_${quadrant}_delay_*]]]
+}
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+flush $report
+
+split_slow_leaves
+apply_skew_schedule constraints/skew_schedule_bhs4.tcl
+
+# the trunk's nets are kept from repair once the schedule has hung its groups; the taps' nets are left to it
+foreach net [concat [list $mux_net $root_net] $branch_nets [lmap index {0 1 2 3} {$block findNet clock_trunk_${index}_clock}]] {
+    set_dont_touch [get_nets [$net getName]]
+}
+
+# tap figures at ss on placed wires, and the path to the latest sink stage by stage; taken ahead of the scan
+# clock lines, since the arrivals then count shift mode too
 set by_tap [dict create]
 set latest_arrival 0.0
 foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
