@@ -1,0 +1,134 @@
+clk_core trunk of the four-lane derivative
+==========================================
+
+The derivative's clk_core pin stands on the south edge at x = 1,572 um, the centroid of the clock pins of the
+9,888 clk_core sinks measured on a placement with the pin at 1,400 um (1,572.2, 959.8 um). The scan clock mux is
+fixed beside the pin in the first row of the edge channel before global placement. Above it the clock step
+builds a trunk by script and fixes it: a clkbuf_16 root beside the mux, a clkinv_16 branch at the foot of the
+bank gap (west) and one at the foot of the channel between lane buffers 0 and 1 (east), and a clkinv_16 for each
+quadrant of the middle band. Each quadrant cell drives its lane's clock gate, placed at the centroid of that
+lane's flops, and a clkbuf_16 tap for a quarter of the ungated flops (split at the median x, then at the median
+y of each half). The two west quadrants also drive a tap for the ungated macro clock pins of their row. The tree
+builder builds only the leaves below the four gate nets, the six tap nets and the clk_chan and hclk muxes.
+
+All figures are at ss_100C_1v60 with the 5% late derate. "Placed" figures come from the clock step's own
+reports (``reports/4_cts_trunk.txt``, ``reports/4_cts_skew.txt``) on placement estimates; "routed" figures come
+from the clock targets check (``scripts/clock_targets.tcl``) on ``5_route.def`` with ``5_route_slow.spef``,
+the route stage's own extraction. Every slack and latency that includes the SRAMs rests on their typical-only
+views and is an estimate.
+
+First trunk and its fault
+-------------------------
+
+The first trunk put a centre buffer at the sinks' centroid, fed by the root over about 1,725 um of wire (along
+the edge channel, up the channel between lane buffers 0 and 1, and back west), then a buffer a quadrant and a
+buffer a tap. Its latest sink was 4.80 ns placed. The path showed the long wires as the cost::
+
+    clock_trunk_root/X   (clkbuf_16)   cap 0.262  slew 0.408  delay 0.515   0.860
+    clock_trunk_centre/X (clkbuf_16)   cap 0.371  slew 0.563  delay 0.813   1.674
+    clock_trunk_2/X      (clkbuf_16)   cap 0.196  slew 0.312  delay 0.682   2.356
+    g_lane[2].u_clock_gate.u_gate/GCLK                        delay 0.418   2.774
+
+With the centre and quadrant cells as inverters the latest sink was 4.07 ns, and the tree builder's options did
+not move it much (cluster sizes 20 to 48, -max_skew 0.15 to 0.4, -no_timing, clkinv_8 added: 4.04 to 4.28 ns). Hanging the ungated flops on the quadrant nets
+with the gate left there made it worse (5.78 ns), because the builder put each gate at the bottom of its tree.
+Two changes fixed it. The trunk now enters the band by two routes, the bank gap for the west quadrants and the
+channel for the east ones, so the root drives only the 830 um along the edge channel and no stage drives more
+than 0.28 pF. The branch and quadrant cells are inverters, which cost 0.15 ns or more less a stage than clkbuf_16
+here. An inverter as the root made the mux2_2 0.22 ns slower on the inverter's input, so the root stays a buffer.
+
+The builder balances the sinks of one tap net but not one tap against another. That left 0.64 ns of skew among
+the flops without an offset once routed. The clock step now puts delay cells ahead of each quadrant tap whose
+sinks come more than 0.05 ns before the gated flops' mean (one clkbuf_2 on two of the four taps on each placement,
+since the clkdlybuf4 cells overshot). Routed skew fell to 0.42 ns.
+
+Budget
+------
+
+Planned from the released tree's stage costs at ss (about 0.45 ns a loaded clkbuf_16 stage, an inverter stage a
+little less), against the latest sink of placement A on placed wires. Arrivals are cumulative, at each cell's
+output.
+
+================================================  =======  =========  =========
+Stage                                             Planned  Achieved   Arrival
+================================================  =======  =========  =========
+pin and mux2_2 (short wire into the root)         0.35     0.345      0.345
+root clkbuf_16, 830 um along the edge channel     0.50     0.507      0.852
+west branch clkinv_16, up the bank gap            0.45     0.419      1.271
+quadrant clkinv_16 (quadrant 2)                   0.40     0.362      1.633
+ungated tap clkbuf_16                             0.35     0.298      1.931
+lane gate sdlclkp_4, in place of the tap          0.45     0.38-0.42  1.89-2.03
+leaf levels below the tap (tree builder, 6)       1.75     1.748      3.679
+latest sink, placed                               3.80                3.679
+latest sink, routed                                                   3.740
+================================================  =======  =========  =========
+
+The trunk reaches its taps and gates at 1.81 to 2.08 ns on all three placements. The leaves take the rest, and
+the builder pads some of them (two single-fanout clkbuf_16 stages in the path above).
+
+Three placements
+----------------
+
+Each placement is a global placement of the same floorplan at another density, followed by placement and the
+same clock step. Placed figures are after the tap delay cells and the skew schedule, before repair.
+
+============================  ==========  ==========  ==========
+Figure (placed, ns)           A (0.35)    B (0.33)    C (0.37)
+============================  ==========  ==========  ==========
+latest clk_core sink          3.679       3.852       3.810
+mean, flops without offset    3.544       3.613       3.498
+skew, flops without offset    0.252       0.386       0.503
+tap and gate outputs          1.82-2.03   1.81-2.08   1.81-2.02
+============================  ==========  ==========  ==========
+
+The latest sink moves by 0.17 ns over the three placements, against 3.3 to 4.4 ns for one option set of the
+released level's builder. What still moves is inside the leaves: the mean of one tap's sinks ranged over
+0.4 ns (clock_tap_3 at 3.35 to 3.75 ns), and the tap delay cells can only make early taps later.
+
+Routed
+------
+
+``make LEVEL=muscatine_bhs4 route`` on placement A, ``reports/5_route_corners.txt``::
+
+    slow setup worst 0.965 ns, total negative 0.000 ns
+    slow hold worst 0.511 ns, total negative 0.000 ns
+    fast setup worst 3.849 ns, total negative 0.000 ns
+    fast hold worst 0.136 ns, total negative 0.000 ns
+    shift_fast hold worst 0.115 ns, total negative 0.000 ns
+
+Global routing ended with 158 gcell edges over the adjusted capacity by 160 tracks, all with free tracks, and
+detailed routing with 0 violations. The congestion report names no trunk net. Clock leaf nets of the builder
+(for example clknet_0__2245_) appear among the sources of congested gcells in lane 0's sine table, and these
+routed without a marker. Antenna repair left 0 net and 0 pin violations.
+
+The clock targets check on the routed layout:
+
+==============================================  ====================  ====================
+Figure (routed, route stage)                    A                     B
+==============================================  ====================  ====================
+latest clk_core sink (limit 4.0, aim 3.8)       3.740 ns              3.760 ns
+mean of the flops without an offset             3.475 ns              3.510 ns
+skew among them (limit 0.6)                     0.420 ns              0.490 ns
+bank macros against the mean (limit 0.150)      0.095 ns              0.170 ns, FAIL
+shadow registers against the mean               0.145 ns              0.250 ns, FAIL
+lane-buffer macros against the mean             0.135 ns              0.210 ns, FAIL
+hold buffers, share of standard-cell area       1.06%                 1.13%
+==============================================  ====================  ====================
+
+Not checked
+-----------
+
+The derivative was not taken past routing, so the ECO rounds, the final DEF, sign-off's extraction and ``make
+checks`` were not run on it. Placement C was not routed. On placed wires the clock targets check, which uses
+OpenROAD's own placement estimate, reads placement A's latest sink as 4.05 ns and the bank macros 0.165 ns off
+the mean, both over their limits, where the clock step's estimate reads 3.68 ns and routing gives 3.74 ns.
+
+The skew schedule hangs a group anew only beyond 0.14 ns on placed wires. Routing moved groups by up to 0.1 ns
+more, so placement B misses the 150 ps offset limit on all three scheduled groups. Placement A passes, with the
+shadow registers at 0.145 ns.
+
+The released level's clock step walks the trees with a cell pattern that names no cell, so its leaf split and
+the early hanging of its skew schedule never acted. The derivative names its tree cells correctly and uses both.
+The released level keeps its pattern so that its layout stays as released: its 4_cts.odb and 4_cts.def rebuilt
+from the same placement are identical to those of the clock step before the change (MD5 3e7e3c51 and 9256b23d).
+Its final DEF was not rebuilt.
