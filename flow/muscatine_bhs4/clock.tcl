@@ -109,7 +109,8 @@ foreach iterm $macro_pins {
 # south macros, since the macros block met1 to met4: the west one up the bank gap to the west quadrants, the east
 # one up the channel between lane buffers 0 and 1 to the east quadrants; each quadrant has a buffer at the centroid
 # of what it drives: its lane gate, its ungated tap, and in the two west quadrants the macro row tap
-# the branch and quadrant cells are inverters, so that the gates and taps see the clock's own polarity
+# the branch and quadrant cells are inverters, which are faster than clkbuf_16 here, and being two they leave the
+# gates and taps on the clock's own polarity; the root stays a buffer, since an inverter's input slows the mux
 set trunk_cells {}
 set mux_box [$mux getBBox]
 set root_net [trunk_buffer clock_trunk_root clkbuf_16 $mux_net [list [$mux_box xMax] [$mux_box yMin]]]
@@ -164,6 +165,8 @@ foreach cell $trunk_cells {
 
 # leaves below the taps, and the clk_chan and hclk trees below their muxes; the tree cells as in the released
 # level, clkbuf_16 and clkinv_16, with leaves of 32 flops
+# -no_tree_balance, since without it the builder built a tree up to 0.46 ns later than it could to spare hold
+# cells
 set chan_net [[[$block findInst u_chan_clock_mux.u_mux] findITerm X] getNet]
 set ahb_net [[[$block findInst u_ahb_clock_mux.u_mux] findITerm X] getNet]
 set leaf_nets [lmap net [concat $tap_nets [list $chan_net $ahb_net]] {$net getName}]
