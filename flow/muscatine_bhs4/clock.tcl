@@ -1,514 +1,325 @@
 source flow/lib/common.tcl
+source flow/lib/clock.tcl
 
-read_db $results/3_place.odb
-source flow/lib/corners.tcl
-read_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-# and2_0 abutting an o21ai on its left breaks npc.2 too
-set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left 1
-set reports $results/reports
-file mkdir $reports
-
-# half-cycle paths at placement, ideal clocks: the restore path sets the skew schedule
-estimate_parasitics -placement
-set shadows [get_cells g_lane*.u_lane.shadow_data_q*]
-report_checks -scenes slow -from [get_pins u_context_engine.g_bank*.u_macro/clk1] -to $shadows \
-    -format full_clock_expanded -digits 3 > $reports/4_cts_restore_placed.txt
-report_checks -scenes slow -from [get_pins g_lane*.u_buffer.u_macro/clk1] \
-    -format full_clock_expanded -digits 3 > $reports/4_cts_buffer_read_placed.txt
-
-# clock trees: clk_core through its mux and the three lane gates, clk_chan and hclk through theirs
-# clock buffers drive up to 40 pins and leaves 32 flops, where the flow holds other nets to 16
-# the trees are built of inverters with clkbuf_16: an inverter pair costs about what one clkbuf_16 stage costs
-# at ss, so an inverter tree reaches the same sinks sooner
-# on three placements of the netlist the tree builder put clk_core's latest sink anywhere from 3.3 to 4.4 ns
-# with one set of options, and none of four sets was the earliest on all three, so each is built and the tree
-# whose latest clk_core sink comes first is kept; -no_timing leaves out the builder's timing-driven choices
-# the clock muxes and lane gates stay single, as the netlist has them
-set inverters_16 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16}
-set inverters_8 {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8}
-set tree_trials [list \
-    [list $inverters_16 {}] [list $inverters_8 {}] [list $inverters_16 -no_timing] [list $inverters_8 -no_timing]]
-proc build_trees {cells options} {
-    clock_tree_synthesis -buf_list $cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
-        -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones {*}$options
-    estimate_parasitics -placement
-    set latest 0.0
-    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-        set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
-    }
-    return $latest
-}
-set_scene slow
-set_max_fanout 40 [current_design]
-set trials [open $reports/4_cts_trees.txt w]
-set best_latest 1e9
-foreach trial $tree_trials {
-    lassign $trial cells options
-    begin_trial
-    set latest [build_trees $cells $options]
-    end_trial -undo
-    puts $trials [format "%s %s: latest clk_core sink %.3f ns at ss, placed wires" $cells $options $latest]
-    if {$latest < $best_latest} {
-        set best_latest $latest
-        set best_trial $trial
-    }
-}
-set latest [build_trees {*}$best_trial]
-puts $trials [format "kept %s: latest clk_core sink %.3f ns" $best_trial $latest]
-close $trials
-report_cts -out_file $reports/4_cts_tree.txt
-
-# port budgets follow the tree from here on
-set ::clock_tree_built 1
-read_constraints
-estimate_parasitics -placement
-
+open_clock_stage
+report_placed_half_cycle_paths
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
+proc um {value} {
+    expr {$value / double($::dbu)}
 }
 
-proc is_tree_buffer {inst} {
-    string match sky130_fd_sc_hd__clk{buf,inv}_* [[$inst getMaster] getName]
+proc place_of {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc output_of {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-proc pin_of {iterm} {
-    get_pins "[get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]"
-}
-
-proc arrival {iterm} {
-    get_property [pin_of $iterm] arrival_max_rise
-}
-
-proc centre {iterms} {
+proc mean_place {places} {
     set xs 0.0
     set ys 0.0
+    foreach place $places {
+        lassign $place x y
+        set xs [expr {$xs + $x}]
+        set ys [expr {$ys + $y}]
+    }
+    list [expr {round($xs / [llength $places])}] [expr {round($ys / [llength $places])}]
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set iterm
+    }
+}
+
+# a trunk cell at a planned point, driving a net of its own; it takes its input from net
+proc trunk_buffer {name master net place} {
+    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set output [odb::dbNet_create $::block ${name}_clock]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [output_of $buffer] connect $output
+    $buffer setLocation {*}$place
+    $buffer setPlacementStatus PLACED
+    lappend ::trunk_cells $buffer
+    return $output
+}
+
+proc move_loads {iterms net} {
     foreach iterm $iterms {
-        set box [$iterm getBBox]
-        set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0}]
-        set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0}]
+        $iterm disconnect
+        $iterm connect $net
     }
-    list [expr {round($xs / [llength $iterms])}] [expr {round($ys / [llength $iterms])}]
 }
 
-# leaves whose registers see a slow clock edge hand half their sinks, the far half along the wider side, to a
-# copy of the leaf buffer; 0.19 ns at ss on placed wires kept the routed clock pins under 140 ps at the typical
-# corner, against a limit of 150 ps
-set leaf_slew_limit 0.19
-for {set pass 0} {$pass < 2} {incr pass} {
-    set slow_leaves {}
-    foreach inst [$block getInsts] {
-        if {![is_tree_buffer $inst]} continue
-        set net [[output_of $inst] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set sinks [lmap iterm [$net getITerms] {
-            if {![$iterm isInputSignal] || [is_tree_buffer [$iterm getInst]]} continue
-            set iterm
-        }]
-        if {[llength $sinks] < 2} continue
-        set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {get_property [pin_of $iterm] slew_max_rise}]]
-        if {$worst > $leaf_slew_limit} {
-            lappend slow_leaves [list $inst $sinks]
-        }
+# clk_core sinks as the netlist hangs them: the mux drives the four lane gates, the macros' ungated clock pins and
+# the ungated flops; each gate drives its lane's flops and its lane buffer's write clock
+set mux [$block findInst u_core_clock_mux.u_mux]
+set mux_net [[$mux findITerm X] getNet]
+set gates {}
+set macro_pins {}
+set ungated {}
+foreach iterm [loads_of $mux_net] {
+    set inst [$iterm getInst]
+    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
+        lappend gates [list [$inst getName] $inst]
+    } elseif {[[$inst getMaster] isBlock]} {
+        lappend macro_pins $iterm
+    } else {
+        lappend ungated $iterm
     }
-    foreach leaf $slow_leaves {
-        lassign $leaf inst sinks
-        set places [lmap iterm $sinks {concat $iterm [centre [list $iterm]]}]
-        set xs [lmap place $places {lindex $place 1}]
-        set ys [lmap place $places {lindex $place 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set sorted [lsort -integer -index $axis $places]
-        set far [lmap place [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $place 0}]
-        set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$pass]
-        set net [odb::dbNet_create $block [$inst getName]_split${pass}_clock]
-        $net setSigType CLOCK
-        [$copy findITerm A] connect [[$inst findITerm A] getNet]
-        [output_of $copy] connect $net
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        $copy setLocation {*}[centre $far]
-        $copy setPlacementStatus PLACED
+}
+set gates [lmap pair [lsort -dictionary -index 0 $gates] {lindex $pair 1}]
+if {[llength $gates] != 4} {
+    error "clock trunk: [llength $gates] lane gates on [$mux_net getName], 4 expected"
+}
+set lane_sinks [lmap gate $gates {loads_of [[$gate findITerm GCLK] getNet]}]
+set sinks [concat $macro_pins $ungated {*}$lane_sinks]
+set sink_centre [mean_place [lmap iterm $sinks {place_of $iterm}]]
+set report [open $reports/4_cts_trunk.txt w]
+puts $report [format "clk_core sinks: %d clock pins, centroid (%.1f, %.1f) um; pin at %.1f um" [llength $sinks] \
+    [um [lindex $sink_centre 0]] [um [lindex $sink_centre 1]] [um [[[$block findBTerm clk_core] getBBox] xMin]]]
+
+# ungated flops in four quadrants of equal count: the median x splits west from east, and the median y of each
+# half splits south from north; quadrant n is taken with lane n, whose buffer stands in the same corner
+proc halves {iterms axis} {
+    set sorted [lsort -integer -index $axis [lmap iterm $iterms {concat $iterm [place_of $iterm]}]]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lmap entry [lrange $sorted 0 [expr {$middle - 1}]] {lindex $entry 0}] \
+        [lmap entry [lrange $sorted $middle end] {lindex $entry 0}]
+}
+lassign [halves $ungated 1] west east
+set quadrants [concat [halves $west 2] [halves $east 2]]
+set quadrants [lmap index {0 2 1 3} {lindex $quadrants $index}]
+
+# macro clock pins by row
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set south_pins {}
+set north_pins {}
+foreach iterm $macro_pins {
+    if {[lindex [place_of $iterm] 1] < $core_middle} {
+        lappend south_pins $iterm
+    } else {
+        lappend north_pins $iterm
     }
-    puts "clock leaves split, pass $pass: [llength $slow_leaves]"
-    estimate_parasitics -placement
 }
 
-# skew schedule
-source constraints/skew_schedule_bhs4.tcl
-set tree_clock clk_core
-set offset_tolerance 0.05
-set hang_threshold 0.14
-set skew_buffer sky130_fd_sc_hd__clkbuf_16
+# trunk: pin, mux, a root buffer beside the mux, and two branches that leave the south edge channel between the
+# south macros, since the macros block met1 to met4: the west one up the bank gap to the west quadrants, the east
+# one up the channel between lane buffers 0 and 1 to the east quadrants; each quadrant has a buffer at the centroid
+# of what it drives: its lane gate, its ungated tap, and in the two west quadrants the macro row tap
+# the branch and quadrant cells are inverters, which are faster than clkbuf_16 here, and being two they leave the
+# gates and taps on the clock's own polarity; the root stays a buffer, since an inverter's input slows the mux
+set trunk_cells {}
+set mux_box [$mux getBBox]
+set root_net [trunk_buffer clock_trunk_root clkbuf_16 $mux_net [list [$mux_box xMax] [$mux_box yMin]]]
+set south_row [lsort -unique [lmap iterm $south_pins {$iterm getInst}]]
+set south_row [lmap entry [lsort -integer -index 1 [lmap inst $south_row {list $inst [[$inst getBBox] xMin]}]] {lindex $entry 0}]
+proc gap_middle {left right} {
+    expr {([[$left getBBox] xMax] + [[$right getBBox] xMin]) / 2}
+}
+set bank_gap_x [gap_middle [lindex $south_row 1] [lindex $south_row 2]]
+set channel_x [gap_middle [lindex $south_row 2] [lindex $south_row 3]]
+set branch_nets [list \
+    [trunk_buffer clock_trunk_west clkinv_16 $root_net [list $bank_gap_x [$mux_box yMin]]] \
+    [trunk_buffer clock_trunk_east clkinv_16 $root_net [list $channel_x [$mux_box yMin]]]]
 
-# the net behind the last gate or mux above a sink: sinks may move only within its tree
-proc branch_root {net} {
-    while {1} {
+# lane gates at the centroid of their flops
+foreach gate $gates sinks $lane_sinks {
+    $gate setLocation {*}[mean_place [lmap iterm $sinks {place_of $iterm}]]
+    $gate setPlacementStatus PLACED
+}
+
+set tap_nets {}
+set row_taps [list 0 [list clock_tap_south $south_pins] 2 [list clock_tap_north $north_pins]]
+foreach quadrant {0 1 2 3} gate $gates flops $quadrants {
+    set taps [list [list clock_tap_$quadrant $flops]]
+    if {[dict exists $row_taps $quadrant]} {
+        lappend taps [dict get $row_taps $quadrant]
+    }
+    set tap_places [lmap tap $taps {mean_place [lmap iterm [lindex $tap 1] {place_of $iterm}]}]
+    set quadrant_net [trunk_buffer clock_trunk_$quadrant clkinv_16 [lindex $branch_nets [expr {$quadrant % 2}]] [mean_place [concat [list [$gate getLocation]] $tap_places]]]
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $quadrant_net
+    lappend tap_nets [[$gate findITerm GCLK] getNet]
+    foreach tap $taps place $tap_places {
+        lassign $tap name iterms
+        set tap_net [trunk_buffer $name clkbuf_16 $quadrant_net $place]
+        move_loads $iterms $tap_net
+        lappend tap_nets $tap_net
+    }
+}
+if {[llength [loads_of $mux_net]] != 1} {
+    error "clock trunk: [expr {[llength [loads_of $mux_net]] - 1}] sinks left on [$mux_net getName]"
+}
+
+# trunk cells are legalized once with the rest and then stay where they are
+detailed_placement
+foreach cell [concat $trunk_cells $gates] {
+    $cell setPlacementStatus FIRM
+}
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+
+# leaves below the taps, and the clk_chan and hclk trees below their muxes; the tree cells as in the released
+# level, clkbuf_16 and clkinv_16, with leaves of 32 flops
+# -no_tree_balance, since without it the builder built a tree up to 0.46 ns later than it could to spare hold
+# cells
+set chan_net [[[$block findInst u_chan_clock_mux.u_mux] findITerm X] getNet]
+set ahb_net [[[$block findInst u_ahb_clock_mux.u_mux] findITerm X] getNet]
+set leaf_nets [lmap net [concat $tap_nets [list $chan_net $ahb_net]] {$net getName}]
+set_scene slow
+set_max_fanout 40 [current_design]
+clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16} \
+    -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones -no_tree_balance
+report_cts -out_file $reports/4_cts_tree.txt
+
+set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+follow_tree
+
+# trunk cells at ss on placed wires, before the leaves are touched again
+# late arrival of the clock's rising edge at a pin; behind an odd number of inverters that edge falls
+proc late {iterm {edge rise}} {
+    get_property [pin_of $iterm] arrival_max_$edge
+}
+puts $report "\ntrunk cells, output arrival"
+foreach inst [concat [list $mux] $trunk_cells $gates] {
+    lassign [$inst getLocation] x y
+    set edge [expr {[$inst getName] in {clock_trunk_west clock_trunk_east} ? "fall" : "rise"}]
+    puts $report [format "  %-32s (%4.0f, %4.0f) um %6.3f ns %s" [$inst getName] [um $x] [um $y] \
+        [late [output_of $inst] $edge] [expr {$edge eq "fall" ? "(falling)" : ""}]]
+}
+flush $report
+
+# the tree builder balances the sinks of one tap net but not one tap against another, so each quadrant tap that
+# comes early gets delay cells ahead of its buffer until its sinks' mean arrival comes within 0.05 ns of the mean
+# of the gated flops; the shadow registers and lane buffers are among those, and the skew schedule holds them
+# there
+proc tap_of {net taps} {
+    while {[$net getName] ni $taps} {
         set driver [driver_of $net]
         if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} {
-            return $net
+            return ""
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
+    return [$net getName]
 }
 
-proc branch_nets {net} {
-    set nets [list $net]
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [is_tree_buffer $inst]} {
-            set next [[output_of $inst] getNet]
-            if {$next ne "NULL"} {
-                lappend nets {*}[branch_nets $next]
-            }
+set tap_names [lrange $leaf_nets 0 end-2]
+
+proc tap_means {taps} {
+    set by_tap [dict create]
+    foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+        set tap [tap_of [[sta::sta_to_db_pin $pin] getNet] $taps]
+        if {$tap ne ""} {
+            dict lappend by_tap $tap [get_property $pin arrival_max_rise]
         }
     }
-    return $nets
-}
-
-proc clock_iterms {pattern} {
-    set found {}
-    foreach inst [$::block getInsts] {
-        if {![string match $pattern [$inst getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK clk0 clk1}} {
-                if {[$iterm getNet] ne "NULL" && [$iterm isInputSignal]} {
-                    lappend found $iterm
-                }
-            }
-        }
+    dict map {tap arrivals} $by_tap {
+        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
     }
-    return $found
 }
 
-
-proc mean_arrival {iterms} {
-    set total 0.0
-    foreach iterm $iterms {
-        set total [expr {$total + [arrival $iterm]}]
-    }
-    expr {$total / [llength $iterms]}
+foreach quadrant {0 1 2 3} {
+    unset_dont_touch [get_cells clock_tap_$quadrant]
 }
-
-# tree net whose driver, with the new buffer beside it and that buffer's wire to the sinks, comes nearest the
-# target; far drivers cost a little extra, for the slew of that wire
-proc best_net {candidates target place buffer_delay} {
-    lassign $place x y
-    set best ""
-    set best_cost 1e9
-    foreach net $candidates {
-        set driver [driver_of $net]
-        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} continue
-        lassign [[$driver getInst] getLocation] dx dy
-        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($::dbu)}]
-        set cost [expr {abs([arrival $driver] + $buffer_delay + 0.0002 * $distance - $target) + 0.0001 * $distance}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $net
-        }
-    }
-    return $best
-}
-
-proc feed_buffer {buffer net} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $net
-    $buffer setLocation {*}[[[driver_of $net] getInst] getLocation]
-    estimate_parasitics -placement
-}
-
-# a group that is to be later keeps its net and gets delay cells in series ahead of a buffer of its own, which
-# leaves the tree above as it was
-set delay_cells {sky130_fd_sc_hd__clkdlybuf4s50_2 0.6 sky130_fd_sc_hd__clkdlybuf4s25_2 0.4 sky130_fd_sc_hd__clkbuf_2 0.2}
-proc delay_sinks {name iterms target} {
-    set old_net [[lindex $iterms 0] getNet]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::skew_buffer] $name]
-    $buffer setLocation {*}[centre $iterms]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $old_net
-    [$buffer findITerm X] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    estimate_parasitics -placement
-    set achieved [mean_arrival $iterms]
+set means [tap_means $tap_names]
+set gated [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
+set target [expr {[tcl::mathop::+ {*}[lmap net $gated {dict get $means $net}]] / [llength $gated]}]
+set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
+puts $report [format "\ntaps brought to the gated flops' mean of %.3f ns" $target]
+foreach quadrant {0 1 2 3} {
+    set tap [$block findInst clock_tap_$quadrant]
+    set input [$tap findITerm A]
+    set need [expr {$target - [dict get $means clock_tap_${quadrant}_clock]}]
+    set start [late $input]
     set index 0
-    foreach {master delay} $::delay_cells {
-        while {$target - $achieved > $::offset_tolerance && $delay < $target - $achieved + $::offset_tolerance} {
-            set input [$buffer findITerm A]
-            set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${name}_delay_[incr index]]
-            set stage [odb::dbNet_create $::block ${name}_delay_${index}_clock]
-            $stage setSigType CLOCK
+    foreach master $tap_delays {
+        while {$need - ([late $input] - $start) > 0.05} {
+            set before [late $input]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_tap_${quadrant}_delay_[incr index]]
+            set net [odb::dbNet_create $block clock_tap_${quadrant}_delay_${index}_clock]
+            $net setSigType CLOCK
             [$cell findITerm A] connect [$input getNet]
-            [$cell findITerm X] connect $stage
+            [$cell findITerm X] connect $net
             $input disconnect
-            $input connect $stage
-            $cell setLocation {*}[$buffer getLocation]
+            $input connect $net
+            $cell setLocation {*}[$tap getLocation]
             $cell setPlacementStatus PLACED
             estimate_parasitics -placement
-            set later [mean_arrival $iterms]
-            set delay [expr {$later - $achieved}]
-            set achieved $later
-        }
-    }
-    return $achieved
-}
-
-# a group that is to be earlier gets its own buffer, placed beside the tree buffer that brings it nearest the
-# target, so that the tree net above carries only a short stub
-proc hang_sinks {name iterms target} {
-    set old_net [[lindex $iterms 0] getNet]
-    set best_error [expr {abs([mean_arrival $iterms] - $target)}]
-    set candidates [lsearch -all -inline -not -exact [branch_nets [branch_root $old_net]] $old_net]
-    set place [centre $iterms]
-    set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::skew_buffer] $name]
-    $buffer setLocation {*}$place
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_clock]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    set buffer_delay 0.3
-    set best_input ""
-    for {set round 0} {$round < 5} {incr round} {
-        set input [best_net $candidates $target $place $buffer_delay]
-        feed_buffer $buffer $input
-        set achieved [mean_arrival $iterms]
-        if {abs($achieved - $target) < $best_error} {
-            set best_error [expr {abs($achieved - $target)}]
-            set best_input $input
-        }
-        if {abs($achieved - $target) <= $::offset_tolerance} break
-        set buffer_delay [expr {$buffer_delay + $target - $achieved}]
-    }
-    # no tree net did better than the sinks' own: they go back, and the buffer goes
-    if {$best_input eq ""} {
-        foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $old_net
-        }
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $net
-        estimate_parasitics -placement
-    } elseif {$input ne $best_input} {
-        feed_buffer $buffer $best_input
-    }
-    mean_arrival $iterms
-}
-
-# mean arrival of the flops without an offset
-set scheduled_patterns [concat [dict keys $skew_schedule] $balanced_sinks]
-proc free_arrivals {} {
-    set free {}
-    foreach pin [all_registers -clock $::tree_clock -clock_pins -edge_triggered] {
-        set inst_name [get_full_name [$pin instance]]
-        if {[get_property [$pin instance] is_macro]} continue
-        if {![string match sky130_fd_sc_hd__*df* [get_property [$pin instance] ref_name]]} continue
-        set claimed 0
-        foreach pattern $::scheduled_patterns {
-            if {[string match $pattern $inst_name]} {
-                set claimed 1
+            # a cell that overshoots by more than the tolerance goes again, and the next smaller one is tried
+            if {[late $input] - $start > $need + 0.05} {
+                $input disconnect
+                $input connect [[$cell findITerm A] getNet]
+                odb::dbInst_destroy $cell
+                odb::dbNet_destroy $net
+                estimate_parasitics -placement
+                break
             }
-        }
-        if {!$claimed} {
-            lappend free [get_property $pin arrival_max_rise]
+            lappend trunk_cells $cell
         }
     }
-    return $free
+    puts $report [format "  clock_tap_%d: %+.3f ns needed, %+.3f ns added by %d cells" $quadrant $need \
+        [expr {[late $input] - $start}] [llength [lsearch -all -glob [lmap cell $trunk_cells {$cell getName}] clock_tap_${quadrant}_delay_*]]]
 }
-set free [free_arrivals]
-set reference [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
+foreach cell $trunk_cells {
+    set_dont_touch [get_cells [$cell getName]]
+}
+flush $report
 
-set offsets [dict create]
-foreach pattern $balanced_sinks {
-    dict set offsets $pattern 0.0
-}
-dict for {pattern entry} $skew_schedule {
-    dict set offsets $pattern [dict get $entry offset]
+split_slow_leaves
+apply_skew_schedule constraints/skew_schedule_bhs4.tcl
+
+# the trunk's nets are kept from repair once the schedule has hung its groups; the taps' nets are left to it
+foreach net [concat [list $mux_net $root_net] $branch_nets [lmap index {0 1 2 3} {$block findNet clock_trunk_${index}_clock}]] {
+    set_dont_touch [get_nets [$net getName]]
 }
 
-# each group of sinks on one tree net is hung anew only where it misses its target by more than 0.14 ns; the
-# specification allows 0.15 ns, and smaller moves gained less than legalizing and routing take back
-set report [open $reports/4_cts_skew.txt w]
-puts $report [format "reference: mean late arrival of %d %s flops without an offset, %.3f ns at ss" \
-    [llength $free] $tree_clock $reference]
-set index 0
-dict for {pattern offset} $offsets {
-    set target [expr {$reference + $offset}]
-    set groups [dict create]
-    foreach iterm [clock_iterms $pattern] {
-        dict lappend groups [[$iterm getNet] getName] $iterm
-    }
-    dict for {net_name iterms} $groups {
-        set before [mean_arrival $iterms]
-        if {abs($before - $target) > $hang_threshold} {
-            if {$target > $before} {
-                set achieved [delay_sinks skew_[incr index] $iterms $target]
-            } else {
-                set achieved [hang_sinks skew_[incr index] $iterms $target]
-            }
-            set result [expr {$achieved == $before ? "left on it" : [format "moved to %+.3f ns" [expr {$achieved - $reference}]]}]
-            puts $report [format "%s: %d sinks on %s at %+.3f ns, %s" $pattern [llength $iterms] $net_name \
-                [expr {$before - $reference}] $result]
-        }
+# tap figures at ss on placed wires, and the path to the latest sink stage by stage; taken ahead of the scan
+# clock lines, since the arrivals then count shift mode too
+set by_tap [dict create]
+set latest_arrival 0.0
+foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend by_tap [tap_of [$iterm getNet] $tap_names] $arrival
+    if {$arrival > $latest_arrival} {
+        set latest_arrival $arrival
+        set latest $iterm
     }
 }
-estimate_parasitics -placement
-set free [free_arrivals]
-set reference [expr {[tcl::mathop::+ {*}$free] / [llength $free]}]
-puts $report [format "after the schedule: mean late arrival of the flops without an offset %.3f ns, skew %.3f ns" \
-    $reference [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]]
-dict for {pattern offset} $offsets {
-    set iterms [clock_iterms $pattern]
-    set times [lmap iterm $iterms {expr {[arrival $iterm] - $reference}}]
-    puts $report [format "%s: offset %+.3f ns, achieved %+.3f ns (%+.3f to %+.3f) over %d sinks" $pattern $offset \
-        [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [tcl::mathfunc::min {*}$times] \
-        [tcl::mathfunc::max {*}$times] [llength $times]]
-}
-close $report
-
-# scan clock: clk_scan reaches every register through the A1 input of its domain's clock mux
-# the tree builder moves the muxes to the middle of their trees, so each A1 input gets its own line of clkbuf_16
-# repeaters from the port buffer, and the hclk and clk_chan lines get delay cells until the three domains meet in
-# shift mode; functional mode passes none of these cells, and they are kept from repair, which sees them as data
-# buffers
-create_clock -name scan_probe -period 50.0 [get_ports clk_scan]
-set_propagated_clock [get_clocks scan_probe]
-set clock_muxes {clk_core u_core_clock_mux.u_mux clk_chan u_chan_clock_mux.u_mux hclk u_ahb_clock_mux.u_mux}
-set scan_source [[lindex [[[$block findBTerm clk_scan] getNet] getITerms] 0] getInst]
-set scan_net [[$scan_source findITerm X] getNet]
-set repeater_distance 600.0
-set index 0
-set scan_cells {}
-
-proc scan_cell {master input place} {
-    set name scan_clock_[incr ::index]
-    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $::block ${name}_clock]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $input
-    [$cell findITerm X] connect $net
-    $cell setLocation {*}$place
-    $cell setPlacementStatus PLACED
-    lappend ::scan_cells $name
-    return $net
+puts $report "\ntaps: sinks, earliest, mean and latest arrival"
+dict for {tap arrivals} $by_tap {
+    puts $report [format "  %-28s %5d %6.3f %6.3f %6.3f ns" $tap [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [tcl::mathfunc::max {*}$arrivals]]
 }
 
-# repeater lines
-set old_nets {}
-foreach {clock mux} $clock_muxes {
-    set select [[$block findInst $mux] findITerm A1]
-    lappend old_nets [$select getNet]
-    $select disconnect
-    lassign [$scan_source getLocation] x0 y0
-    lassign [[$block findInst $mux] getLocation] x1 y1
-    set steps [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $dbu / $repeater_distance)))}]
-    set net $scan_net
-    for {set step 1} {$step <= $steps} {incr step} {
-        set place [list [expr {round($x0 + ($x1 - $x0) * $step / double($steps))}] [expr {round($y0 + ($y1 - $y0) * $step / double($steps))}]]
-        set net [scan_cell sky130_fd_sc_hd__clkbuf_16 $net $place]
-    }
-    $select connect $net
-}
-
-# buffers of the old scan clock net that now drive nothing go
-set pending $old_nets
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} continue
-    set driver [driver_of $net]
-    if {$driver eq "" || [$driver getInst] eq $scan_source} continue
+set path {}
+set iterm $latest
+set edge rise
+while {1} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq ""} break
     set inst [$driver getInst]
-    set input [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    lappend pending $input
-}
-estimate_parasitics -placement
-
-# delay cells before the shallower domains
-set scan_tolerance 0.1
-proc scan_arrival {mux tree} {
-    expr {[get_property [get_pins $mux/A1] arrival_max_rise] + $tree}
-}
-set trees [dict create]
-foreach {clock mux} $clock_muxes {
-    set pins [lmap pin [all_registers -clock $clock -clock_pins -edge_triggered] {get_property $pin arrival_max_rise}]
-    dict set trees $mux [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] - [get_property [get_pins $mux/X] arrival_max_rise]}]
-}
-set deepest [tcl::mathfunc::max {*}[lmap {clock mux} $clock_muxes {scan_arrival $mux [dict get $trees $mux]}]]
-set report [open $reports/4_cts_scan_clock.txt w]
-foreach {clock mux} $clock_muxes {
-    set tree [dict get $trees $mux]
-    set before [scan_arrival $mux $tree]
-    while {$deepest - [scan_arrival $mux $tree] > $scan_tolerance} {
-        set need [expr {$deepest - [scan_arrival $mux $tree]}]
-        set master [expr {$need > 0.45 ? "sky130_fd_sc_hd__clkdlybuf4s50_2" : "sky130_fd_sc_hd__clkbuf_4"}]
-        set select [[$block findInst $mux] findITerm A1]
-        set net [scan_cell $master [$select getNet] [[$block findInst $mux] getLocation]]
-        $select disconnect
-        $select connect $net
-        estimate_parasitics -placement
+    set wire [expr {[late $iterm $edge] - [late $driver $edge]}]
+    set path [linsert $path 0 [format "  %-40s %-28s %6.3f ns, wire after it %5.3f ns" [$inst getName] \
+        [[$inst getMaster] getName] [late $driver $edge] $wire]]
+    if {[string match *clkinv* [[$inst getMaster] getName]]} {
+        set edge [expr {$edge eq "rise" ? "fall" : "rise"}]
     }
-    puts $report [format "%s: tree below the mux %.3f ns, clk_scan mean arrival %.3f ns, with delay cells %.3f ns" \
-        $clock $tree $before [scan_arrival $mux $tree]]
+    set iterm [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+    if {[$inst getName] eq [$mux getName]} {
+        set iterm [$inst findITerm A0]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} break
 }
+puts $report [format "\nlatest sink %s/%s at %.3f ns; its path, output arrival of each cell" \
+    [[$latest getInst] getName] [[$latest getMTerm] getName] $latest_arrival]
+puts $report [join $path \n]
 close $report
-delete_clock [get_clocks scan_probe]
-foreach name $scan_cells {
-    set_dont_touch [get_cells $name]
-    set_dont_touch [get_nets ${name}_clock]
-}
 
-# tree figures at both corners
-report_clock_latency -scenes slow -digits 3 > $reports/4_cts_clocks.txt
-report_clock_latency -scenes fast -digits 3 >> $reports/4_cts_clocks.txt
-report_clock_skew -scenes slow -digits 3 >> $reports/4_cts_clocks.txt
-report_clock_skew -hold -scenes fast -digits 3 >> $reports/4_cts_clocks.txt
-report_checks -scenes slow -from [get_pins u_context_engine.g_bank*.u_macro/clk1] -to $shadows \
-    -format full_clock_expanded -digits 3 > $reports/4_cts_restore.txt
-
-# setup and hold at both corners of both modes; the hold margin covers what extraction at min RC takes from the
-# estimate
-read_shift_mode
-estimate_parasitics -placement
-report_clock_latency -scenes shift_slow -digits 3 >> $reports/4_cts_clocks.txt
-set setup_margin 0.1
-set hold_margin 0.15
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
-
-estimate_parasitics -placement
-require_supplies
-require_timed
-report_corners 4_cts
-write_stage 4_cts
+balance_scan_clock
+close_clock_stage
