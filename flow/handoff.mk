@@ -40,7 +40,9 @@ handoff-readback:
 	done; \
 	exit $$failed
 
-# a port misspelled in a copy of the functional constraints, which the read-back must refuse
-HANDOFF_CASE := tests/cases/handoff_misspelled_port.sed
+# damaged copies of single views, which the read-back must refuse: a misspelled port in the functional
+# constraints and an abstract with its met4 obstruction moved to li1
+HANDOFF_FUNC_SS := MODE=func CORNER=ss_100C_1v60
 handoff-case:
-	$(call must_fail,$(HANDOFF_CASE),MODE=func CORNER=ss_100C_1v60 CASE=$(HANDOFF_CASE) $(HANDOFF_READBACK))
+	$(call must_fail,tests/cases/handoff_misspelled_port.sed,$(HANDOFF_FUNC_SS) CASE=tests/cases/handoff_misspelled_port.sed $(HANDOFF_READBACK))
+	$(call must_fail,tests/cases/handoff_abstract_li1.sed,CASE=tests/cases/handoff_abstract_li1.sed $(HANDOFF_READBACK))

@@ -1,7 +1,8 @@
 set handoff $::env(HANDOFF_DIR)
 set views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/lib"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set top muscatine_bhs
+set cell muscatine_bhs
+source flow/$::env(LEVEL)/setup.tcl
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
 # one line for each view, and a failed view fails the session
@@ -31,19 +32,34 @@ proc unmatched {messages} {
     }
 }
 
-proc file_exists {label file} {
-    if {![file readable $file]} {
-        puts "handoff_readback: $label: FAIL, cannot read $file"
-        exit 1
-    }
-    return $file
-}
-
 proc contents {file} {
     set channel [open $file]
     set text [read $channel]
     close $channel
     return $text
+}
+
+# a case damages a copy of the one view whose file name ends as its "# view:" line says, and the read-back must
+# then fail
+proc view {label file} {
+    if {![file readable $file]} {
+        puts "handoff_readback: $label: FAIL, cannot read $file"
+        exit 1
+    }
+    if {![info exists ::env(CASE)]} {
+        return $file
+    }
+    regexp -line {^# view: (\S+)} [contents $::env(CASE)] -> ending
+    if {![string match *$ending $file]} {
+        return $file
+    }
+    set copy $::handoff/work/[file rootname [file tail $::env(CASE)]][file extension $file]
+    exec sed -f $::env(CASE) $file > $copy
+    if {[contents $file] eq [contents $copy]} {
+        puts "handoff_readback: $label: case $::env(CASE) changes nothing"
+        exit 1
+    }
+    return $copy
 }
 
 proc difference {label expected found} {
@@ -77,11 +93,13 @@ foreach lef [lsort [glob $views/*.lef]] {
 
 # abstract and timing views, against the netlist's ports
 if {![info exists ::env(MODE)]} {
-    load lef [list read_lef [file_exists lef $handoff/$top.lef]]
+    set lef [view lef $handoff/$cell.lef]
+    set macros [lmap {- name} [regexp -all -inline -line {^MACRO\s+(\S+)} [contents $lef]] {set name}]
+    load lef [list read_lef $lef]
     set libraries {}
     foreach corner $corners {
         set before [get_libs *]
-        load "liberty $corner" [list read_liberty [file_exists "liberty $corner" $handoff/${top}_$corner.lib]]
+        load "liberty $corner" [list read_liberty [view "liberty $corner" $handoff/${cell}_$corner.lib]]
         dict set libraries $corner {}
         foreach library [get_libs *] {
             if {$library ni $before} {
@@ -93,42 +111,150 @@ if {![info exists ::env(MODE)]} {
     foreach lib [lsort [glob $views/*.lib]] {
         read_liberty $lib
     }
-    load netlist [list read_verilog [file_exists netlist $handoff/$top.v]]
-    load netlist [list link_design $top]
+    load netlist [list read_verilog [view netlist $handoff/$cell.v]]
+    load netlist [list link_design $cell]
     set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
 
-    set master [[ord::get_db] findMaster $top]
-    set problems {}
-    set signals {}
-    set supplies {}
-    foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] in {POWER GROUND}} {
-            lappend supplies [$mterm getName]
-        } else {
-            lappend signals [$mterm getName]
-        }
-        if {![llength [$mterm getMPins]]} {
-            lappend problems "pin [$mterm getName] has no shape"
+    # abstract: the level's macro at the layout's size, every port a pin, the supplies on the strap layer, an
+    # obstruction on every routing layer that leaves each pin open, and no shape below the lowest signal layer
+    set channel [open $::env(PNR_DIR)/final.def]
+    while {[gets $channel line] >= 0} {
+        regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> def_units
+        if {[regexp {^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> die_x0 die_y0 die_x1 die_y1]} {
+            break
         }
     }
-    lappend problems {*}[difference LEF $ports [lsort $signals]]
+    close $channel
+    set tech [ord::get_db_tech]
+    set microns [$tech getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    if {$macros ne [list $cell] || $master eq "NULL"} {
+        result lef [list "macro [join $macros { }], not $cell"] {}
+        exit 1
+    }
+
+    set problems {}
+    set width [expr {double([$master getWidth]) / $microns}]
+    set height [expr {double([$master getHeight]) / $microns}]
+    set layout_width [expr {double($die_x1 - $die_x0) / $def_units}]
+    set layout_height [expr {double($die_y1 - $die_y0) / $def_units}]
+    if {abs($width - $layout_width) > 0.0005 || abs($height - $layout_height) > 0.0005} {
+        lappend problems [format "%.3f x %.3f um, the layout is %.3f x %.3f um" $width $height $layout_width \
+            $layout_height]
+    }
     if {[$master getType] ne "BLOCK"} {
         lappend problems "class [$master getType], not BLOCK"
     }
-    set layers {}
-    foreach box [$master getObstructions] {
-        set layer [[$box getTechLayer] getName]
-        if {$layer ni $layers} {
-            lappend layers $layer
+
+    set bottom_level [[$tech findLayer [lindex [split $signal_layers -] 0]] getRoutingLevel]
+    set top_level [[$tech findLayer $supply_top_layer] getRoutingLevel]
+    set low_layers {}
+    set vias 0
+    proc shape_layer {box} {
+        if {[$box isVia] || [[$box getTechLayer] getType] eq "CUT"} {
+            incr ::vias
+            return ""
+        }
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $::bottom_level} {
+            if {[$layer getName] ni $::low_layers} {
+                lappend ::low_layers [$layer getName]
+            }
+        }
+        return [$layer getName]
+    }
+
+    set signals {}
+    set pin_shapes {}
+    foreach mterm [$master getMTerms] {
+        set name [$mterm getName]
+        set type [$mterm getSigType]
+        if {$type ni {POWER GROUND}} {
+            lappend signals $name
+        }
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                set layer [shape_layer $box]
+                if {$layer eq ""} continue
+                lappend layers $layer
+                dict lappend pin_shapes $layer [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        if {![llength $layers]} {
+            lappend problems "pin $name has no shape"
+        }
+        if {$name in [list $power_net $ground_net]} {
+            set supply_type [expr {$name eq $power_net ? "POWER" : "GROUND"}]
+            if {$type ne $supply_type} {
+                lappend problems "$name is $type, not $supply_type"
+            }
+            if {[lsort -unique $layers] ne [list $supply_top_layer]} {
+                lappend problems "$name on [lsort -unique $layers], not $supply_top_layer alone"
+            }
+            set straps($name) [llength $layers]
         }
     }
-    set microns [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend problems {*}[difference LEF $ports [lsort $signals]]
+    foreach supply [list $power_net $ground_net] {
+        if {![info exists straps($supply)]} {
+            lappend problems "no pin $supply"
+        }
+    }
+
+    set obstructions {}
+    foreach box [$master getObstructions] {
+        set layer [shape_layer $box]
+        if {$layer ne ""} {
+            dict lappend obstructions $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set routing {}
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $bottom_level &&
+            [$layer getRoutingLevel] <= $top_level} {
+            lappend routing [$layer getName]
+            if {![dict exists $obstructions [$layer getName]]} {
+                lappend problems "no obstruction on [$layer getName]"
+            }
+        }
+    }
+    if {[llength $low_layers]} {
+        lappend problems "shapes on [join $low_layers { }], below [lindex [split $signal_layers -] 0]"
+    }
+    if {$vias} {
+        lappend problems "$vias via or cut shapes"
+    }
+
+    # a pin that an obstruction overlaps on its own layer cannot be reached
+    set covered {}
+    dict for {layer shapes} $pin_shapes {
+        if {![dict exists $obstructions $layer]} continue
+        foreach shape $shapes {
+            lassign $shape name x0 y0 x1 y1
+            foreach obstruction [dict get $obstructions $layer] {
+                lassign $obstruction ox0 oy0 ox1 oy1
+                if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                    if {$name ni $covered} {
+                        lappend covered $name
+                    }
+                    break
+                }
+            }
+        }
+    }
+    if {[llength $covered]} {
+        lappend problems "[llength $covered] pins under an obstruction ([lrange $covered 0 4])"
+    }
+
     result lef $problems [list \
-        [format "block %.2f x %.2f um" [expr {double([$master getWidth]) / $microns}] \
-            [expr {double([$master getHeight]) / $microns}]] \
+        "macro $cell" \
+        [format "%.2f x %.2f um as the layout" $width $height] \
         "[llength $signals] signal pins as in the netlist" \
-        "supplies [lsort $supplies]" \
-        "obstructions on [join $layers { }]"]
+        "$power_net and $ground_net on $supply_top_layer ($straps($power_net) and $straps($ground_net) straps)" \
+        "obstructions on [join [dict keys $obstructions] { }]" \
+        "no pin under an obstruction" \
+        "nothing below [lindex [split $signal_layers -] 0], no via or cut shapes"]
 
     # each view holds its own corner, by its nominal conditions
     foreach corner $corners {
@@ -138,20 +264,20 @@ if {![info exists ::env(MODE)]} {
             result "liberty $corner" [list "[llength $library] new libraries, not 1"] {}
             continue
         }
-        set cell [$library find_liberty_cell $top]
-        if {$cell eq "NULL"} {
-            result "liberty $corner" [list "no cell $top in library [get_name $library]"] {}
+        set lib_cell [$library find_liberty_cell $cell]
+        if {$lib_cell eq "NULL"} {
+            result "liberty $corner" [list "no cell $cell in library [get_name $library]"] {}
             continue
         }
         set pins {}
-        foreach pin [get_lib_pins -of_objects $cell] {
+        foreach pin [get_lib_pins -of_objects $lib_cell] {
             if {![$pin is_bus] && ![$pin is_pwr_gnd]} {
                 lappend pins [get_name $pin]
             }
         }
         lappend problems {*}[difference Liberty $ports [lsort $pins]]
 
-        set header [string range [contents $handoff/${top}_$corner.lib] 0 4000]
+        set header [string range [contents $handoff/${cell}_$corner.lib] 0 4000]
         regexp {nom_temperature\s*:\s*([-0-9.]+)} $header -> temperature
         regexp {nom_voltage\s*:\s*([0-9.]+)} $header -> voltage
         regexp {^[a-z]+_(n?)([0-9]+)C_([0-9])v([0-9]+)$} $corner -> minus degrees volts hundredths
@@ -165,7 +291,7 @@ if {![info exists ::env(MODE)]} {
         unset -nocomplain temperature voltage
 
         set roles {}
-        foreach arcs [$cell timing_arc_sets] {
+        foreach arcs [$lib_cell timing_arc_sets] {
             dict incr roles [$arcs role]
         }
         set count [expr {[dict exists $roles "Reg Clk to Q"] ? [dict get $roles "Reg Clk to Q"] : 0}]
@@ -193,21 +319,11 @@ read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 foreach lib [lsort [glob $views/*.lib]] {
     read_liberty $lib
 }
-load $label [list read_verilog [file_exists $label $handoff/$top.v]]
-load $label [list link_design $top]
+load $label [list read_verilog [view $label $handoff/$cell.v]]
+load $label [list link_design $cell]
 
-# a case damages a copy of the constraints, and the read-back must then fail
-set sdc [file_exists $label $handoff/${top}_$mode.sdc]
-if {[info exists ::env(CASE)]} {
-    set copy $handoff/work/[file rootname [file tail $::env(CASE)]].sdc
-    file mkdir [file dirname $copy]
-    exec sed -f $::env(CASE) $sdc > $copy
-    if {[contents $sdc] eq [contents $copy]} {
-        puts "handoff_readback: $label: case $::env(CASE) changes nothing"
-        exit 1
-    }
-    set sdc $copy
-}
+set sdc [view $label $handoff/${cell}_$mode.sdc]
+set spef [view $label $handoff/${cell}_$corner.spef]
 
 # plain SDC: every command an SDC command, and no variable or command substitution but object queries
 set commands {
@@ -252,7 +368,7 @@ foreach line $sdc_unmatched {
     lappend problems "SDC: $line"
 }
 
-set spef_unmatched [unmatched [load $label [list read_spef [file_exists $label $handoff/${top}_$corner.spef]]]]
+set spef_unmatched [unmatched [load $label [list read_spef $spef]]]
 foreach line $spef_unmatched {
     lappend problems "SPEF: $line"
 }

@@ -51,7 +51,8 @@ if {[info exists ::env(CORNER)]} {
     write_timing_model -library_name muscatine_bhs_$corner $out/muscatine_bhs_$corner.lib
 
     if {$corner eq "ss_100C_1v60"} {
-        write_abstract_lef $out/muscatine_bhs.lef
+        set cell $top
+        source flow/lib/abstract_lef.tcl
     }
 } else {
     # constraints of one mode
