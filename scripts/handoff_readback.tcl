@@ -1,7 +1,7 @@
 set handoff $::env(HANDOFF_DIR)
 set views [expr {[info exists ::env(MACRO_VIEWS)] ? $::env(MACRO_VIEWS) : "build/lib"}]
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
-set cell muscatine_bhs
+set cell $::env(HANDOFF_CELL)
 source flow/$::env(LEVEL)/setup.tcl
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 
@@ -111,9 +111,16 @@ if {![info exists ::env(MODE)]} {
     foreach lib [lsort [glob $views/*.lib]] {
         read_liberty $lib
     }
-    load netlist [list read_verilog [view netlist $handoff/$cell.v]]
+    set netlist [view netlist $handoff/$cell.v]
+    set modules [lmap {- name} [regexp -all -inline -line {^\s*module\s+([^\s(;]+)} [contents $netlist]] {set name}]
+    if {$modules ne [list $cell]} {
+        result netlist [list "module [join $modules { }], not $cell"] {}
+        exit 1
+    }
+    load netlist [list read_verilog $netlist]
     load netlist [list link_design $cell]
     set ports [lsort [lmap port [get_ports *] {get_full_name $port}]]
+    result netlist {} [list "module $cell" "[llength $ports] ports"]
 
     # abstract: the level's macro at the layout's size, every port a pin, the supplies on the strap layer, an
     # obstruction on every routing layer that leaves each pin open, and no shape below the lowest signal layer
@@ -264,10 +271,14 @@ if {![info exists ::env(MODE)]} {
             result "liberty $corner" [list "[llength $library] new libraries, not 1"] {}
             continue
         }
+        set library_cells [lmap lib_cell [get_lib_cells [get_name $library]/*] {get_name $lib_cell}]
         set lib_cell [$library find_liberty_cell $cell]
-        if {$lib_cell eq "NULL"} {
-            result "liberty $corner" [list "no cell $cell in library [get_name $library]"] {}
+        if {$library_cells ne [list $cell] || $lib_cell eq "NULL"} {
+            result "liberty $corner" [list "cells [join $library_cells { }] in library [get_name $library], not $cell"] {}
             continue
+        }
+        if {[get_name $library] ne "${cell}_$corner"} {
+            lappend problems "library [get_name $library], not ${cell}_$corner"
         }
         set pins {}
         foreach pin [get_lib_pins -of_objects $lib_cell] {
@@ -363,6 +374,19 @@ foreach line [split [contents $sdc] \n] {
     }
 }
 
+# both files name the hand-off cell
+set designs [lmap {- name} [regexp -all -inline -line {^current_design\s+(\S+)} [contents $sdc]] {set name}]
+if {$designs ne [list $cell]} {
+    lappend problems "SDC current_design [join $designs { }], not $cell"
+}
+set channel [open $spef]
+set spef_design ""
+while {[gets $channel line] >= 0 && ![regexp {^\*DESIGN\s+"([^"]*)"} $line -> spef_design]} {}
+close $channel
+if {$spef_design ne $cell} {
+    lappend problems "SPEF *DESIGN \"$spef_design\", not $cell"
+}
+
 set sdc_unmatched [unmatched [load $label [list read_sdc $sdc]]]
 foreach line $sdc_unmatched {
     lappend problems "SDC: $line"
@@ -426,6 +450,7 @@ foreach clock [all_clocks] {
 }
 
 result $label [lrange $problems 0 9] [list \
+    "SDC and SPEF of $cell" \
     "[llength [get_cells *]] instances" \
     "[llength $sdc_unmatched] SDC and [llength $spef_unmatched] SPEF names not found" \
     "every loaded net with parasitics" \

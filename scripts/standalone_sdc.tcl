@@ -1,5 +1,5 @@
-# tclsh scripts/standalone_sdc.tcl SOURCE_SDC TIMER_SDC OUT_SDC
-lassign $argv source_sdc timer_sdc out_sdc
+# tclsh scripts/standalone_sdc.tcl SOURCE_SDC TIMER_SDC OUT_SDC CELL
+lassign $argv source_sdc timer_sdc out_sdc cell
 
 set exceptions {
     set_case_analysis set_disable_timing set_clock_groups set_false_path set_multicycle_path set_max_delay
@@ -219,6 +219,10 @@ foreach item [statements $timer_sdc] {
             lappend written {*}$comment
         }
         set shown $comments
+    }
+    # the design is named as the hand-off cell, which may differ from the database's top
+    if {[string match current_design* $text]} {
+        set text "current_design $cell"
     }
     # a driving cell named with the library of the first corner would be missing at the others, so each session's
     # own library is left to supply it

@@ -6,6 +6,7 @@ set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set views $::env(MACRO_VIEWS)
 set results $::env(PNR_DIR)
 set out $::env(HANDOFF_DIR)
+set cell $::env(HANDOFF_CELL)
 set work $out/work
 file mkdir $work
 set_thread_count $threads
@@ -46,12 +47,26 @@ if {[info exists ::env(CORNER)]} {
     read_sdc $work/func_views.sdc
     set_propagated_clock [all_clocks]
 
+    # the views carry the hand-off cell name, which is not the database's top where two levels share one RTL top.
+    # The SPEF writer takes the top's name, so the delivered copy gets its header renamed.
     extract_parasitics -ext_model_file [dict get $corner_rules $corner]
-    write_spef $out/muscatine_bhs_$corner.spef
-    write_timing_model -library_name muscatine_bhs_$corner $out/muscatine_bhs_$corner.lib
+    write_spef $work/$corner.spef
+    set extracted [open $work/$corner.spef]
+    set spef [open $out/${cell}_$corner.spef w]
+    while {[gets $extracted line] >= 0} {
+        if {[string match {\*DESIGN *} $line]} {
+            puts $spef "*DESIGN \"$cell\""
+            break
+        }
+        puts $spef $line
+    }
+    fcopy $extracted $spef
+    close $extracted
+    close $spef
+    file delete $work/$corner.spef
+    write_timing_model -library_name ${cell}_$corner -cell_name $cell $out/${cell}_$corner.lib
 
     if {$corner eq "ss_100C_1v60"} {
-        set cell $top
         source flow/lib/abstract_lef.tcl
     }
 } else {
@@ -72,7 +87,7 @@ if {[info exists ::env(CORNER)]} {
     foreach corner $corners {
         set cell_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
         define_scene $corner -mode $mode -liberty [concat $cell_lib $macro_libs]
-        read_spef -corner $corner $out/muscatine_bhs_$corner.spef
+        read_spef -corner $corner $out/${cell}_$corner.spef
     }
 
     set ::clock_tree_built 1
