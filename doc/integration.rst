@@ -10,10 +10,15 @@ of the same layout.
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/handoff`` and then reads each one
-back in fresh timer sessions. The read-back fails on a name that the SDC or SPEF reader does not find, an
-unconstrained endpoint, a loaded net without parasitics, a command that is not plain SDC, or a view that does
-not load.
+``make handoff`` writes every view from the routed database into ``build/LEVEL/handoff`` and then reads each
+one back in fresh sessions. Every view and its file carry the level's name as the cell name, ``muscatine_bhs``
+for release 1.0 and ``muscatine_bhs4`` for the four-lane derivative, so that a library or GDS that holds both
+blocks keeps them apart. The routed database keeps the RTL top's name, ``muscatine_bhs``, at both levels. The
+read-back fails on a view under another cell name, a GDS or abstract whose size differs from the layout's, a
+name that the SDC or SPEF reader does not find, an unconstrained endpoint, a loaded net without parasitics, a
+command that is not plain SDC, an abstract that breaks the rules given under the outline below, or a view that
+does not load. The derivative has no routed layout yet, so its naming has been built and read back only on the
+released layout (``make handoff handoff-case HANDOFF_CELL=muscatine_bhs4 HANDOFF_DIR=DIR``).
 
 .. list-table::
    :header-rows: 1
@@ -22,27 +27,28 @@ not load.
    * - View
      - Corners and modes
      - Rests on
-   * - ``muscatine_bhs.gds``
+   * - ``LEVEL.gds``
      - all
-     - The routed block, merged with the kit's cell and SRAM layouts.
-   * - ``muscatine_bhs.lef``
+     - The routed block, merged with the kit's cell and SRAM layouts. Its top cell is named ``LEVEL``.
+   * - ``LEVEL.lef``
      - all
-     - The routed database. Geometry only, written with the ss session.
-   * - ``muscatine_bhs_<corner>.lib``
+     - A place-and-route abstract of the routed database (macro ``LEVEL``), written with the ss session.
+   * - ``LEVEL_<corner>.lib``
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95, func mode only
      - Each corner's own timing with the functional constraints without the port drivers, written in a session
-       that has only that corner loaded. The SRAM arcs inside rest on the macros' typical view.
-   * - ``muscatine_bhs.v``
+       that has only that corner loaded (library ``LEVEL_<corner>``, cell ``LEVEL``). The SRAM arcs inside rest
+       on the macros' typical view.
+   * - ``LEVEL.v``
      - all
-     - The routed netlist with the eight scan chains, physical cells included.
-   * - ``muscatine_bhs_<corner>.spef``
+     - The routed netlist with the eight scan chains, physical cells included, as module ``LEVEL``.
+   * - ``LEVEL_<corner>.spef``
      - ss (max RC), tt (nominal RC), ff (min RC)
-     - The kit's extraction rules for each corner.
-   * - ``muscatine_bhs_func.sdc``, ``muscatine_bhs_shift.sdc``
+     - The kit's extraction rules for each corner. The header names the design ``LEVEL``.
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - one file a mode, valid at every corner with propagated clocks
-     - Plain SDC written by the timer from the routed database. Each port delay counts from the clock arrival
-       at a named register (``-reference_pin``), the one nearest the mean arrival of its clock. Every timing
-       exception carries its written reason as a comment.
+     - Plain SDC written by the timer from the routed database, with ``current_design LEVEL``. Each port delay
+       counts from the clock arrival at a named register (``-reference_pin``), the one nearest the mean arrival
+       of its clock. Every timing exception carries its written reason as a comment.
 
 The SRAM macros have a typical view only, which stands in at the slow and fast corners with twice the cells'
 derate (10%), so every timing view of the block and every timing figure below is an estimate.
@@ -72,9 +78,18 @@ specification's floorplan chapter).
      - ``ahb_*``, ``hop_strobe``, ``scan_*``, ``clk_scan``, ``hclk``, ``hresetn``, ``clk_core``,
        ``rst_core_n``, in the gap between the south context bank and its lane buffers
 
-The abstract's ports also carry the short via and wire shapes that join each pin inside the block. Signals are
-routed on met1 to met4. Met5 holds only the supply straps, and the abstract blocks met5 over the whole core, so
-the chip routes nothing over the block and joins its supply to the straps from met5 or above.
+The abstract holds each signal pin as its pin shape alone, with the antenna figures that the layout tool gives
+for it, and ``VPWR`` and ``VGND`` as pins whose ports are the met5 straps (``USE POWER`` and ``USE GROUND``).
+One obstruction on each of met1 to met5 covers the whole block except an opening around every pin shape, one
+minimum spacing of its layer wide, and a band along each met5 strap that runs on to the east and west edges.
+The obstructions take their layer's minimum width for spacing (``DESIGNRULEWIDTH``). The kit's technology LEF
+turns ``USEMINSPACING OBS`` off, and without that width a router spaces its wires from the obstructions as from
+wide metal and finds the openings too narrow. The abstract has no shapes on li1, the wells or the cut layers.
+
+Signals are routed on met1 to met4 and met5 holds only the supply straps. The chip routes nothing over the
+block. Because sky130 has no layer above met5, the chip can join the straps only at the block's east and west
+edges. Each strap ends at the core edge, 10.12 um inside the outline, and the chip's met5 must run in along the
+strap's opening to meet it.
 
 Power
 -----

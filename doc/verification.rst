@@ -136,10 +136,13 @@ Own checks
 - ``make skew-schedule``: the skew schedule's table from the routed layout, with each group's clock latency at
   ss and ff and the slack of the paths that each offset would move. It fails on a group without a sink, a
   missing SPEF or a missing slack, and on a schedule whose bank pattern matches nothing.
-- ``make handoff``: builds the hand-off views and reads every one back in fresh timer sessions, failing on a
+- ``make handoff``: builds the hand-off views under the level's cell name and reads every one back in fresh
+  sessions, failing on a view under another cell name, a GDS or abstract of another size than the layout, a
   name that the SDC or SPEF reader does not find, an unconstrained endpoint, a loaded net without parasitics, a
-  command that is not plain SDC, or a view that does not load. It fails on a functional SDC with a misspelled
-  port (``make handoff-case``).
+  command that is not plain SDC, or a view that does not load. The abstract must have every netlist port as a
+  pin, the supplies on met5, an obstruction on every layer from met1 to met5 that covers no pin, and no shape
+  below met1 or on a cut layer. ``make handoff-case`` feeds it a functional SDC with a misspelled port, an
+  abstract with its met4 obstruction drawn on li1, and a netlist under the other level's name.
 
 Known gaps
 ----------
