@@ -5,6 +5,11 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# planned reset trees, where the level has them, stand before repair, which then leaves them as built
+if {[file exists flow/$level/reset_trees.tcl]} {
+    source flow/$level/reset_trees.tcl
+}
+
 # port buffers, then slew, load and fanout repair; scan_en is under case analysis and still gets its tree
 estimate_parasitics -placement
 buffer_ports
