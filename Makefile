@@ -64,6 +64,14 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_global.odb $(FLOW_COMMON) flow/lib/place.tc
 
 $(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.def: $(PNR_DIR)/3_place.odb
 
+# recovery and removal slack of each reset on a database already built, at ss and ff: make reset-report STAGE=4_cts
+STAGE ?= 3_place
+.PHONY: reset-report
+reset-report:
+	mkdir -p $(PNR_DIR)/reports
+	STAGE=$(STAGE) $(call layout,scripts/reset_report.tcl,$(PNR_DIR)/reports/$(STAGE)_resets.log)
+	grep -A9 "^reset_report" $(PNR_DIR)/reports/$(STAGE)_resets.log
+
 # equivalence of the placed netlist with the RTL (recipe in tools/tools.mk)
 equivalence: $(EQUIV_DIR)/pass
 
