@@ -28,8 +28,9 @@ proc output_iterm {inst} {
     return NULL
 }
 
+# buffers, inverters and the delay cells of hold repair
 proc is_repeater {inst} {
-    string match {sky130_fd_sc_hd__*[bi][un][fv]_*} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlybuf|dlymetal)} [[$inst getMaster] getName]
 }
 
 # repair buffers scan_mode too, so its net is traced back to the port

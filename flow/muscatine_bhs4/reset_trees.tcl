@@ -35,12 +35,13 @@ proc output_iterm {inst} {
     return NULL
 }
 
+# buffers, inverters and the delay cells of hold repair
 proc is_repeater {inst} {
-    string match {sky130_fd_sc_hd__*[bi][un][fv]_*} [[$inst getMaster] getName]
+    regexp {^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlybuf|dlymetal)} [[$inst getMaster] getName]
 }
 
 proc is_inverting {inst} {
-    string match {sky130_fd_sc_hd__*inv_*} [[$inst getMaster] getName]
+    string match *inv* [[$inst getMaster] getName]
 }
 
 # the OR with scan_mode that holds the reset released in shift mode
