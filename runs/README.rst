@@ -29,6 +29,8 @@ Records
 - ``release_1_0.rst``: the release run and the clean build of release 1.0.
 - ``clock_trunk_bhs4.rst``: the derivative's clk_core trunk, its budget stage by stage, three placements and
   the first route.
+- ``reset_trees_bhs4.rst``: the derivative's resets on planned buffer trees, with recovery and removal slack
+  against the repair-built chains.
 
 Run times
 ---------
