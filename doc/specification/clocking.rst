@@ -50,7 +50,8 @@ synchronizers (``bhs_sync``, ``bhs_reset_sync``).
 * The AHB bridge's request and acknowledge levels and its far-side reset flags. The address,
   data and response words are held stable from before the level that announces them until after
   its acknowledge, so they are not synchronized.
-* ``hresetn`` into clk_core.
+
+``hresetn`` resets only hclk flops, so it crosses into clk_core only as the bridge's hclk-side state.
 
 Clock tree
 ----------

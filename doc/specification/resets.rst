@@ -4,8 +4,8 @@ Resets
 Each clock domain has its own active-low reset, asserted asynchronously. ``rst_core_n`` and
 ``rst_chan_n`` are released through a two-flop reset synchronizer in their own domain.
 ``hresetn`` is released synchronously to hclk by the AHB master, as AHB-Lite requires, so it
-resets the AHB slave directly and is synchronized only where it enters clk_core (the core side of
-the bridge). In shift mode every reset is held released.
+resets the AHB slave and the hclk side of the bridge directly, without a synchronizer. It resets no
+clk_core flop. In shift mode every reset is held released.
 
 A reset of one domain alone never moves a pointer or handshake state that a running domain reads.
 In a beam FIFO and in the AHB bridge the side in reset holds its pointer, the running side sees
