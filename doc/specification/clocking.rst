@@ -69,6 +69,64 @@ the shadow registers from ordinary flops (crossbar selects, grants) at the fast 
 paths get hold buffers, which together with all others must stay under 8% of the standard-cell
 area.
 
+In the four-lane derivative an offset is applied only where a half-cycle path keeps less than 0.3 ns of setup
+slack at ss with ideal clocks at placement, the early bank-macro offset first, and a late shadow offset only where
+the shadow registers' own latency leaves room under the 4.0 ns limit. Its restore path kept 1.98 ns at the first
+placement and its lane-buffer read 2.81 ns, so both offsets are zero.
+
+clk_core trunk of the four-lane derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+In the released block the tree builder builds the whole clk_core tree from the clock mux down, and its latency
+moved with the placement. The derivative's larger core is clocked through a trunk that the clock step builds and
+places by script, and the builder builds only the leaves below it. The clk_core pin stands on the south edge at
+the centroid of the clk_core sinks (x = 1,572 um) with the clock mux fixed beside it. A clkbuf_16 root beside the
+mux drives two clkinv_16 branches along the edge channel, one at the foot of the bank gap for the west half of
+the middle band and one at the foot of the channel between lane buffers 0 and 1 for the east half. Each branch
+drives two clkinv_16 quadrant cells. A quadrant cell drives its lane's clock gate, which is placed at the centroid
+of the lane's flops, a clkbuf_16 tap for a quarter of the ungated flops and, in the two west quadrants, a tap for
+the ungated macro clock pins of its row. The builder balances the sinks of one tap but not one tap against
+another, so the clock step puts delay cells ahead of each tap whose sinks come more than 0.05 ns before the gated
+flops' mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - Stage, on the latest sink's path at ss
+     - Planned (ns)
+     - Achieved (ns)
+     - Arrival (ns)
+   * - pin and clock mux
+     - 0.35
+     - 0.345
+     - 0.345
+   * - root clkbuf_16, 830 um along the edge channel
+     - 0.50
+     - 0.507
+     - 0.852
+   * - branch clkinv_16, up the bank gap or the buffer channel
+     - 0.45
+     - 0.419
+     - 1.271
+   * - quadrant clkinv_16
+     - 0.40
+     - 0.362
+     - 1.633
+   * - tap clkbuf_16, or the lane gate sdlclkp_4 (0.38 to 0.42 ns)
+     - 0.35
+     - 0.298
+     - 1.931
+   * - leaves below the tap or gate, built by the tree builder
+     - 1.75
+     - 1.748
+     - 3.679
+
+The achieved column is from a first placement on placed wires (the run record "clk_core trunk of the four-lane
+derivative"), and the aim is 3.8 ns at the latest sink. On three placements of the same floorplan the trunk
+reached its taps and gates at 1.81 to 2.08 ns and the latest sink moved by 0.17 ns, where the released block's
+builder moved it by up to 1.1 ns.
+
 Modes
 -----
 
