@@ -29,7 +29,8 @@ ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_
 	> $(2:.txt=.log) 2>&1 || (tail -20 $(2:.txt=.log); exit 1); grep "^antenna_check" $(2:.txt=.log)
 
 # ECO rounds on the finished database give the final DEF and netlist: the first repairs what timing and the
-# electrical limits leave, the second the antenna pins that the first leaves as sign-off reads them
+# electrical limits leave, each later one the antenna pins that the round before leaves as sign-off reads them;
+# a level with ANTENNA_ROUNDS = 2 runs one more such round (7_2_eco) ahead of the last
 # ECO_PARASITICS names a folder of sign-off's SPEF files to repair against, else each round extracts its own
 eco: $(PNR_DIR)/final.def
 $(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
@@ -37,8 +38,18 @@ $(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) $(ECO_SCRIPT
 	cat $(PNR_DIR)/reports/7_1_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_1_eco.def,$(PNR_DIR)/7_1_eco_antenna.txt)
 
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
-	ECO_FROM=7_1_eco ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_eco.log)
+ifeq ($(ANTENNA_ROUNDS),2)
+LAST_ROUND := 7_2_eco
+$(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
+	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_2_eco.log)
+	cat $(PNR_DIR)/reports/7_2_eco_corners.txt
+	$(call ANTENNA_CHECK,$(PNR_DIR)/7_2_eco.def,$(PNR_DIR)/7_2_eco_antenna.txt)
+else
+LAST_ROUND := 7_1_eco
+endif
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/$(LAST_ROUND).odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
+	ECO_FROM=$(LAST_ROUND) ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/$(LAST_ROUND)_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_eco.log)
 	cat $(PNR_DIR)/reports/7_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_eco.def,$(PNR_DIR)/7_eco_antenna.txt)
 

@@ -169,12 +169,12 @@ proc build_tree {domain level loads input} {
     set index [dict get $tree_levels $level]
     set name reset_${domain}_level${level}_$index
     set buffer [odb::dbInst_create $block [reset_master [lindex $masters [expr {$level - 1}]]] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm A] connect $input
     [output_iterm $buffer] connect $net
     place_cell $buffer [centroid [lmap load $loads {lrange $load 1 2}]]
     lappend tree_cells $name
-    lappend tree_nets $name
+    lappend tree_nets ${name}_net
     if {$level > [llength $fanouts]} {
         foreach load $loads {
             [lindex $load 0] connect $net
@@ -257,12 +257,12 @@ dict for {domain plan} $reset_trees {
     set tree_levels [dict create]
     if {$gate_inverts} {
         set inverter [odb::dbInst_create $block [reset_master inv_2] reset_${domain}_invert]
-        set tree_input [odb::dbNet_create $block reset_${domain}_invert]
+        set tree_input [odb::dbNet_create $block reset_${domain}_invert_net]
         [$inverter findITerm A] connect $gate_net
         [$inverter findITerm Y] connect $tree_input
         place_cell $inverter $root
         lappend tree_cells reset_${domain}_invert
-        lappend tree_nets reset_${domain}_invert
+        lappend tree_nets reset_${domain}_invert_net
         foreach iterm $inverted {
             $iterm connect $gate_net
         }
@@ -270,7 +270,7 @@ dict for {domain plan} $reset_trees {
         set tree_input $gate_net
         if {[llength $inverted] > 0} {
             set inverter [odb::dbInst_create $block [reset_master inv_2] reset_${domain}_data]
-            set data_net [odb::dbNet_create $block reset_${domain}_data]
+            set data_net [odb::dbNet_create $block reset_${domain}_data_net]
             [$inverter findITerm A] connect $gate_net
             [$inverter findITerm Y] connect $data_net
             place_cell $inverter $root
