@@ -114,12 +114,15 @@ run on over the SRAMs to the macros' met4 ``vccd1`` and ``vssd1`` pins.
    * - Static IR drop of the block's own grid, VPWR and VGND, fed over every met5 strap
      - 0.046% (0.82 mV) on VPWR, 0.041% (0.75 mV) on VGND
      - ``closure``
+   * - Static IR drop, fed only at both ends of each met5 strap on the west and east edges
+     - 0.342% (6.15 mV) on VPWR, 0.340% (6.13 mV) on VGND
+     - ``signoff run --only power,ir`` on the same layout, 126 feed points a net
 
-The requirements allow 3% of static IR drop in all. Fed with ideal supplies over every met5 strap, the block's
-own grid takes 0.046%, about 1.5% of that budget, so the chip's grid and bumps may take the rest. The figure
-holds only where the chip feeds all 63 straps of each net; fewer feed points raise the block's share, and that
-case was not analysed. The figure rests on the workload's activity and on
-5 mW for each SRAM macro where the macro view gives nothing.
+The requirements allow 3% of static IR drop in all, and the block's own grid takes at most 1% of it. The chip can
+feed the straps only at their ends on the block's west and east edges, so the second figure is the block's share:
+0.34%, with the drop along the straps. The first, with every strap held over its whole length, is not reachable
+on sky130 and only bounds the drop from below. Both rest on the workload's activity and on 5 mW for each SRAM
+macro where the macro view gives nothing, so they are estimates.
 
 Clocks
 ------

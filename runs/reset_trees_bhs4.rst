@@ -3,7 +3,7 @@ Reset trees of the four-lane derivative
 
 In release 1.0 the synchronized clk_core reset reached its flops through about 40 buffer stages that repair
 built under the flow's fanout limit of 16, and it kept +1.466 ns of recovery slack at ss in the sign-off run
-``closure``. The derivative as main builds it (commit 1f639fa, with its own clk_core trunk) showed the same
+``closure``. The derivative as commit 1f639fa builds it, with its own clk_core trunk, showed the same
 growth. Its clk_core reset passed 21 cells at placement, 18 after the clock step and 25 after routing, and its
 recovery slack at ss fell from +4.58 to +2.38 ns on the way. Nothing in that chain is planned, so each stage
 of repair can lengthen it again.
@@ -14,7 +14,7 @@ Design
 Each reset now reaches its asynchronous pins through a planned buffer tree, built at placement before repair
 and kept from every later repair. The synchronizer, its scan_mode gate and the root stand at the centroid of
 the domain's pins, and the buffers at the centres of clusters cut from the placed pins. The depth, the fanouts
-and the buffers are derived in the draft section "Reset trees (muscatine_bhs4)" for the clocking chapter. The
+and the buffers are derived in the resets chapter of the specification, section "Reset distribution". The
 placement stage reports each tree::
 
     core: 3494 pins from _3768_, 384 removed repeaters, root at 1400.6 866.1 um
@@ -34,7 +34,7 @@ Runs
 ----
 
 The layout with the trees was built by ``make LEVEL=muscatine_bhs4 eco``, with the derivative's own clock step.
-The layout without them was built from the same global placement by main's place, clock and route scripts in a
+The layout without them was built from the same global placement by the place, clock and route scripts of 1f639fa in a
 build folder of its own, and was not taken through the ECO rounds. The reset figures come from ``make
 LEVEL=muscatine_bhs4 reset-report STAGE=...``, and for the layout without the trees from the same script on its
 build folder. Clocks are ideal at placement and propagated after the tree. Wires are estimated from the placement
@@ -206,8 +206,9 @@ Other figures
   ``check-floorplan-case``), and sign-off's early run passed its four groups (``make LEVEL=muscatine_bhs4
   early``).
 - The released level's placed database is unchanged by the hook. Its 3_place.odb, rebuilt from the same global
-  placement with the branch's place script and with main's, had the MD5 a9f7681efbf9ca0cd2cb8a2e679c7eeb each
-  time (3_place.def a1fd5898ddcad5201b13573c609f665e). Its later stages were not rebuilt.
+  placement with the place script with the hook and without it, had the MD5 a9f7681efbf9ca0cd2cb8a2e679c7eeb each
+  time (3_place.def a1fd5898ddcad5201b13573c609f665e). The whole released layout was later rebuilt from the head
+  with a final DEF identical to release 1.0's (the run record of the derivative's sign-off run).
 - After routing, setup at ss was +1.117 ns with the trees and +0.966 ns without, and hold at ff +0.109 and
   +0.123 ns. Both layouts routed with no router markers. After the second ECO round the layout with the trees
   had +1.115 ns of setup and +0.138 ns of hold, and one antenna pin over its ratio as sign-off reads it, on a

@@ -31,11 +31,17 @@ foreach inst [$block getInsts] {
 }
 
 # antenna pins that sign-off's reading fails: a net from a port gets a buffer beside the port, so that the long
-# wire hangs on that buffer's output, a macro input a buffer beside its pin, and another pin two diodes beside it
+# wire hangs on that buffer's output, a macro input a buffer beside its pin, and another pin two diodes beside it;
+# a pin that kept its fault through an earlier round's diodes gets twice as many again
 set antenna_list [expr {[info exists ::env(ECO_ANTENNA)] ? $::env(ECO_ANTENNA) : ""}]
 if {$antenna_list ne "" && [file exists $antenna_list]} {
     set channel [open $antenna_list]
     set index 0
+    foreach inst [$block getInsts] {
+        if {[regexp {^antenna_(diode|buffer)_(\d+)$} [$inst getName] -> kind number]} {
+            set index [expr {max($index, $number)}]
+        }
+    }
     set done {}
     while {[gets $channel line] >= 0} {
         lassign $line net_name pin_name ratio limit
@@ -62,6 +68,12 @@ if {$antenna_list ne "" && [file exists $antenna_list]} {
             $buffer setLocation [[$port getBBox] xMin] [[$port getBBox] yMin]
             $buffer setPlacementStatus PLACED
         } else {
+            set diodes 0
+            foreach other [$net getITerms] {
+                if {[string match antenna_diode_* [[$other getInst] getName]]} {
+                    incr diodes
+                }
+            }
             if {[[$inst getMaster] isBlock]} {
                 # a macro input gets its own buffer beside the pin, so that only a short wire reaches the pin
                 set box [$iterm getBBox]
@@ -74,7 +86,7 @@ if {$antenna_list ne "" && [file exists $antenna_list]} {
                 $buffer setLocation [$box xMin] [$box yMin]
                 $buffer setPlacementStatus PLACED
             } else {
-                foreach copy {1 2} {
+                foreach copy [lrange {1 2 3 4 5 6 7 8} 0 [expr {$diodes > 0 ? 2 * $diodes - 1 : 1}]] {
                     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] antenna_diode_[incr index]]
                     [$diode findITerm DIODE] connect $net
                     $diode setLocation {*}[$inst getLocation]
