@@ -27,6 +27,7 @@ Records
 - ``closure_signoff.rst``: the whole sign-off run of the fixed outline, the balanced scan chains and the new
   clock trees, with the worst path of each clock group; recorded in ``signoff.csv``.
 - ``release_1_0.rst``: the release run and the clean build of release 1.0.
+- ``first_pass_bhs4.rst``: the four-lane derivative's first full pass and sign-off run, which fixed its outline.
 - ``clock_trunk_bhs4.rst``: the derivative's clk_core trunk, its budget stage by stage, three placements and
   the first route.
 - ``reset_trees_bhs4.rst``: the derivative's resets on planned buffer trees, with recovery and removal slack

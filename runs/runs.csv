@@ -15,3 +15,5 @@ closure,6a765a5,3,sign-off,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.
 release,e709b1e,3,sign-off --release,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst
 release_clean,e709b1e (clean clone),3,make signoff,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst
 clock_trunk_bhs4,7dbe02f,4,route,,,,2873.6 x 1917.6,50.2,0.965 (flow),0.00,0.136 (flow),0,0 router markers,clock_trunk_bhs4.rst
+first_pass_bhs4,7cf1d6c with the released clock step,4,sign-off,54182,13560,801399,2873.6 x 1917.6,50.1,1.228,0.00,0.130,not read,0,first_pass_bhs4.rst
+reset_trees_bhs4,1f639fa with the reset trees,4,route,,13560,,2873.6 x 1917.6,,1.117 (flow),0.00,0.109 (flow),,0 router markers,reset_trees_bhs4.rst
