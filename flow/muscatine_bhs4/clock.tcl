@@ -176,7 +176,8 @@ clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_16 
     -root_buf sky130_fd_sc_hd__clkbuf_16 -sink_clustering_size 32 -max_skew 0.15 -no_gate_clones -no_tree_balance
 report_cts -out_file $reports/4_cts_tree.txt
 
-set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_*}
+# the delay cells ahead of the branches count as tree cells, so that the schedule can hang a group above them
+set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf4s*}
 follow_tree
 
 # trunk cells at ss on placed wires, before the leaves are touched again
@@ -193,10 +194,10 @@ foreach inst [concat [list $mux] $trunk_cells $gates] {
 }
 flush $report
 
-# the tree builder balances the sinks of one tap net but not one tap against another, so each quadrant tap that
-# comes early gets delay cells ahead of its buffer until its sinks' mean arrival comes within 0.05 ns of the mean
-# of the gated flops; the shadow registers and lane buffers are among those, and the skew schedule holds them
-# there
+# the tree builder balances the sinks of one tap net but not one net against another. The trees below the four
+# lane gates took 1.51 to 1.85 ns (four to seven levels), and whole lanes' shadow registers missed the schedule
+# together. Each branch below the quadrant cells (lane gate, quadrant tap, row tap) is therefore brought to the
+# mean arrival of the latest branch's sinks
 proc tap_of {net taps} {
     while {[$net getName] ni $taps} {
         set driver [driver_of $net]
@@ -210,67 +211,173 @@ proc tap_of {net taps} {
 
 set tap_names [lrange $leaf_nets 0 end-2]
 
-proc tap_means {taps} {
+proc branch_sinks {taps} {
     set by_tap [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
         set tap [tap_of [[sta::sta_to_db_pin $pin] getNet] $taps]
         if {$tap ne ""} {
-            dict lappend by_tap $tap [get_property $pin arrival_max_rise]
+            dict lappend by_tap $tap $pin
         }
     }
-    dict map {tap arrivals} $by_tap {
-        expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
-    }
+    return $by_tap
 }
 
-foreach quadrant {0 1 2 3} {
-    unset_dont_touch [get_cells clock_tap_$quadrant]
+proc sink_mean {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}
 }
-set means [tap_means $tap_names]
-set gated [lmap gate $gates {[[$gate findITerm GCLK] getNet] getName}]
-set target [expr {[tcl::mathop::+ {*}[lmap net $gated {dict get $means $net}]] / [llength $gated]}]
-set tap_delays {sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkbuf_2}
-puts $report [format "\ntaps brought to the gated flops' mean of %.3f ns" $target]
-foreach quadrant {0 1 2 3} {
-    set tap [$block findInst clock_tap_$quadrant]
-    set input [$tap findITerm A]
-    set need [expr {$target - [dict get $means clock_tap_${quadrant}_clock]}]
-    set start [late $input]
-    set index 0
-    foreach master $tap_delays {
-        while {$need - ([late $input] - $start) > 0.05} {
-            set before [late $input]
-            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_tap_${quadrant}_delay_[incr index]]
-            set net [odb::dbNet_create $block clock_tap_${quadrant}_delay_${index}_clock]
-            $net setSigType CLOCK
-            [$cell findITerm A] connect [$input getNet]
-            [$cell findITerm X] connect $net
-            $input disconnect
-            $input connect $net
-            $cell setLocation {*}[$tap getLocation]
-            $cell setPlacementStatus PLACED
+
+# a delay cell goes ahead of an input pin, or behind an output pin with all of that net's loads moved to it
+proc insert_delay {name iterm master} {
+    set cell [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $name]
+    set net [odb::dbNet_create $::block ${name}_clock]
+    $net setSigType CLOCK
+    if {[$iterm isInputSignal]} {
+        [$cell findITerm A] connect [$iterm getNet]
+        [$cell findITerm X] connect $net
+        $iterm disconnect
+        $iterm connect $net
+    } else {
+        foreach load [loads_of [$iterm getNet]] {
+            $load disconnect
+            $load connect $net
+        }
+        [$cell findITerm A] connect [$iterm getNet]
+        [$cell findITerm X] connect $net
+    }
+    $cell setLocation {*}[[$iterm getInst] getLocation]
+    $cell setPlacementStatus PLACED
+    return $cell
+}
+
+proc remove_delay {cell} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm X] getNet]
+    foreach load [loads_of $output] {
+        $load disconnect
+        $load connect $input
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+proc resize {insts master} {
+    foreach inst $insts {
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    }
+    estimate_parasitics -placement
+}
+
+# delay cells ahead of the branch, or a buffer behind it, one a round; each round takes the cell that comes
+# nearest need without passing it by more than the tolerance
+proc delay_chain {name inst pins need start} {
+    set tolerance 0.03
+    set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+    set output [output_of $inst]
+    set cells {}
+    set left [expr {$need - ([sink_mean $pins] - $start)}]
+    while {$left > $tolerance} {
+        set best ""
+        foreach {side master} {input clkdlybuf4s50_2 input clkdlybuf4s25_2 input clkbuf_2 input clkbuf_16 output clkbuf_16} {
+            set cell [insert_delay ${name}_delay_[expr {[llength $cells] + 1}] [set $side] $master]
             estimate_parasitics -placement
-            # a cell that overshoots by more than the tolerance goes again, and the next smaller one is tried
-            if {[late $input] - $start > $need + 0.05} {
-                $input disconnect
-                $input connect [[$cell findITerm A] getNet]
-                odb::dbInst_destroy $cell
-                odb::dbNet_destroy $net
-                estimate_parasitics -placement
-                break
+            set trial [expr {$need - ([sink_mean $pins] - $start)}]
+            remove_delay $cell
+            if {$trial >= -$tolerance && abs($trial) < abs($left)} {
+                set left $trial
+                set best [list $side $master]
             }
-            lappend trunk_cells $cell
+        }
+        if {$best eq ""} break
+        lappend cells [insert_delay ${name}_delay_[expr {[llength $cells] + 1}] [set [lindex $best 0]] [lindex $best 1]]
+        estimate_parasitics -placement
+    }
+    return $cells
+}
+
+# any cell adds 0.19 ns or more here, so the rest comes from smaller sizes of the branch's own cell and of the
+# tree's first buffers below it, each pair tried behind that chain and behind the chain with one clkbuf_2 more
+proc balance_branch {name inst pins need} {
+    set start [sink_mean $pins]
+    set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
+    set own [string range [[$inst getMaster] getName] 17 end]
+    set own_sizes [concat [list $own] [dict get {sdlclkp_4 {sdlclkp_2 sdlclkp_1} clkbuf_16 {clkbuf_8 clkbuf_4 clkbuf_2}} $own]]
+    set roots [lmap iterm [loads_of [[output_of $inst] getNet]] {
+        if {![is_tree_buffer [$iterm getInst]]} continue
+        $iterm getInst
+    }]
+    set root [string range [[[lindex $roots 0] getMaster] getName] 17 end]
+    set root_sizes [expr {$root eq "clkbuf_16" ? {clkbuf_16 clkbuf_8 clkbuf_4} : [list $root]}]
+
+    set cells [delay_chain $name $inst $pins $need $start]
+    set best_error [expr {abs($need - ([sink_mean $pins] - $start))}]
+    set best [list 0 $own $root]
+    foreach extra {0 1} {
+        if {$extra} {
+            set cell [insert_delay ${name}_delay_[expr {[llength $cells] + 1}] $input clkbuf_2]
+        }
+        foreach own_size $own_sizes {
+            resize [list $inst] $own_size
+            foreach root_size $root_sizes {
+                resize $roots $root_size
+                set error [expr {abs($need - ([sink_mean $pins] - $start))}]
+                if {$error < $best_error - 0.005} {
+                    set best_error $error
+                    set best [list $extra $own_size $root_size]
+                }
+            }
+        }
+        resize [list $inst] $own
+        resize $roots $root
+        if {$extra} {
+            remove_delay $cell
         }
     }
-    puts $report [format "  clock_tap_%d: %+.3f ns needed, %+.3f ns added by %d cells" $quadrant $need \
-        [expr {[late $input] - $start}] [llength [lsearch -all -glob [lmap cell $trunk_cells {$cell getName}] clock_tap_${quadrant}_delay_*]]]
+    lassign $best extra own_size root_size
+    if {$extra} {
+        lappend cells [insert_delay ${name}_delay_[expr {[llength $cells] + 1}] $input clkbuf_2]
+    }
+    resize [list $inst] $own_size
+    resize $roots $root_size
+    lappend ::trunk_cells {*}$cells
+    list [expr {[sink_mean $pins] - $start}] [llength $cells] [list $own_size $root_size]
+}
+
+set branches {}
+foreach net_name $tap_names {
+    set inst [[driver_of [$block findNet $net_name]] getInst]
+    lappend branches $net_name $inst
+    if {[string match clock_tap_* [$inst getName]]} {
+        unset_dont_touch [get_cells [$inst getName]]
+    }
+}
+split_slow_leaves
+set sinks [branch_sinks $tap_names]
+
+# each branch's need is read on global routes with the route stage's layer adjustments, and the cells that meet
+# it are chosen on placed wires. Placed wires put the branches up to 0.2 ns from where routing put them relative to
+# each other, and global routes about half that. Both agree on what a cell beside the branch adds
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+global_route -congestion_iterations 100
+estimate_parasitics -global_routing
+set means [dict map {net_name pins} $sinks {sink_mean $pins}]
+estimate_parasitics -placement
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts $report [format "\nbranches brought to the latest branch's sink mean of %.3f ns on global routes" $target]
+foreach {net_name inst} $branches {
+    set need [expr {$target - [dict get $means $net_name]}]
+    set name [expr {[string match clock_tap_* [$inst getName]] ? [$inst getName] : "clock_lane_[lsearch $gates $inst]"}]
+    lassign [balance_branch $name $inst [dict get $sinks $net_name] $need] added cells sizes
+    puts $report [format "  %-32s %+.3f ns needed, %+.3f ns added by %d cells, sizes %s" [$inst getName] $need $added \
+        $cells $sizes]
 }
 foreach cell $trunk_cells {
     set_dont_touch [get_cells [$cell getName]]
 }
 flush $report
 
-split_slow_leaves
 apply_skew_schedule constraints/skew_schedule_bhs4.tcl
 
 # the trunk's nets are kept from repair once the schedule has hung its groups; the taps' nets are left to it
