@@ -27,8 +27,8 @@ Records
 - ``closure_signoff.rst``: the whole sign-off run of the fixed outline, the balanced scan chains and the new
   clock trees, with the worst path of each clock group; recorded in ``signoff.csv``.
 - ``release_1_0.rst``: the release run and the clean build of release 1.0.
-- ``clock_trunk_bhs4.rst``: the derivative's clk_core trunk, its budget stage by stage, three placements and
-  the first route.
+- ``clock_trunk_bhs4.rst``: the derivative's clk_core trunk, its budget stage by stage, three placements,
+  the first route, and the branches balanced against each other on global routes.
 - ``reset_trees_bhs4.rst``: the derivative's resets on planned buffer trees, with recovery and removal slack
   against the repair-built chains.
 

@@ -132,3 +132,90 @@ the early hanging of its skew schedule never acted. The derivative names its tre
 The released level keeps its pattern so that its layout stays as released: its 4_cts.odb and 4_cts.def rebuilt
 from the same placement are identical to those of the clock step before the change (MD5 3e7e3c51 and 9256b23d).
 Its final DEF was not rebuilt.
+
+Branches balanced against each other
+------------------------------------
+
+The clock targets check on the main line's full build (placement A, final DEF after both ECO rounds, with
+``7_eco_slow.spef``) missed all three scheduled groups::
+
+    offset u_context_engine.g_bank*.u_macro: achieved -0.082 ns (-0.161 to +0.009), off by 0.161 ns, FAIL
+    offset g_lane*.u_lane.shadow_data_q*: achieved +0.071 ns (-0.141 to +0.229), off by 0.229 ns, FAIL
+    offset g_lane*.u_buffer.u_macro: achieved -0.037 ns (-0.211 to +0.099), off by 0.211 ns, FAIL
+
+Grouping the routed arrivals by the branch of the trunk that feeds them showed the cause. Each lane's shadow
+registers sat within 0.07 ns of their own lane's flops, but the four lanes' means lay at +0.04, -0.16, +0.09 and
++0.16 ns against the mean of the flops without an offset. The tree builder made the trees below the four lane
+gates 1.51 to 1.85 ns deep (four to seven levels, lane 3 the deepest), and the gates' outputs already differed by
+0.22 ns. The tap delay step brought only the quadrant taps to the gated flops' mean, and the skew schedule could not
+mend whole lanes.
+
+The clock step now balances every branch below the quadrant cells: the four lane gates, the four quadrant taps
+and the two row taps. Each is brought to the mean sink arrival of the latest branch, with delay cells ahead of its
+input (or a clkbuf_16 behind it) and then smaller sizes of its own cell and of the tree's first buffer below it.
+Any added cell costs at least 0.19 ns at ss here, so the sizes give the finer steps. The latest branch itself gets
+nothing, so the mean arrival rises to that of the slowest branch.
+
+A first version balanced the branches on placed wires. Routed, the branches then lay up to 0.2 ns apart from their
+placed order, mostly in the trunk (the east quadrant cells came out about 0.06 ns earlier than the west ones
+against placed wires), and the shadow registers missed by 0.158 ns. The needs are now read on a global route of the
+placed tree, with the route stage's layer adjustments, on which the branches' errors against routing spread over
+0.10 ns instead of 0.20 ns. The cells that meet each need are still chosen on placed wires, since both estimates
+agree on a cell beside the branch. The second version's fit left the north row tap 0.07 ns short, and its
+lane-buffer macros missed by 0.195 ns.
+
+The clock step's report on placement A (``reports/4_cts_trunk.txt``)::
+
+    branches brought to the latest branch's sink mean of 3.841 ns on global routes
+      g_lane\[0\].u_clock_gate.u_gate  +0.131 ns needed, +0.070 ns added by 0 cells, sizes sdlclkp_1 clkbuf_8
+      clock_tap_0                      +0.438 ns needed, +0.421 ns added by 2 cells, sizes clkbuf_16 clkbuf_16
+      g_lane\[1\].u_clock_gate.u_gate  +0.302 ns needed, +0.285 ns added by 1 cells, sizes sdlclkp_4 clkbuf_8
+      clock_tap_north                  +0.297 ns needed, +0.338 ns added by 1 cells, sizes clkbuf_8 clkbuf_8
+      g_lane\[3\].u_clock_gate.u_gate  +0.000 ns needed, +0.000 ns added by 0 cells, sizes sdlclkp_4 clkbuf_16
+      clock_tap_3                      +0.609 ns needed, +0.631 ns added by 1 cells, sizes clkbuf_8 clkbuf_8
+
+Nine delay cells were added on placement A, and the skew schedule re-hung one lane-buffer pin. The clock targets
+check on the final DEF after ``make LEVEL=muscatine_bhs4 eco``, before (the main line's build) and after the change,
+both from the same placement A:
+
+==============================================  ==============  ==============  ==============
+Figure (final, ss, routed parasitics)           A before        A after         B (0.33) after
+==============================================  ==============  ==============  ==============
+latest clk_core sink (limit 4.0, aim 3.8)       3.730 ns        3.830 ns        3.840 ns
+mean of the flops without an offset             3.501 ns        3.676 ns        3.689 ns
+skew among them (limit 0.6)                     0.450 ns        0.260 ns        0.270 ns
+bank macros against the mean (limit 0.150)      0.161 ns, FAIL  0.046 ns        0.079 ns
+shadow registers against the mean               0.229 ns, FAIL  0.046 ns        0.039 ns
+lane-buffer macros against the mean             0.211 ns, FAIL  0.144 ns        0.151 ns, FAIL
+hold buffers, share of standard-cell area       1.32%           1.43%           1.26%
+==============================================  ==============  ==============  ==============
+
+Setup and hold from the flow's own extraction (``reports/5_route_corners.txt`` and ``reports/7_eco_corners.txt``),
+worst slack in ns:
+
+=====================  ==============  ==============  ==============
+Scene and check        A before        A after         B (0.33) after
+=====================  ==============  ==============  ==============
+slow setup, route      1.117           1.000           1.137
+slow hold, route       0.423           0.557           0.399
+fast hold, route       0.109           0.104           0.121
+shift_fast hold, route 0.058           0.068           0.081
+slow setup, final      1.115           0.998           1.136
+fast hold, final       0.138           0.152           0.150
+=====================  ==============  ==============  ==============
+
+No scene had negative slack, and detailed routing ended with 0 violations in every round on both placements.
+
+Placement B is a global placement at a density of 0.33 in a scratch build, taken through the same steps. It
+fails on one pin: lane 3's lane-buffer write clock (``g_lane[3].u_buffer.u_macro/clk0``) at +0.151 ns, which is
+also the latest sink. On A the worst lane-buffer pin is lane 0's write clock at +0.143 ns, which the schedule had
+hung anew from -0.147 to +0.063 ns on placed wires. The other lane-buffer write clocks came out 0.08 to 0.11 ns
+early. A macro's port 0 faces the edge channel, so its clock wire runs round the macro, and neither placed wires
+nor global routes predict it well. Hanging the macro pins anew by their miss on global routes was tried on A at
+the clock stage and not kept. It moved two pins of the bank 1 macros by -0.08 ns on placed wires, where without it
+those macros routed within 0.03 ns of the mean.
+
+Sign-off was not run on either layout, and the flow's antenna check leaves one pin over its ratio after the
+second ECO round on each placement (a data net on A, ``output17280/A``, and one on B). The latest sink
+stands 0.03 to 0.04 ns over the 3.8 ns aim, since every branch now comes up to the slowest lane. Lane 0's gate
+on A stays 0.06 ns short of its need, because no cell or size step lies between 0.08 and 0.19 ns there.

@@ -15,3 +15,4 @@ closure,6a765a5,3,sign-off,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.
 release,e709b1e,3,sign-off --release,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst
 release_clean,e709b1e (clean clone),3,make signoff,44348,11620,689439,2718.6 x 1719.0,50.4,0.320,0.00,0.132,0,0,release_1_0.rst
 clock_trunk_bhs4,7dbe02f,4,route,,,,2873.6 x 1917.6,50.2,0.965 (flow),0.00,0.136 (flow),0,0 router markers,clock_trunk_bhs4.rst
+clock_balance_bhs4,4700422,4,ECO,,,,2873.6 x 1917.6,50.3,0.998 (flow),0.00,0.152 (flow),0,0 router markers,clock_trunk_bhs4.rst
