@@ -30,7 +30,7 @@ ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_
 
 # ECO rounds on the finished database give the final DEF and netlist: the first repairs what timing and the
 # electrical limits leave, each later one the antenna pins that the round before leaves as sign-off reads them;
-# a level with ANTENNA_ROUNDS = 2 runs one more such round (7_2_eco) ahead of the last
+# a level with ANTENNA_ROUNDS above 1 runs more such rounds (7_2_eco and on) ahead of the last
 # ECO_PARASITICS names a folder of sign-off's SPEF files to repair against, else each round extracts its own
 eco: $(PNR_DIR)/final.def
 $(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
@@ -38,15 +38,16 @@ $(PNR_DIR)/7_1_eco.odb: $(PNR_DIR)/6_final.odb $(POST_PLACE_COMMON) $(ECO_SCRIPT
 	cat $(PNR_DIR)/reports/7_1_eco_corners.txt
 	$(call ANTENNA_CHECK,$(PNR_DIR)/7_1_eco.def,$(PNR_DIR)/7_1_eco_antenna.txt)
 
-ifeq ($(ANTENNA_ROUNDS),2)
-LAST_ROUND := 7_2_eco
-$(PNR_DIR)/7_2_eco.odb: $(PNR_DIR)/7_1_eco.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
-	ECO_FROM=7_1_eco ECO_TO=7_2_eco ECO_ANTENNA=$(PNR_DIR)/7_1_eco_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_2_eco.log)
-	cat $(PNR_DIR)/reports/7_2_eco_corners.txt
-	$(call ANTENNA_CHECK,$(PNR_DIR)/7_2_eco.def,$(PNR_DIR)/7_2_eco_antenna.txt)
-else
-LAST_ROUND := 7_1_eco
-endif
+# rounds 7_2_eco and on, one fewer than ANTENNA_ROUNDS, each from the round before with its antenna list
+define antenna_round
+$(PNR_DIR)/7_$(1)_eco.odb: $(PNR_DIR)/7_$(2)_eco.odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
+	ECO_FROM=7_$(2)_eco ECO_TO=7_$(1)_eco ECO_ANTENNA=$(PNR_DIR)/7_$(2)_eco_antenna.txt $$(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_$(1)_eco.log)
+	cat $(PNR_DIR)/reports/7_$(1)_eco_corners.txt
+	$$(call ANTENNA_CHECK,$(PNR_DIR)/7_$(1)_eco.def,$(PNR_DIR)/7_$(1)_eco_antenna.txt)
+endef
+EXTRA_ROUNDS := $(wordlist 1,$(shell expr $(or $(ANTENNA_ROUNDS),1) - 1),2 3 4 5)
+$(foreach round,$(EXTRA_ROUNDS),$(eval $(call antenna_round,$(round),$(shell expr $(round) - 1))))
+LAST_ROUND := 7_$(or $(lastword $(EXTRA_ROUNDS)),1)_eco
 
 $(PNR_DIR)/7_eco.odb: $(PNR_DIR)/$(LAST_ROUND).odb $(POST_PLACE_COMMON) $(ECO_SCRIPTS)
 	ECO_FROM=$(LAST_ROUND) ECO_TO=7_eco ECO_ANTENNA=$(PNR_DIR)/$(LAST_ROUND)_antenna.txt $(call layout,flow/$(LEVEL)/eco.tcl,$(PNR_DIR)/7_eco.log)
