@@ -31,8 +31,8 @@ foreach inst [$block getInsts] {
 }
 
 # antenna pins that sign-off's reading fails: a net from a port gets a buffer beside the port, so that the long
-# wire hangs on that buffer's output, a macro input a buffer beside its pin, and another pin two diodes beside it;
-# a pin that kept its fault through an earlier round's diodes gets twice as many again
+# wire hangs on that buffer's output, a macro input a buffer beside its pin, another pin two diodes beside it, and
+# a pin that kept its fault through an earlier round's diodes a buffer halfway along its wire
 set antenna_list [expr {[info exists ::env(ECO_ANTENNA)] ? $::env(ECO_ANTENNA) : ""}]
 if {$antenna_list ne "" && [file exists $antenna_list]} {
     set channel [open $antenna_list]
@@ -74,19 +74,31 @@ if {$antenna_list ne "" && [file exists $antenna_list]} {
                     incr diodes
                 }
             }
-            if {[[$inst getMaster] isBlock]} {
-                # a macro input gets its own buffer beside the pin, so that only a short wire reaches the pin
+            if {[[$inst getMaster] isBlock] || $diodes > 0} {
+                # a macro input gets its own buffer beside the pin, so that only a short wire reaches the pin; a pin
+                # whose diodes did not cure it gets one halfway along the wire from its driver, which halves the
+                # wire that the pin sees, because the router can lengthen the wire again faster than diodes help
                 set box [$iterm getBBox]
+                set place [list [$box xMin] [$box yMin]]
+                if {$diodes > 0} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal]} {
+                            set source [$other getBBox]
+                            set place [list [expr {([$box xMin] + [$source xMin]) / 2}] \
+                                [expr {([$box yMin] + [$source yMin]) / 2}]]
+                        }
+                    }
+                }
                 set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] antenna_buffer_[incr index]]
                 set pin_net [odb::dbNet_create $block antenna_buffer_${index}_net]
                 $iterm disconnect
                 $iterm connect $pin_net
                 [$buffer findITerm A] connect $net
                 [$buffer findITerm X] connect $pin_net
-                $buffer setLocation [$box xMin] [$box yMin]
+                $buffer setLocation {*}$place
                 $buffer setPlacementStatus PLACED
             } else {
-                foreach copy [lrange {1 2 3 4 5 6 7 8} 0 [expr {$diodes > 0 ? 2 * $diodes - 1 : 1}]] {
+                foreach copy {1 2} {
                     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] antenna_diode_[incr index]]
                     [$diode findITerm DIODE] connect $net
                     $diode setLocation {*}[$inst getLocation]

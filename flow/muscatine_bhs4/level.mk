@@ -10,6 +10,6 @@ GRID_CELL_MW := 98.5
 GRID_MACRO_MW := sky130_sram_1kbyte_1rw1r_32x256_8 8.2 sky130_sram_2kbyte_1rw1r_32x512_8 9.25
 GRID_LIMIT_PCT := 1.0
 
-# the first full builds left one antenna pin after the second and after a third ECO round, so the derivative
-# runs three antenna rounds
-ANTENNA_ROUNDS := 3
+# the first full builds left one antenna pin after the second, the third and the fourth ECO round, so the
+# derivative runs four antenna rounds
+ANTENNA_ROUNDS := 4
