@@ -32,6 +32,8 @@ Records
   the first route, and the branches balanced against each other on global routes.
 - ``reset_trees_bhs4.rst``: the derivative's resets on planned buffer trees, with recovery and removal slack
   against the repair-built chains.
+- ``derivative_signoff.rst``: the derivative's whole sign-off run, recorded in ``signoff.csv``, the runs that
+  led to it, the worst path of each clock group, and the released level rebuilt from the same head.
 
 Run times
 ---------

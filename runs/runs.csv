@@ -18,3 +18,6 @@ clock_trunk_bhs4,7dbe02f,4,route,,,,2873.6 x 1917.6,50.2,0.965 (flow),0.00,0.136
 first_pass_bhs4,7cf1d6c with the released clock step,4,sign-off,54182,13560,801399,2873.6 x 1917.6,50.1,1.228,0.00,0.130,not read,0,first_pass_bhs4.rst
 reset_trees_bhs4,1f639fa with the reset trees,4,route,,13560,,2873.6 x 1917.6,,1.117 (flow),0.00,0.109 (flow),,0 router markers,reset_trees_bhs4.rst
 clock_balance_bhs4,4700422,4,ECO,,,,2873.6 x 1917.6,50.3,0.998 (flow),0.00,0.152 (flow),0,0 router markers,clock_trunk_bhs4.rst
+derivative_c6ffb55,c6ffb55,4,sign-off,54182,13560,815432,2873.6 x 1917.6,50.3,0.969,0.00,0.133,,0,derivative_signoff.rst
+derivative,5747e7f,4,sign-off,54182,13560,814610,2873.6 x 1917.6,50.3,1.047,0.00,0.149,,0,derivative_signoff.rst
+released_rebuild,5747e7f,3,GDS (final DEF identical to release 1.0),,11620,,2718.6 x 1719.0,,,,,,,derivative_signoff.rst
