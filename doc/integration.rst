@@ -271,3 +271,68 @@ clk_scan. ``scan_mode`` must be low in functional use.
 Scan does not test the SRAM arrays. The seven macros are black boxes to the chains, their contents are
 undefined after a scan test, and they need a memory test of their own. The clock muxes' functional inputs and
 the reset synchronizers' raw reset inputs are bypassed in scan mode and are not covered by it either.
+
+Four-lane derivative, muscatine_bhs4
+------------------------------------
+
+The derivative is the same block at four lanes, with eight SRAM macros and 323 Msample/s. Its views carry the
+cell name ``muscatine_bhs4`` and are read back under it, while its routed database keeps the RTL top's name. Its
+ports, modes, clocks, port budgets and reset rules are those above. Where it differs, the figures below come from
+its whole sign-off run ``derivative`` (layout of commit 5747e7f) and from ``make LEVEL=muscatine_bhs4 handoff`` on
+the same layout. It passed sign-off but is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - muscatine_bhs4
+   * - Die, core
+     - 2,893.86 x 1,939.36 um, core 2,873.62 x 1,917.60 um 10.12 um and 10.88 um inside the die edges, fixed
+   * - Pins
+     - the sides and order of release 1.0, except ``clk_core``, which enters the south edge alone at
+       x = 1,572 um, below lane buffer 0
+   * - Supply straps
+     - met5 ``VPWR`` and ``VGND``, 3.2 um wide at a pitch of 27.2 um (70 and 71 straps), over met4 straps of
+       1.6 um at 55.2 um
+   * - Power in the workload run, typical corner
+     - 167.4 mW, 69.9 mW of it in the SRAMs (estimate)
+   * - Static IR drop, fed only at both ends of each met5 strap
+     - 0.236% (4.25 mV) on VPWR, 0.239% (4.30 mV) on VGND, within the block's 1% share (estimate)
+   * - Scan chains
+     - ``scan_in[0]`` to ``[3]`` 1,975 clk_core flops each, ``[4]`` 1,972, ``[5]`` and ``[6]`` 1,753 clk_chan
+       flops each, ``[7]`` 182 hclk flops; a pattern load takes 1,975 clk_scan cycles
+   * - Worst setup and hold slack (func)
+     - +1.047 ns at ss, +0.149 ns at ff
+
+The insertion delay of each clock, late arrival with the constraints' derates, as the mean with the earliest
+and latest sink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_core``
+     - 3.676 (3.567 to 3.832)
+     - 2.039 (1.969 to 2.125)
+     - 1.381 (1.329 to 1.442)
+   * - ``clk_chan``
+     - 3.444 (3.357 to 3.483)
+     - 1.883 (1.837 to 1.909)
+     - 1.265 (1.231 to 1.283)
+   * - ``hclk``
+     - 1.299 (1.294 to 1.304)
+     - 0.703 (0.700 to 0.707)
+     - 0.470 (0.468 to 0.472)
+   * - ``clk_scan`` (shift)
+     - 4.826 (4.605 to 5.171)
+     - 2.655 (2.524 to 2.848)
+     - 1.783 (1.691 to 1.914)
+
+At four lanes the stream is loaded to 97%, so the sink must take at least 97% of the stream's cycles when the
+four lanes run at full rate, or symbols are dropped and counted as the interface specification gives. The
+duty-cycle bound on clk_core has not been measured on the derivative.

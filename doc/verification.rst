@@ -113,6 +113,18 @@ An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which 
 - ``bhs_lane.sv``, ``hop_save_pending``. The later draw picked another mutant of the flag (107), and the proof
   found it equivalent (above).
 
+At four lanes (the derivative's whole sign-off run ``derivative``, on the corrected ``stream`` run) the bench
+reached 99.7% of the lines and 99.3% of the branches and caught 29 of 30 mutants over all modules and 19 of 20
+in control logic. The draw is a new one, so its mutants differ from those of run ``closure``. Two survived, and
+neither has a better test yet:
+
+- Mutant 26 holds bit 6 of lane 3's ``delay_valid`` at 1 in ``pipe_busy``, so lane 3 always reports itself busy
+  and its clock gate never closes while the lane is dark. The lane's outputs are unchanged, so no port shows
+  it. A lane check that the gate closes once a dark lane has drained would catch it. It is not written yet.
+- Mutant 91 drops the reset of lane 3's ``frame`` pipeline. Verilator starts every register at zero, which is
+  the reset value, so only the ``reset_random`` run starts it elsewhere, and that run did not catch it. Whether
+  the lane's gated clock lets the pipeline empty before its first block has not been worked out.
+
 Unit benches
 ------------
 

@@ -1,26 +1,35 @@
 # Muscatine-BHS
 
 Muscatine-BHS is the uplink beam-hopping scheduler, sample switch and dechirp bank of a multibeam
-satellite IoT payload ASIC, built in sky130hd as one flat block, `muscatine_bhs`, at 83.3 MHz. Eight
-beam ports from the channelizer feed small asynchronous FIFOs. A hop plan, written over AHB-Lite, lights
-up to `LANES` beams in each dwell, and the sample switch steers each lit beam onto a dechirp lane of its
-own. A lane multiplies the samples by a downchirp from its phase-and-rate accumulator, requantizes to 8-bit
-I/Q and collects whole symbols in a 512x32 lane buffer. Complete symbols leave on a 64-bit valid/ready
-stream. Packet state is saved to and restored from two context banks, so bursts continue across hops.
-The first synthesis set `LANES` to 3 (`runs/first_synthesis.rst`), which gives seven SRAM macros and a
-capacity of 242 Msample/s.
+satellite IoT payload ASIC, built in sky130hd as one flat block at 83.3 MHz. Eight beam ports from the
+channelizer feed small asynchronous FIFOs. A hop plan, written over AHB-Lite, lights up to `LANES` beams in
+each dwell, and the sample switch steers each lit beam onto a dechirp lane of its own. A lane multiplies the
+samples by a downchirp from its phase-and-rate accumulator, requantizes to 8-bit I/Q and collects whole
+symbols in a 512x32 lane buffer. Complete symbols leave on a 64-bit valid/ready stream. Packet state is saved
+to and restored from two context banks, so bursts continue across hops.
 
-<img src="doc/images/muscatine_bhs/layout.png" alt="layout of the released block" width="480">
+The same RTL is built at two levels. The design description of each level sets the lane count.
+
+| Level | Lanes | SRAM macros | Throughput | Die | Status |
+|---|---|---|---|---|---|
+| `muscatine_bhs` (release 1.0) | 3 | 7 | 242 Msample/s | 2,738.84 x 1,740.80 um | signed off |
+| `muscatine_bhs4` (four-lane derivative) | 4 | 8 | 323 Msample/s | 2,893.86 x 1,939.36 um | passes sign-off, not released |
+
+<img src="doc/images/muscatine_bhs/layout.png" alt="layout of release 1.0" width="400"> <img src="doc/images/muscatine_bhs4/layout.png" alt="layout of the four-lane derivative" width="420">
 
 The specification is `doc/specification.rst` with its chapters, the ports and registers are in
 `doc/interface.rst`, the hand-off to chip integration is `doc/integration.rst`, the skew schedule is
 `doc/skew_schedule.rst`, and the review of the plan is `doc/design_review.rst`. The tools that build the block,
 with their versions, are in `tools/README.rst`.
 
-## Status
+## Release 1.0, muscatine_bhs
 
-The RTL is frozen at commit 2c322c4. The layout is built from commit 6a765a5; no later commit changes an input
-of it. The figures below come from the runs named in the last column: `closure` is the whole sign-off run of
+The RTL is frozen at commit 2c322c4; since then only the define that sets the lane count was added, which leaves
+the three-lane netlist unchanged. The layout was built from commit 6a765a5. Rebuilt from commits c184096, 198a2ee and
+5747e7f, after the flow was split into levels, it gave the same synthesized netlist, the same final
+netlist and a final DEF with the release's MD5 (b574d1108e4e29d15295891c9dc64abe), and a GDS whose layout
+`strmcmp` finds identical (`runs/derivative_signoff.rst`). The figures below come from the runs named in the
+last column: `closure` is the whole sign-off run of
 that layout (`runs/closure_signoff.rst`, recorded in `runs/signoff.csv`), `make checks` and `make handoff` are
 the project's own checks on the same layout. `runs/` keeps the table of runs and a record of each run that
 decided something.
@@ -36,7 +45,7 @@ decided something.
 | Hold buffers | < 8% of cell area | 1.08% | make checks |
 | Die area (locked goal) | <= 4,768,000 um2 | 4,767,773 um2 (2,738.84 x 1,740.80 um, fixed) | closure |
 | Utilization | 48% at the floorplan | 47.9% (floorplan), 50.4% (final) | check-floorplan, closure |
-| Static IR drop, VPWR and VGND, 5 mW a macro | <= 3% | 0.046% (0.82 mV), fed over the met5 pins | closure |
+| Static IR drop, VPWR and VGND, 5 mW a macro | <= 3% (block's share 1%) | 0.342% (6.15 mV) fed at the strap ends; 0.046% fed over whole straps | `--only power,ir`; closure |
 | Block time | 66 cycles | 66 cycles | closure, capacity run |
 | Swap, grant to loaded shadow | <= 4 cycles | 2 cycles (edge g+2) | bench, swap model |
 | Throughput (locked goal) | >= 242 Msample/s at 3 lanes | 242 Msample/s | closure, capacity run |
@@ -63,16 +72,65 @@ Open points, none of them a failing check:
 - The tree builder's clk_core latency moves by several tenths of a ns with the placement, and the flow keeps
   the earliest of four trees; any layout change must pass `make checks` again. The lane-buffer macros' worst
   clock pin lies 126 ps from the mean, against 150 ps allowed.
-- Both scheduled clock offsets are zero; the method of applying offsets has been shown only for zero.
+- Both scheduled clock offsets are zero; the method of applying offsets has been shown only for zero. The
+  released clock step names its tree cells by a pattern that matches no cell, so its leaf split and the early
+  hanging of its skew schedule never acted; it is kept so that the layout stays as released.
+- The worst setup path ends in the stream register's hold select, whose select could be built about 1.5 ns
+  shallower (`runs/closure_signoff.rst`).
 - The locked limits plan 72,000 cells, twice the 36,000 of the requirements; it loosens only the size bar.
 - Known gaps of verification are listed in `doc/verification.rst`, among them two pieces of lane logic that no
-  test can reach and that the lane checks assert never act.
+  test can reach and that the lane checks assert never act. The testbench's `stream` run was corrected for the
+  four-lane derivative; its three-lane stimulus is unchanged, and the released level's bench, coverage and
+  mutant checks pass with it in CI.
+
+## Four-lane derivative, muscatine_bhs4
+
+The derivative is the frozen RTL at `LANES` = 4 (`designs/muscatine_bhs4.json` sets the define), laid out with its
+own outline, clk_core trunk, reset trees, power grid and scan chains. The figures come from the whole sign-off
+run `derivative` of the layout built from commit 5747e7f (`runs/derivative_signoff.rst`, recorded in
+`runs/signoff.csv`), and from the project's own checks on the same layout (`make LEVEL=muscatine_bhs4 ...`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Setup, ss_100C_1v60 (func / shift) | >= 0 | +1.047 ns / +10.21 ns | derivative |
+| Hold, ss and ff (func, worst at ff) | >= 0 | +0.526 ns (ss), +0.149 ns (ff) | derivative |
+| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | derivative |
+| clk_core insertion delay, with offsets | <= 4.0 ns (3.8 ns aimed) | 3.830 ns worst, 3.676 ns mean | clock-targets |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.260 ns | clock-targets |
+| Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; worst pin 144 ps off | clock-targets |
+| Hold buffers | < 8% of cell area | 1.43% | clock-targets |
+| Die area | no goal yet | 5,612,236 um2 (2,893.86 x 1,939.36 um, fixed) | derivative |
+| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.3% (final) | check-floorplan, derivative |
+| Static IR drop, 5 mW a macro | <= 3% (block's share 1%) | 0.239% (4.30 mV), fed at the strap ends | derivative |
+| Block time / throughput (locked goal) | 66 cycles / >= 323 Msample/s | 66 cycles / 323 Msample/s | derivative |
+| Longest scan chain | balanced by domain | 1,975 flops (5 clk_core, 2 clk_chan, 1 hclk chains) | check-floorplan, scan-shift |
+| clk_core reset, recovery at ss | >= 0 | +7.629 ns through 10 stages (release 1.0: +1.466 ns, about 40) | reset-report |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | derivative |
+| Mutants, all / control | >= 85% / >= 70% | 96.7% / 95% | derivative |
+| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | derivative |
+| Cells (locked limit 72,000) | <= 108,000 synthesized | 54,228 synthesized, 54,182 logic | derivative |
+| Power, workload run at tt | reported | 167.4 mW, 69.9 mW of it in the SRAMs | derivative |
+
+Run `derivative` gave `SIGNOFF PASS muscatine_bhs4: 29 passed`, and the own checks (clock targets, floorplan and
+scan, scan shift, four-state, lane checks, skew schedule, hand-off read-back under the cell name `muscatine_bhs4`)
+passed, each with its bad input failing. `signoff/pending` is empty. The derivative is not released: its
+release run, a clean `make signoff` and the die goal that its limits will get are still to come.
+
+Open points:
+
+- The lane-buffer macros' worst clock pin lies 144 ps from the mean, against 150 ps, and on a second placement
+  the balanced trunk put one at 151 ps. The latest sink is 3.830 ns, over the 3.8 ns aim.
+- Mutants 26 and 91 survived at four lanes and have no better test yet (`doc/verification.rst`).
+- Four antenna rounds were needed; the last two put buffers halfway along one port buffer's input wire.
+- The strap-end feed points in the configuration are generated from the floorplan (`make LEVEL=muscatine_bhs4
+  power-sources`), and nothing checks that they are current after a floorplan change.
 
 ## Releases
 
 | Release | Commit | Status | Open |
 |---|---|---|---|
 | 1.0 | e709b1e (layout built from 6a765a5, RTL frozen at 2c322c4) | signed off: `signoff run --release` and a clean `make signoff` both gave SIGNOFF PASS | the open points above; the SRAM timing, power and IR figures are estimates on typical-only views |
+| 1.1 (planned) | not released; the derivative's layout is built from 5747e7f | whole sign-off run `derivative` gave SIGNOFF PASS | release run, clean build, die goal, the open points above |
 
 The release record is `runs/release_1_0.rst`, and `make handoff` builds the views that chip integration takes,
 as `doc/integration.rst` describes.
@@ -82,20 +140,25 @@ as `doc/integration.rst` describes.
 From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME` set:
 
 1. `make check-tools` lists the tools and fails on any that is missing.
-2. `make ci` runs the test command, in about 10 minutes.
-3. `make signoff` rebuilds every result from the committed files: synthesis, every layout stage, the GDS, the
-   pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It took 50
-   minutes on four threads for release 1.0 and needs up to 30 GB of memory. It writes under `build/`, which may
-   be a link to a folder elsewhere.
+2. `make ci` runs the test command on both levels, in about 19 minutes on a loaded machine.
+3. `make signoff` rebuilds every result of both levels from the committed files: synthesis, every layout stage,
+   the GDS, the pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It
+   took 50 minutes on four threads for release 1.0 alone and needs up to 30 GB of memory. It writes under
+   `build/LEVEL/`, and `build/` may be a link to a folder elsewhere.
+
+Every target below works on one level, `muscatine_bhs` unless `LEVEL=muscatine_bhs4` is given; `ci` and
+`signoff` run both.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design, the floorplan and scan check with its failing case, and the four-state reset check with its failing case |
-| `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `gds` | the flow stage by stage, each from the database of the one before, under `build/` |
+| `make ci` | the test command, for each level: sign-off's lock, design, bench, coverage and mutant checks, the flow through placement, equivalence of the placed netlist with the RTL, sign-off's early checks on the placed design, the floorplan and scan check with its failing case, and the four-state reset check with its failing case |
+| `make synth`, `floorplan`, `global`, `place`, `cts`, `route`, `finish`, `eco`, `gds` | the flow stage by stage, each from the database of the one before, under `build/LEVEL/pnr` |
 | `make equivalence` | equivalence of the placed netlist with the RTL |
-| `make signoff` | every stage from a clean checkout to the GDS, the hand-off views with their read-back, the whole sign-off run, the project's own checks and the skew schedule table |
-| `make handoff` | the hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, stand-alone SDC per mode), read back in fresh timer sessions |
+| `make signoff` | every stage of both levels from a clean checkout to the GDS, the hand-off views with their read-back, the whole sign-off runs, the project's own checks and the skew schedule tables |
+| `make handoff` | the hand-off views under the level's cell name (GDS, LEF, Liberty and SPEF per corner, netlist, stand-alone SDC per mode), read back in fresh timer sessions |
 | `make checks` | the project's own checks (four-state reset check, scan shift through every chain, clock targets, lane checks) and their failing cases |
+| `make power-sources`, `grid-drop` | the IR feed points at the strap ends for the level's configuration, and the grid's drop on the placed design |
+| `make reset-report STAGE=...` | each reset's tree and its recovery and removal slack at ss and ff on a built stage |
 | `make units` | the unit benches |
 | `make model` | the Murphi models of the context protocol (outside CI) |
 
@@ -113,10 +176,11 @@ packages.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/`, `model/` | the self-checking testbench, SRAM models, own check benches, the reference model and the protocol models |
 | `tests/unit/`, `tests/cases/` | unit benches, and the bad inputs that the own checks must fail on |
-| `constraints/` | SDC for the modes func and shift, and the skew schedule |
-| `flow/` | the layout scripts by stage |
+| `constraints/` | SDC for the modes func and shift, and each level's skew schedule |
+| `designs/` | the design description of each level |
+| `flow/` | the layout scripts: `lib/` shared by both levels, and each level's setup, floorplan, clock and ECO files |
 | `scripts/` | own checks and the scripts that run in OpenROAD or KLayout |
 | `tools/` | everything that names the synthesis, layout, equivalence and simulation tools |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `signoff/` | each level's sign-off configuration and locked limits, and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, design review |
