@@ -95,3 +95,7 @@ max = 66
 [[goal]]
 figure = "bench_throughput_msps"
 min = 323
+
+[[goal]]
+figure = "die_area_um2"
+max = 5613000
