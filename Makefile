@@ -88,16 +88,18 @@ CHECK_FLOORPLAN := PLACED_DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
 check-floorplan: $(PNR_DIR)/3_place.def
-	$(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan.log 2>&1 || (grep -v INFO $(PNR_DIR)/check_floorplan.log; exit 1)
+	FEED_CONFIG=$(CONFIG) FEED=$(FEED) $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan.log 2>&1 || (grep -v INFO $(PNR_DIR)/check_floorplan.log; exit 1)
 	grep "^ok\|^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan.log
 
 # the case damages the placed design before the check, which must then fail for that reason
 check-floorplan-case: $(PNR_DIR)/3_place.def
-	CASE=tests/cases/floorplan_flipped.tcl $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan_case.log 2>&1; \
+	CASE=tests/cases/floorplan_flipped.tcl FEED_CONFIG=$(CONFIG) FEED=$(FEED) $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan_case.log 2>&1; \
 	status=$$?; grep "^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan_case.log; \
 	if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi; \
 	grep -q "$$(sed -n 's/^# expect: //p' tests/cases/floorplan_flipped.tcl)" $(PNR_DIR)/check_floorplan_case.log \
 		|| (echo "the check failed for another reason"; exit 1)
+	$(call must_fail,tests/cases/power_sources_shifted.toml,FEED_CONFIG=tests/cases/power_sources_shifted.toml \
+		FEED=strap-ends $(CHECK_FLOORPLAN))
 
 # the test command: every level in turn
 .PHONY: ci-level

@@ -164,7 +164,9 @@ Own checks
   a hop's marker came to a save. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop
   keeps the expected tag, or whose start of block leaves no block open.
 - ``make check-floorplan``: the fixed outline, utilization, keep-outs, pin sides, macro orientation, chains and
-  routing layers of the placed design. It fails on a floorplan with a flipped macro row.
+  routing layers of the placed design, and the IR feed points of the configuration against a list generated
+  anew from the floorplan. It fails on a floorplan with a flipped macro row, and on feed points from a floorplan
+  whose core and straps lie 2.30 um east and 2.72 um north of the derivative's.
 - ``make skew-schedule``: the skew schedule's table from the routed layout, with each group's clock latency at
   ss and ff and the slack of the paths that each offset would move. It fails on a group without a sink, a
   missing SPEF or a missing slack, and on a schedule whose bank pattern matches nothing.

@@ -1,5 +1,6 @@
-# PLACED_DEF=.. FLOORPLAN_DEF=.. SETTINGS=.. MACRO_VIEWS=.. [CASE=..] openroad -exit scripts/check_floorplan.tcl
-foreach {name variable} {placed_def PLACED_DEF floorplan_def FLOORPLAN_DEF settings SETTINGS views MACRO_VIEWS case CASE} {
+# PLACED_DEF=.. FLOORPLAN_DEF=.. SETTINGS=.. MACRO_VIEWS=.. FEED_CONFIG=.. FEED=.. [CASE=..] openroad -exit scripts/check_floorplan.tcl
+foreach {name variable} {placed_def PLACED_DEF floorplan_def FLOORPLAN_DEF settings SETTINGS views MACRO_VIEWS case CASE
+        feed_config FEED_CONFIG feed FEED} {
     set $name [expr {[info exists ::env($variable)] ? $::env($variable) : ""}]
 }
 source $settings
@@ -359,6 +360,17 @@ if {$loose > 0} {
     fail "$loose scan flops are in no chain"
 } else {
     pass "all [llength $flops] flops are in a chain"
+}
+
+# feed points of the configuration, generated anew from the floorplan
+if {$feed_config eq "" || $feed eq ""} {
+    fail "feed points: FEED_CONFIG and FEED must name the configuration and how the level is fed"
+} elseif {[catch {exec python3 scripts/power_sources.py $floorplan_def --compare $feed_config --feed $feed 2>@1} result]} {
+    puts $result
+    fail "feed points: $feed_config differs from the floorplan"
+} else {
+    puts $result
+    pass "feed points: $feed_config matches the floorplan ($feed)"
 }
 
 if {$failures > 0} {

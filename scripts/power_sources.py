@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import tomllib
 from collections import defaultdict
 
 
@@ -71,6 +72,43 @@ def strap_ends(wires, layer, die, reach):
     return ends
 
 
+def listed_sources(path):
+    """{net: {(layer, x, y)}} of the [power] sources of a sign-off configuration, rounded to the nanometre."""
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"can't read {path}: {error}")
+    sources = config.get("power", {}).get("sources", {})
+    return {net: {(layer, round(x, 3), round(y, 3)) for layer, x, y in points} for net, points in sources.items()}
+
+
+def compare(generated, path, feed):
+    """Fails unless the configuration's sources equal the generated ones, or are absent where every strap is fed."""
+    listed = listed_sources(path)
+    if feed == "whole-straps":
+        if listed:
+            fail(f"{path} lists feed points for {', '.join(sorted(listed))}, but the level feeds every strap over its length")
+        print(f"power_sources: {path} lists no feed points, so sign-off feeds every strap over its length")
+        return
+    failures = 0
+    for net, points in generated.items():
+        found = listed.get(net, set())
+        missing, stale = points - found, found - points
+        if missing or stale:
+            failures += 1
+            example = sorted(stale or missing)[0]
+            print(f"power_sources: {net} in {path}: {len(stale)} points not on the floorplan, {len(missing)} of its "
+                  f"{len(points)} points missing (first: {example[0]} at {example[1]:.3f}, {example[2]:.3f} um)")
+        else:
+            print(f"power_sources: {net} in {path}: all {len(points)} points as on the floorplan")
+    for net in sorted(set(listed) - set(generated)):
+        failures += 1
+        print(f"power_sources: {path} lists feed points for {net}, which the floorplan does not feed")
+    if failures:
+        fail(f"{path} does not match the floorplan; run make power-sources and copy its [power] table")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("def_file", metavar="DEF")
@@ -79,11 +117,16 @@ def main():
     parser.add_argument("--reach", type=float, default=20.0,
                         help="largest distance in um between a strap's end and the die side that it feeds from")
     parser.add_argument("--source-name", help="the DEF's name in the generated comment (default: DEF as given)")
+    parser.add_argument("--compare", metavar="CONFIG",
+                        help="compare with the [power] sources of a sign-off configuration instead of writing them")
+    parser.add_argument("--feed", choices=["strap-ends", "whole-straps"], default="strap-ends",
+                        help="how the level is fed: at the strap ends as listed, or over every strap (none listed)")
     args = parser.parse_args()
 
     units, die, wires = special_wires(args.def_file, set(args.nets))
     reach = round(args.reach * units)
     lines = []
+    generated = {}
     for net in args.nets:
         if not wires.get(net):
             fail(f"{net} has no special wiring in {args.def_file}")
@@ -93,12 +136,18 @@ def main():
         sides = {("west" if x - die[0] < die[2] - x else "east") for points in ends.values() for x, _ in points}
         if sides != {"west", "east"}:
             fail(f"{net} has {args.layer} straps only on the {' and '.join(sorted(sides))} side")
+        generated[net] = {(args.layer, round(x / units, 3), round(y / units, 3))
+                          for points in ends.values() for x, y in points}
         count = sum(len(points) for points in ends.values())
         lines.append(f"# {net}: {len(ends)} straps, {count} points")
         lines.append(f"sources.{net} = [")
         for y, points in sorted(ends.items()):
             lines.append("    " + ", ".join(f'["{args.layer}", {x / units:.3f}, {y / units:.3f}]' for x, y in points) + ",")
         lines.append("]")
+
+    if args.compare:
+        compare(generated, args.compare, args.feed)
+        return
 
     name = args.source_name or args.def_file
     print(f"# feed points at both ends of every {args.layer} strap on the die's west and east sides, written by")

@@ -200,4 +200,7 @@ power spread by area (``make LEVEL=muscatine_bhs4 grid-drop``) gave 4.26 mV (0.2
 with the released grid. The same estimate on release 1.0's final layout gave 6.07 mV against the sign-off check's
 6.15 mV. The derivative's sign-off configuration lists both ends of every met5 strap as ``power.sources``,
 generated from the floorplan by ``make LEVEL=muscatine_bhs4 power-sources``, and the figure of its whole
-sign-off run is given in the integration notes.
+sign-off run is given in the integration notes. The floorplan and scan check generates the list again from the
+floorplan and fails unless it equals the configuration's, so a floorplan change can't leave stale feed points. At
+the released level the check requires that the configuration lists none, because that level is judged with
+every strap fed over its length.

@@ -10,6 +10,9 @@ GRID_CELL_MW := 98.5
 GRID_MACRO_MW := sky130_sram_1kbyte_1rw1r_32x256_8 8.2 sky130_sram_2kbyte_1rw1r_32x512_8 9.25
 GRID_LIMIT_PCT := 1.0
 
+# the chip reaches the met5 straps only at the block's west and east edges, and the configuration lists those ends
+FEED := strap-ends
+
 # the first full builds left one antenna pin after the second, the third and the fourth ECO round, so the
 # derivative runs four antenna rounds
 ANTENNA_ROUNDS := 4
