@@ -145,7 +145,7 @@ foreach quadrant {0 1 2 3} gate $gates flops $quadrants {
     lappend tap_nets [[$gate findITerm GCLK] getNet]
     foreach tap $taps place $tap_places {
         lassign $tap name iterms
-        set tap_net [trunk_buffer $name clkbuf_16 $quadrant_net $place]
+        set tap_net [trunk_buffer $name [expr {$name eq "clock_tap_$quadrant" ? "clkinv_16" : "clkbuf_16"}] $quadrant_net $place]
         move_loads $iterms $tap_net
         lappend tap_nets $tap_net
     }
@@ -154,22 +154,132 @@ if {[llength [loads_of $mux_net]] != 1} {
     error "clock trunk: [expr {[llength [loads_of $mux_net]] - 1}] sinks left on [$mux_net getName]"
 }
 
-# trunk cells are legalized once with the rest and then stay where they are
+# below each lane gate and quadrant tap the clock step builds three levels of clkinv_16 by script: the flops are
+# halved twice at the median of the wider side, each quarter gets a buffer at its centroid, and so on for each
+# level, which leaves about 20 flops a leaf buffer. Left to itself the tree builder spanned a whole lane (about
+# 1,300 x 850 um) with single-fanout stages and took six or seven levels below a gate, and below a part of 80
+# flops it still put a single-fanout buffer ahead of its leaves
+# a lane gate drives its branch buffers through a clkinv_16 beside it; driving their wires itself, the gate took
+# 0.7 ns more, and the branch buffers behind its slow edge 0.4 ns more. The levels are inverters, which took 0.15 to
+# 0.2 ns less a stage than clkbuf_16 here, so the quadrant taps are inverters too and every flop sees four
+# inversions below its gate or quadrant cell
+proc quarters {iterms} {
+    set parts {}
+    foreach half [halves_of_wider_side $iterms] {
+        lappend parts {*}[halves_of_wider_side $half]
+    }
+    return $parts
+}
+
+proc halves_of_wider_side {iterms} {
+    set xs [lmap iterm $iterms {lindex [place_of $iterm] 0}]
+    set ys [lmap iterm $iterms {lindex [place_of $iterm] 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    halves $iterms [expr {$width >= $height ? 1 : 2}]
+}
+
+set level_names {clock_branch clock_group clock_leaf}
+proc build_levels {net iterms level} {
+    if {$level == [llength $::level_names]} {
+        move_loads $iterms $net
+        return
+    }
+    foreach part [quarters $iterms] {
+        set prefix [lindex $::level_names $level]
+        dict incr ::level_counts $prefix
+        set name ${prefix}_[dict get $::level_counts $prefix]
+        set part_net [trunk_buffer $name clkinv_16 $net [mean_place [lmap iterm $part {place_of $iterm}]]]
+        if {$level == 0} {
+            dict set ::branch_buffers $name $::tap_name
+        }
+        build_levels $part_net $part [expr {$level + 1}]
+    }
+}
+
+set level_counts [dict create]
+set branch_buffers [dict create]
+set macro_loads {}
+set trunk_count [llength $trunk_cells]
+foreach net $tap_nets {
+    set flops {}
+    foreach iterm [loads_of $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_loads $iterm
+        } else {
+            lappend flops $iterm
+        }
+    }
+    if {[llength $flops] == 0} continue
+    set tap_name [$net getName]
+    set driver [[driver_of $net] getInst]
+    if {$driver in $gates} {
+        set net [trunk_buffer clock_lane_root_[lsearch $gates $driver] clkinv_16 $net [$driver getLocation]]
+    }
+    build_levels $net $flops 0
+}
+set leaf_cells [lrange $trunk_cells $trunk_count end]
+
+# every macro clock pin gets a buffer of its own beside the pin, outside the halo on the pin's side, fed from the
+# net that fed the pin. Port 0 faces the edge channel, and a wire from the middle band runs round the macro to it,
+# which neither placed wires nor global routes foretold; the buffer leaves only a short wire after it
+proc beside_pin {iterm} {
+    lassign [place_of $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+    set sides [list \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - round(2.72 * $::dbu)}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - round(10.0 * $::dbu)}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+    lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
+}
+
+# a pin behind a lane gate is fed from the lane's nearest branch buffer, which keeps the long wire off the gate
+proc nearest_branch {net place} {
+    lassign $place x y
+    set best ""
+    set best_distance 1e12
+    dict for {name tap} $::branch_buffers {
+        if {$tap ne [$net getName]} continue
+        set buffer [$::block findInst $name]
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [[output_of $buffer] getNet]
+        }
+    }
+    expr {$best eq "" ? $net : $best}
+}
+
+set pin_cells {}
+foreach iterm $macro_loads {
+    set name clock_pin_[string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+    set place [beside_pin $iterm]
+    set pin_net [trunk_buffer $name clkbuf_8 [nearest_branch [$iterm getNet] $place] $place]
+    move_loads [list $iterm] $pin_net
+    lappend pin_cells [list [lindex $trunk_cells end] $iterm]
+}
+set trunk_cells [lrange $trunk_cells 0 [expr {$trunk_count - 1}]]
+
+# trunk, leaf and pin cells are legalized once with the rest and then stay where they are
 detailed_placement
-foreach cell [concat $trunk_cells $gates] {
+foreach cell [concat $trunk_cells $gates $leaf_cells [lmap pair $pin_cells {lindex $pair 0}]] {
     $cell setPlacementStatus FIRM
 }
 foreach cell $trunk_cells {
     set_dont_touch [get_cells [$cell getName]]
 }
 
-# leaves below the taps, and the clk_chan and hclk trees below their muxes; the tree cells as in the released
-# level, clkbuf_16 and clkinv_16, with leaves of 32 flops
+# the builder builds the clk_chan and hclk trees below their muxes; the tree cells as in the released level,
+# clkbuf_16 and clkinv_16, with leaves of 32 flops
 # -no_tree_balance, since without it the builder built a tree up to 0.46 ns later than it could to spare hold
 # cells
 set chan_net [[[$block findInst u_chan_clock_mux.u_mux] findITerm X] getNet]
 set ahb_net [[[$block findInst u_ahb_clock_mux.u_mux] findITerm X] getNet]
-set leaf_nets [lmap net [concat $tap_nets [list $chan_net $ahb_net]] {$net getName}]
+set tap_names [lmap net $tap_nets {$net getName}]
+set leaf_nets [list [$chan_net getName] [$ahb_net getName]]
 set_scene slow
 set_max_fanout 40 [current_design]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_16} \
@@ -188,7 +298,7 @@ proc late {iterm {edge rise}} {
 puts $report "\ntrunk cells, output arrival"
 foreach inst [concat [list $mux] $trunk_cells $gates] {
     lassign [$inst getLocation] x y
-    set edge [expr {[$inst getName] in {clock_trunk_west clock_trunk_east} ? "fall" : "rise"}]
+    set edge [expr {[regexp {^clock_(trunk_west|trunk_east|tap_[0-3])$} [$inst getName]] ? "fall" : "rise"}]
     puts $report [format "  %-32s (%4.0f, %4.0f) um %6.3f ns %s" [$inst getName] [um $x] [um $y] \
         [late [output_of $inst] $edge] [expr {$edge eq "fall" ? "(falling)" : ""}]]
 }
@@ -209,12 +319,13 @@ proc tap_of {net taps} {
     return [$net getName]
 }
 
-set tap_names [lrange $leaf_nets 0 end-2]
 
 proc branch_sinks {taps} {
     set by_tap [dict create]
     foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-        set tap [tap_of [[sta::sta_to_db_pin $pin] getNet] $taps]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        set tap [tap_of [$iterm getNet] $taps]
         if {$tap ne ""} {
             dict lappend by_tap $tap $pin
         }
@@ -294,19 +405,20 @@ proc delay_chain {name inst pins need start} {
     return $cells
 }
 
-# any cell adds 0.19 ns or more here, so the rest comes from smaller sizes of the branch's own cell and of the
-# tree's first buffers below it, each pair tried behind that chain and behind the chain with one clkbuf_2 more
+# any cell adds 0.19 ns or more here, so the rest comes from smaller sizes of the branch's own cell, tried behind
+# that chain and behind the chain with one clkbuf_2 more; the branch buffers below it keep their size, since a
+# weaker one spread its far leaves by 0.3 ns
 proc balance_branch {name inst pins need} {
     set start [sink_mean $pins]
     set input [expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}]
     set own [string range [[$inst getMaster] getName] 17 end]
-    set own_sizes [concat [list $own] [dict get {sdlclkp_4 {sdlclkp_2 sdlclkp_1} clkbuf_16 {clkbuf_8 clkbuf_4 clkbuf_2}} $own]]
+    set own_sizes [concat [list $own] [dict get {sdlclkp_4 {sdlclkp_2 sdlclkp_1} clkbuf_16 {clkbuf_8 clkbuf_4 clkbuf_2} clkinv_16 {clkinv_8 clkinv_4 clkinv_2}} $own]]
     set roots [lmap iterm [loads_of [[output_of $inst] getNet]] {
-        if {![is_tree_buffer [$iterm getInst]]} continue
+        if {![regexp {^clock_(lane_root|branch)_\d+$} [[$iterm getInst] getName]]} continue
         $iterm getInst
     }]
     set root [string range [[[lindex $roots 0] getMaster] getName] 17 end]
-    set root_sizes [expr {$root eq "clkbuf_16" ? {clkbuf_16 clkbuf_8 clkbuf_4} : [list $root]}]
+    set root_sizes [list $root]
 
     set cells [delay_chain $name $inst $pins $need $start]
     set best_error [expr {abs($need - ([sink_mean $pins] - $start))}]
@@ -342,16 +454,21 @@ proc balance_branch {name inst pins need} {
     list [expr {[sink_mean $pins] - $start}] [llength $cells] [list $own_size $root_size]
 }
 
+# a split copy stands at its sinks' centroid, which can fall inside a macro, so it is legalized before the
+# global route
+split_slow_leaves
+detailed_placement
+estimate_parasitics -placement
+set sinks [branch_sinks $tap_names]
 set branches {}
 foreach net_name $tap_names {
+    if {![dict exists $sinks $net_name]} continue
     set inst [[driver_of [$block findNet $net_name]] getInst]
     lappend branches $net_name $inst
     if {[string match clock_tap_* [$inst getName]]} {
         unset_dont_touch [get_cells [$inst getName]]
     }
 }
-split_slow_leaves
-set sinks [branch_sinks $tap_names]
 
 # each branch's need is read on global routes with the route stage's layer adjustments, and the cells that meet
 # it are chosen on placed wires. Placed wires put the branches up to 0.2 ns from where routing put them relative to
@@ -363,6 +480,7 @@ set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 set means [dict map {net_name pins} $sinks {sink_mean $pins}]
+set pin_means [lmap pair $pin_cells {sink_mean [list [pin_of [lindex $pair 1]]]}]
 estimate_parasitics -placement
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts $report [format "\nbranches brought to the latest branch's sink mean of %.3f ns on global routes" $target]
@@ -373,8 +491,70 @@ foreach {net_name inst} $branches {
     puts $report [format "  %-32s %+.3f ns needed, %+.3f ns added by %d cells, sizes %s" [$inst getName] $need $added \
         $cells $sizes]
 }
+
+# each macro pin's buffer is brought to the same mean with delay cells ahead of it, and then its own size
+puts $report "\nmacro clock pins brought to it"
+foreach pair $pin_cells before $pin_means {
+    lassign $pair buffer iterm
+    set pins [list [pin_of $iterm]]
+    set need [expr {$target - $before}]
+    set start [sink_mean $pins]
+    set cells [delay_chain [$buffer getName] $buffer $pins $need $start]
+    set best_error 1e9
+    foreach size {clkbuf_8 clkbuf_4 clkbuf_2} {
+        resize [list $buffer] $size
+        set error [expr {abs($need - ([sink_mean $pins] - $start))}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best_size $size
+        }
+    }
+    resize [list $buffer] $best_size
+    lappend trunk_cells {*}$cells $buffer
+    puts $report [format "  %-64s %+.3f ns needed, %+.3f ns added by %d cells, size %s" [$buffer getName] $need \
+        [expr {[sink_mean $pins] - $start}] [llength $cells] $best_size]
+}
 foreach cell $trunk_cells {
     set_dont_touch [get_cells [$cell getName]]
+}
+flush $report
+
+# resized cells are legalized again where they stand
+set fixed_cells [concat $gates $leaf_cells [lmap pair $pin_cells {lindex $pair 0}]]
+foreach cell $fixed_cells {
+    $cell setPlacementStatus PLACED
+}
+detailed_placement
+foreach cell $fixed_cells {
+    $cell setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+
+# a leaf whose flops lie far apart, or far from the rest of its group, comes late; its flops are hung on a buffer of
+# their own, fed from the tree net of the same branch that brings them nearest the mean of all flops
+set ::skew_buffer sky130_fd_sc_hd__clkbuf_16
+set ::offset_tolerance 0.05
+set late_limit 0.12
+set flop_mean [sink_mean [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set pin
+}]]
+puts $report [format "\nleaves later than the flops' mean of %.3f ns by over %.2f ns, hung anew" $flop_mean $late_limit]
+set late_index 0
+foreach leaf [$block getInsts] {
+    if {![string match clock_leaf_* [$leaf getName]]} continue
+    set flops [loads_of [[output_of $leaf] getNet]]
+    if {[llength $flops] == 0 || [is_tree_buffer [[lindex $flops 0] getInst]]} continue
+    set before [mean_arrival $flops]
+    if {$before - $flop_mean <= $late_limit} continue
+    set after [hang_sinks clock_late_[incr late_index] $flops $flop_mean]
+    puts $report [format "  %-32s %3d flops at %+.3f ns, now %+.3f ns" [$leaf getName] [llength $flops] \
+        [expr {$before - $flop_mean}] [expr {$after - $flop_mean}]]
+    set leaf_net [[output_of $leaf] getNet]
+    if {[llength [loads_of $leaf_net]] == 0} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
 }
 flush $report
 
