@@ -108,9 +108,9 @@ foreach iterm $macro_pins {
 # trunk: pin, mux, a root buffer beside the mux, and two branches that leave the south edge channel between the
 # south macros, since the macros block met1 to met4: the west one up the bank gap to the west quadrants, the east
 # one up the channel between lane buffers 0 and 1 to the east quadrants; each quadrant has a buffer at the centroid
-# of what it drives: its lane gate, its ungated tap, and in the two west quadrants the macro row tap
+# of what it drives: its lane gate, its ungated tap, and in the two west quadrants the macro clock pins of its row
 # the branch and quadrant cells are inverters, which are faster than clkbuf_16 here, and being two they leave the
-# gates and taps on the clock's own polarity; the root stays a buffer, since an inverter's input slows the mux
+# gates on the clock's own polarity; the root stays a buffer, since an inverter's input slows the mux
 set trunk_cells {}
 set mux_box [$mux getBBox]
 set root_net [trunk_buffer clock_trunk_root clkbuf_16 $mux_net [list [$mux_box xMax] [$mux_box yMin]]]
@@ -132,22 +132,24 @@ foreach gate $gates sinks $lane_sinks {
 }
 
 set tap_nets {}
-set row_taps [list 0 [list clock_tap_south $south_pins] 2 [list clock_tap_north $north_pins]]
+set row_pins [dict create 0 $south_pins 2 $north_pins]
 foreach quadrant {0 1 2 3} gate $gates flops $quadrants {
-    set taps [list [list clock_tap_$quadrant $flops]]
-    if {[dict exists $row_taps $quadrant]} {
-        lappend taps [dict get $row_taps $quadrant]
+    set groups [list $flops]
+    if {[dict exists $row_pins $quadrant]} {
+        lappend groups [dict get $row_pins $quadrant]
     }
-    set tap_places [lmap tap $taps {mean_place [lmap iterm [lindex $tap 1] {place_of $iterm}]}]
+    set tap_places [lmap group $groups {mean_place [lmap iterm $group {place_of $iterm}]}]
     set quadrant_net [trunk_buffer clock_trunk_$quadrant clkinv_16 [lindex $branch_nets [expr {$quadrant % 2}]] [mean_place [concat [list [$gate getLocation]] $tap_places]]]
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $quadrant_net
     lappend tap_nets [[$gate findITerm GCLK] getNet]
-    foreach tap $taps place $tap_places {
-        lassign $tap name iterms
-        set tap_net [trunk_buffer $name [expr {$name eq "clock_tap_$quadrant" ? "clkinv_16" : "clkbuf_16"}] $quadrant_net $place]
-        move_loads $iterms $tap_net
-        lappend tap_nets $tap_net
+    set tap_net [trunk_buffer clock_tap_$quadrant clkinv_16 $quadrant_net [lindex $tap_places 0]]
+    move_loads $flops $tap_net
+    lappend tap_nets $tap_net
+
+    # the row's macro clock pins wait on the quadrant tap until each gets its own buffer below
+    if {[dict exists $row_pins $quadrant]} {
+        move_loads [dict get $row_pins $quadrant] $tap_net
     }
 }
 if {[llength [loads_of $mux_net]] != 1} {
@@ -235,13 +237,16 @@ proc beside_pin {iterm} {
     lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
 }
 
-# a pin behind a lane gate is fed from the lane's nearest branch buffer, which keeps the long wire off the gate
+# a pin is fed from the nearest branch buffer: behind a lane gate one of that lane's, else one of any quadrant tap.
+# A row tap of its own in the middle band fed the port 0 pins round the macros, and routing brought those pins
+# 0.17 to 0.25 ns earlier than placed wires and global routes had them
 proc nearest_branch {net place} {
     lassign $place x y
     set best ""
     set best_distance 1e12
+    set ungated [string match clock_tap_* [$net getName]]
     dict for {name tap} $::branch_buffers {
-        if {$tap ne [$net getName]} continue
+        if {$ungated ? ![string match clock_tap_* $tap] : $tap ne [$net getName]} continue
         set buffer [$::block findInst $name]
         lassign [$buffer getLocation] bx by
         set distance [expr {abs($bx - $x) + abs($by - $y)}]
@@ -306,7 +311,7 @@ flush $report
 
 # the tree builder balances the sinks of one tap net but not one net against another. The trees below the four
 # lane gates took 1.51 to 1.85 ns (four to seven levels), and whole lanes' shadow registers missed the schedule
-# together. Each branch below the quadrant cells (lane gate, quadrant tap, row tap) is therefore brought to the
+# together. Each branch below the quadrant cells (lane gate, quadrant tap) is therefore brought to the
 # mean arrival of the latest branch's sinks
 proc tap_of {net taps} {
     while {[$net getName] ni $taps} {
@@ -480,7 +485,6 @@ set_global_routing_layer_adjustment met4 0.15
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 set means [dict map {net_name pins} $sinks {sink_mean $pins}]
-set pin_means [lmap pair $pin_cells {sink_mean [list [pin_of [lindex $pair 1]]]}]
 estimate_parasitics -placement
 set target [tcl::mathfunc::max {*}[dict values $means]]
 puts $report [format "\nbranches brought to the latest branch's sink mean of %.3f ns on global routes" $target]
@@ -492,12 +496,15 @@ foreach {net_name inst} $branches {
         $cells $sizes]
 }
 
-# each macro pin's buffer is brought to the same mean with delay cells ahead of it, and then its own size
-puts $report "\nmacro clock pins brought to it"
-foreach pair $pin_cells before $pin_means {
+# each macro pin's buffer is brought to the mean of the flops with delay cells ahead of it, and then its own size;
+# its short wire is judged on placed wires, since global routes had these pins up to 0.7 ns earlier than placed
+# wires, and routing agreed with placed wires to 0.03 ns
+set flop_mean [sink_mean [concat {*}[dict values $sinks]]]
+puts $report [format "\nmacro clock pins brought to the flops' mean of %.3f ns on placed wires" $flop_mean]
+foreach pair $pin_cells {
     lassign $pair buffer iterm
     set pins [list [pin_of $iterm]]
-    set need [expr {$target - $before}]
+    set need [expr {$flop_mean - [sink_mean $pins]}]
     set start [sink_mean $pins]
     set cells [delay_chain [$buffer getName] $buffer $pins $need $start]
     set best_error 1e9
