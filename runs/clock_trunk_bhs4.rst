@@ -219,3 +219,137 @@ Sign-off was not run on either layout, and the flow's antenna check leaves one p
 second ECO round on each placement (a data net on A, ``output17280/A``, and one on B). The latest sink
 stands 0.03 to 0.04 ns over the 3.8 ns aim, since every branch now comes up to the slowest lane. Lane 0's gate
 on A stays 0.06 ns short of its need, because no cell or size step lies between 0.08 and 0.19 ns there.
+
+Leaves built by script
+----------------------
+
+After the branch balance, placement B missed on lane 3's lane-buffer write clock (+0.151 ns), and the latest sink
+stood at 3.83 ns on A and 3.84 ns on B, over the 3.8 ns aim. The trunk reached its taps and gates at 1.8 to 2.1 ns,
+and the tree builder then took 1.51 to 1.85 ns below a lane gate. Its log on the main line's build shows the
+deepest lane::
+
+    Clock net "_2248_" has 1331 sinks.
+        Fanout distribution for the current clock = 1:1, 13:2, 14:2, 15:1, 16:9, 17:7, 18:16, 19:8, ...
+        Max level of the clock tree: 7.
+     Path depth 7 - 7
+
+A lane's flops are not together: lane 2's spread over about 1,300 x 850 um (x from 700 to 2,000 um). The builder
+fills its leaves to 15 to 22 flops (its 32-pin cluster limit, bounded by the leaf slew aim of 163 ps) and spans
+the leaves with a binary tree that puts single-fanout cells at the branch points. Walking lane 0's tree on the
+clock step's database gave gate, clkbuf_16 root (fanout 1), clkinv_16 (fanout 2), clkinv_16 (fanout 1), clkinv_16
+(fanout 3 or 4), and then the fanout and leaf levels, six to seven levels where a fanout of 4 to 12 needs four.
+Three findings shaped the fix:
+
+* Below a part of about 80 flops the builder still put a single-fanout buffer ahead of its leaves (two levels,
+  0.57 to 0.78 ns), and parts wider than about 300 um got four to six levels. Building only below script-placed
+  cluster buffers therefore kept one stage too many.
+* A stage of clkbuf_16 cost 0.39 to 0.55 ns at ss with the wires of a lane, and clkinv_16 about 0.15 to 0.2 ns
+  less, as on the trunk.
+* A lane gate (sdlclkp_4) that drove its four branch buffers over their wires itself came out 0.7 ns later, and
+  the branch buffers behind its slow edge another 0.4 ns.
+
+The clock step now builds the leaves of every lane gate and quadrant tap by script. The flops of each are halved
+twice at the median of the wider side, each quarter gets a clkinv_16 branch buffer at its centroid, each quarter
+of that a group buffer, and each quarter of that a leaf buffer, about 20 flops a leaf. A lane gate drives its four
+branch buffers through a clkinv_16 beside it, and the quadrant taps are clkinv_16 too, so every flop sees four
+inversions below its gate or quadrant cell. All are placed, legalized and fixed before the builder runs, which now
+builds only the clk_chan and hclk trees. Leaves whose flops lie far apart (mostly the arbiter's and context
+engine's flops between the lanes) came out up to 0.5 ns late, so every leaf more than 0.12 ns over the flops' mean
+has its flops hung on a clkbuf_16 of its own, fed from the tree net of the same branch that brings them nearest
+the mean (36 leaves on A).
+
+Every macro clock pin (bank and lane-buffer macros, clk0 and clk1) has a clkbuf of its own, placed outside the halo
+on the pin's side of the macro, in the edge channel for port 0. It is fed from the nearest branch buffer, of its
+own lane behind a lane gate and of any quadrant tap otherwise, and brought to the flops' mean with delay cells ahead
+of it and its own size. Two forms were routed first and not kept:
+
+* Fed from a row tap in the middle band, as the trunk had it, the wire ran round the macros to port 0, and routing
+  brought these pins 0.17 to 0.25 ns earlier than placed wires had them (bank macros -0.255 to -0.045 ns, lane-buffer
+  macros -0.245 to +0.065 ns at the route stage). The row taps are gone.
+* Fed from the nearest branch but judged on global routes, the needs read up to 0.7 ns smaller than on placed
+  wires, and the bank macros routed +0.19 ns late on A and +0.24 ns on B. On placed wires the same pins agreed with
+  routing to about 0.03 ns, so their needs are now read there. The branches are still judged on global routes.
+
+The report of the clock step on placement A (``reports/4_cts_trunk.txt``)::
+
+    branches brought to the latest branch's sink mean of 3.612 ns on global routes
+      g_lane\[0\].u_clock_gate.u_gate  +0.000 ns needed, +0.000 ns added by 0 cells, sizes sdlclkp_4 clkinv_16
+      clock_tap_0                      +0.662 ns needed, +0.670 ns added by 2 cells, sizes clkinv_16 clkinv_16
+      g_lane\[1\].u_clock_gate.u_gate  +0.146 ns needed, +0.123 ns added by 1 cells, sizes sdlclkp_1 clkinv_16
+      clock_tap_1                      +0.745 ns needed, +0.724 ns added by 3 cells, sizes clkinv_4 clkinv_16
+      ...
+    macro clock pins brought to the flops' mean of 3.451 ns on placed wires
+
+The quadrant taps now need 0.5 to 0.9 ns of delay ahead of them, since a lane has the gate and its root cell where
+a quadrant has only its tap. The lanes themselves lie within 0.15 ns of each other on global routes, where the
+builder's lanes lay 0.3 ns apart.
+
+Budget of the leaves
+^^^^^^^^^^^^^^^^^^^^
+
+Planned from the inverter stage costs of the trunk (0.36 to 0.42 ns a loaded clkinv_16), against the clock step's
+database of placement A on placed wires (output arrivals, medians over the cells of each level). The trunk above the
+gates is unchanged.
+
+==============================================  =======  ===========================
+Stage below the quadrant cell, lane path        Planned  Achieved (placed, A)
+==============================================  =======  ===========================
+lane gate sdlclkp_4                             2.00     1.87 to 2.03
+lane root clkinv_16 beside the gate             2.40     2.51 to 2.69
+branch clkinv_16, a quarter of the lane         2.80     2.87 (median, all branches)
+group clkinv_16                                 3.15     3.34 (median)
+leaf clkinv_16, about 20 flops                  3.45     3.55 (median)
+mean of the flops without an offset             3.50     3.44 placed, 3.33 routed
+latest sink                                     3.80     3.68 placed, 3.54 routed
+==============================================  =======  ===========================
+
+The group and leaf levels cost 0.2 ns more than planned together, mostly in parts whose flops lie far apart, and
+the hung leaves take the latest of them back under the aim.
+
+Before and after
+^^^^^^^^^^^^^^^^
+
+Before is the record's branch balance above (final DEF after the ECO rounds, ``7_eco_slow.spef``). After is
+``make LEVEL=muscatine_bhs4 eco`` on placement A and the same steps on placement B (global placement at a density
+of 0.33 in a scratch build), each checked with ``make LEVEL=muscatine_bhs4 clock-targets`` on its final DEF.
+
+==============================================  ==============  ==============  ==============  ==============
+Figure (final, ss, routed parasitics)           A before        B before        A after         B after
+==============================================  ==============  ==============  ==============  ==============
+latest clk_core sink (limit 4.0, aim 3.8)       3.830 ns        3.840 ns        3.540 ns        3.690 ns
+mean of the flops without an offset             3.676 ns        3.689 ns        3.327 ns        3.356 ns
+skew among them (limit 0.6)                     0.260 ns        0.270 ns        0.440 ns        0.540 ns
+bank macros against the mean (limit 0.150)      0.046 ns        0.079 ns        0.133 ns        0.164 ns, FAIL
+shadow registers against the mean               0.046 ns        0.039 ns        0.143 ns        0.064 ns
+lane-buffer macros against the mean             0.144 ns        0.151 ns, FAIL  0.117 ns        0.084 ns
+hold buffers, share of standard-cell area       1.43%           1.26%           1.23%           1.26%
+==============================================  ==============  ==============  ==============  ==============
+
+Worst slack in ns from the flow's own extraction (``reports/7_eco_corners.txt``):
+
+=====================  ==============  ==============
+Scene and check        A after         B after
+=====================  ==============  ==============
+slow setup, final      1.051           0.962
+slow hold, final       0.557           0.429
+fast hold, final       0.145           0.149
+shift_fast hold, final 0.145           0.149
+=====================  ==============  ==============
+
+No scene had negative slack at the route stage or after the ECO rounds, detailed routing ended with 0 violations
+in every round, and the antenna check left 0 pins over their ratio after the last round on both placements.
+
+The latest sink came down by 0.29 ns on A and 0.15 ns on B and now meets the aim on both, and the lane-buffer
+macros pass on both. The aim of 0.10 ns for every held or scheduled group is met only by the shadow registers and
+lane-buffer macros of B. The bank macros of B miss the 150 ps limit by 14 ps: their pins come 0.11 ns late on
+average, with the latest at +0.164 ns. The skew among the flops without an offset rose from 0.26 to 0.44 and
+0.54 ns, still under the 0.6 ns limit, since the scripted levels are balanced only by the count of flops in each
+part. The shadow registers spread with their lanes' leaves (-0.037 to +0.143 ns on A).
+
+Not run
+^^^^^^^
+
+Sign-off was not run on either layout, and ``make checks``, the pictures and the skew schedule table were not
+rebuilt. No shared file changed (only the derivative's clock step), so the released level was not rebuilt. The
+offsets of the macro pins are set on placed wires with no allowance for what routing moves, and a second round at
+the route stage, which could bring the bank macros of B inside the limit, was not tried.
