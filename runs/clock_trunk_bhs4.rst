@@ -241,10 +241,10 @@ clock step's database gave gate, clkbuf_16 root (fanout 1), clkinv_16 (fanout 2)
 Three findings shaped the fix:
 
 * Below a part of about 80 flops the builder still put a single-fanout buffer ahead of its leaves (two levels,
-  0.57 to 0.78 ns), and parts wider than about 300 um got four to six levels. Building only below script-placed
-  cluster buffers therefore kept one stage too many.
-* A stage of clkbuf_16 cost 0.39 to 0.55 ns at ss with the wires of a lane, and clkinv_16 about 0.15 to 0.2 ns
-  less, as on the trunk.
+  0.57 to 0.78 ns), and a few parts whose flops lay far apart got four or five levels (1.05 to 1.22 ns). Building
+  only below script-placed cluster buffers therefore kept one stage too many.
+* A scripted level of clkbuf_16 cost 0.34 to 0.55 ns at ss (medians of the leaf and branch levels on placed
+  wires). With clkinv_16 in every level the branches' common target on global routes fell from 3.90 to 3.61 ns.
 * A lane gate (sdlclkp_4) that drove its four branch buffers over their wires itself came out 0.7 ns later, and
   the branch buffers behind its slow edge another 0.4 ns.
 
@@ -256,7 +256,7 @@ inversions below its gate or quadrant cell. All are placed, legalized and fixed 
 builds only the clk_chan and hclk trees. Leaves whose flops lie far apart (mostly the arbiter's and context
 engine's flops between the lanes) came out up to 0.5 ns late, so every leaf more than 0.12 ns over the flops' mean
 has its flops hung on a clkbuf_16 of its own, fed from the tree net of the same branch that brings them nearest
-the mean (36 leaves on A).
+the mean (60 leaves of 512 were over the limit on A, and 79 on B).
 
 Every macro clock pin (bank and lane-buffer macros, clk0 and clk1) has a clkbuf of its own, placed outside the halo
 on the pin's side of the macro, in the edge channel for port 0. It is fed from the nearest branch buffer, of its
@@ -294,8 +294,8 @@ gates is unchanged.
 ==============================================  =======  ===========================
 Stage below the quadrant cell, lane path        Planned  Achieved (placed, A)
 ==============================================  =======  ===========================
-lane gate sdlclkp_4                             2.00     1.87 to 2.03
-lane root clkinv_16 beside the gate             2.40     2.51 to 2.69
+lane gate sdlclkp_4, before the balance         2.00     1.87 to 2.03
+lane root clkinv_16, after the balance          2.40     2.51 to 2.69
 branch clkinv_16, a quarter of the lane         2.80     2.87 (median, all branches)
 group clkinv_16                                 3.15     3.34 (median)
 leaf clkinv_16, about 20 flops                  3.45     3.55 (median)

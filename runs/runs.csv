@@ -21,3 +21,5 @@ clock_balance_bhs4,4700422,4,ECO,,,,2873.6 x 1917.6,50.3,0.998 (flow),0.00,0.152
 derivative_c6ffb55,c6ffb55,4,sign-off,54182,13560,815432,2873.6 x 1917.6,50.3,0.969,0.00,0.133,,0,derivative_signoff.rst
 derivative,5747e7f,4,sign-off,54182,13560,814610,2873.6 x 1917.6,50.3,1.047,0.00,0.149,,0,derivative_signoff.rst
 released_rebuild,5747e7f,3,GDS (final DEF identical to release 1.0),,11620,,2718.6 x 1719.0,,,,,,,derivative_signoff.rst
+clock_leaves_bhs4,27df734,4,ECO,,,813583,2873.6 x 1917.6,50.3,1.051 (flow),0.00,0.145 (flow),0,0 router markers,clock_trunk_bhs4.rst
+clock_leaves_bhs4_b,27df734 (density 0.33),4,ECO,,,814604,2873.6 x 1917.6,50.3,0.962 (flow),0.00,0.149 (flow),0,0 router markers,clock_trunk_bhs4.rst

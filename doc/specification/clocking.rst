@@ -84,10 +84,13 @@ the centroid of the clk_core sinks (x = 1,572 um) with the clock mux fixed besid
 mux drives two clkinv_16 branches along the edge channel, one at the foot of the bank gap for the west half of
 the middle band and one at the foot of the channel between lane buffers 0 and 1 for the east half. Each branch
 drives two clkinv_16 quadrant cells. A quadrant cell drives its lane's clock gate, which is placed at the centroid
-of the lane's flops, a clkbuf_16 tap for a quarter of the ungated flops and, in the two west quadrants, a tap for
-the ungated macro clock pins of its row. The builder balances the sinks of one tap but not one tap against
-another, so the clock step puts delay cells ahead of each tap whose sinks come more than 0.05 ns before the gated
-flops' mean.
+of the lane's flops, and a clkinv_16 tap for a quarter of the ungated flops. Below each gate (through a clkinv_16
+beside it) and each tap the clock step builds three levels of clkinv_16 by script: the flops are quartered at the
+medians of the wider side, each quarter gets a cell at its centroid, and so on, which leaves about 20 flops a leaf.
+The tree builder builds only the clk_chan and hclk trees. Each gate and tap is brought to the latest one's mean
+with delay cells ahead of it, and a leaf more than 0.12 ns late has its flops hung on a buffer of its own. Every
+macro clock pin has a buffer beside it, outside the halo on the pin's side, fed from the nearest branch cell and
+brought to the flops' mean with delay cells.
 
 .. list-table::
    :header-rows: 1
@@ -113,16 +116,12 @@ flops' mean.
      - 0.40
      - 0.362
      - 1.633
-   * - tap clkbuf_16, or the lane gate sdlclkp_4 (0.38 to 0.42 ns)
-     - 0.35
-     - 0.298
-     - 1.931
-   * - leaves below the tap or gate, built by the tree builder
-     - 1.75
-     - 1.748
-     - 3.679
+   * - lane gate, its root clkinv_16 and the three scripted levels (mean of the flops)
+     - 1.85
+     - 1.81
+     - 3.44
 
-The achieved column is from a first placement on placed wires (the run record "clk_core trunk of the four-lane
+The achieved column is from a placement on placed wires (the run record "clk_core trunk of the four-lane
 derivative"), and the aim is 3.8 ns at the latest sink. On three placements of the same floorplan the trunk
 reached its taps and gates at 1.81 to 2.08 ns and the latest sink moved by 0.17 ns, where the released block's
 builder moved it by up to 1.1 ns.

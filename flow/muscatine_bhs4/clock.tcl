@@ -162,8 +162,8 @@ if {[llength [loads_of $mux_net]] != 1} {
 # 1,300 x 850 um) with single-fanout stages and took six or seven levels below a gate, and below a part of 80
 # flops it still put a single-fanout buffer ahead of its leaves
 # a lane gate drives its branch buffers through a clkinv_16 beside it; driving their wires itself, the gate took
-# 0.7 ns more, and the branch buffers behind its slow edge 0.4 ns more. The levels are inverters, which took 0.15 to
-# 0.2 ns less a stage than clkbuf_16 here, so the quadrant taps are inverters too and every flop sees four
+# 0.7 ns more, and the branch buffers behind its slow edge 0.4 ns more. The levels are inverters, which brought the
+# flops 0.3 ns earlier than clkbuf_16 levels, so the quadrant taps are inverters too and every flop sees four
 # inversions below its gate or quadrant cell
 proc quarters {iterms} {
     set parts {}
