@@ -22,10 +22,10 @@ if [ -n "$case_file" ]; then
   sources=$(echo "$sources" | sed "s|$target|$work/$(basename "$target")|")
 fi
 
-# the bench stays outside the design, so the checks reach the lanes by a bind of their own
+# the bench stays outside the design, so the checks reach the lanes and their clock gates by binds of their own
 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= $defines -j 4 \
   --x-assign unique --x-initial unique --top-module muscatine_bhs_tb -Mdir "$work/obj" \
-  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $sources $bench tb/bhs_lane_checks.sv \
+  "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" $sources $bench tb/bhs_lane_checks.sv tb/bhs_clock_gate_checks.sv \
   > "$work/build.log" 2>&1 || { tail -30 "$work/build.log"; exit 1; }
 
 status=0
@@ -34,7 +34,7 @@ while read -r arguments; do
   number=$((number + 1))
   log=$work/run$number.log
   # shellcheck disable=SC2086
-  "$work/obj/Vmuscatine_bhs_tb" +verilator+seed+1 $arguments +period_ns=12 > "$log" 2>&1 || true
+  "$work/obj/Vmuscatine_bhs_tb" +verilator+seed+1 $arguments +period_ns=12 +gate_report > "$log" 2>&1 || true
   if grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL\|%Error" "$log"; then
     echo "lane checks: $arguments: pass"
   else
@@ -42,7 +42,7 @@ while read -r arguments; do
     grep "%Error\|MISMATCH\|BENCH FAIL" "$log" | head -5
     status=1
   fi
-  grep "^lane checks:" "$log" | sed 's/muscatine_bhs_tb\.dut\.//'
+  grep "^lane checks:\|^clock gate checks:" "$log" | sed 's/muscatine_bhs_tb\.dut\.//'
 done < "$work/plusargs.txt"
 
 [ $status -eq 0 ] && echo "lane checks: PASS"
