@@ -190,7 +190,7 @@ grid-drop-case: $(PNR_DIR)/3_place.def
 	$(call must_fail,tests/cases/grid_drop_one_strap.toml,SOURCES=tests/cases/grid_drop_one_strap.toml \
 		OUT=$(CHECKS_DIR)/grid_drop_case $(GRID_DROP))
 
-# the testbench with assertions bound into every lane, and the RTL copies that they must catch
+# the testbench with assertions bound into every lane and its clock gate, and the RTL copies that they must catch
 .PHONY: lane-checks lane-checks-case
 lane-checks:
 	sh tests/lane_checks.sh
@@ -201,6 +201,9 @@ lane-checks-case:
 	$(call must_fail,tests/cases/stream_never_drop.sed,sh tests/lane_checks.sh tests/cases/stream_never_drop.sed)
 	$(call must_fail,tests/cases/stream_drop_early.sed,sh tests/lane_checks.sh tests/cases/stream_drop_early.sed)
 	$(call must_fail,tests/cases/stream_drop_late.sed,sh tests/lane_checks.sh tests/cases/stream_drop_late.sed)
+	$(call must_fail,tests/cases/lane_gate_never_closes.sed,sh tests/lane_checks.sh tests/cases/lane_gate_never_closes.sed)
+	$(call must_fail,tests/cases/lane_gate_stays_open.sed,sh tests/lane_checks.sh tests/cases/lane_gate_stays_open.sed)
+	$(call must_fail,tests/cases/lane_frame_unreset.sed,sh tests/lane_checks.sh tests/cases/lane_frame_unreset.sed)
 
 # skew schedule table from the routed layout, one corner a session, and the case that must fail
 SKEW_SPEFS := $(PNR_DIR)/7_eco_slow.spef $(PNR_DIR)/7_eco_fast.spef
