@@ -115,15 +115,82 @@ An earlier draw on commit 3b9caa4 (run ``mut1``) left two more survivors, which 
 
 At four lanes (the derivative's whole sign-off run ``derivative``, on the corrected ``stream`` run) the bench
 reached 99.7% of the lines and 99.3% of the branches and caught 29 of 30 mutants over all modules and 19 of 20
-in control logic. The draw is a new one, so its mutants differ from those of run ``closure``. Two survived, and
-neither has a better test yet:
+in control logic. The draw is a new one, so its mutants differ from those of run ``closure``. Two survived,
+and both show only inside the design:
 
-- Mutant 26 holds bit 6 of lane 3's ``delay_valid`` at 1 in ``pipe_busy``, so lane 3 always reports itself busy
-  and its clock gate never closes while the lane is dark. The lane's outputs are unchanged, so no port shows
-  it. A lane check that the gate closes once a dark lane has drained would catch it. It is not written yet.
-- Mutant 91 drops the reset of lane 3's ``frame`` pipeline. Verilator starts every register at zero, which is
-  the reset value, so only the ``reset_random`` run starts it elsewhere, and that run did not catch it. Whether
-  the lane's gated clock lets the pipeline empty before its first block has not been worked out.
+- Mutant 26 holds bit 6 of lane 3's ``delay_valid`` at 1 in ``pipe_busy``, so lane 3 always reports itself
+  busy and its clock gate never closes.
+- Mutant 91 drops the reset of lane 3's ``frame`` pipeline.
+
+Mutant 91 changes no port when every reset keeps to its minimum length. The gate's enable contains the valid
+and cut bits of every frame stage, so a stage that holds either bit when the reset is asserted keeps lane 3's
+gate open in reset. In reset the NCO hands the pipeline an empty frame, so the open gate shifts empty frames in,
+and the valid and cut bits are gone after 7 gated edges. The shortest core reset that the specification allows
+(4 clk_core, 4 clk_chan and 4 hclk cycles, about 16 clk_core edges, and the 2 edges of the synchronizer) is
+longer, so the gate closes again before the release, and the first block after the reset meets no valid or cut
+bit. The stages behind the last valid one keep their old position, rate, tag, index and live fields. The symbol
+writer reads these only with a valid frame, and each of them is overwritten before a valid frame can follow it.
+The mutant proof allows a reset of any length, and a reset of fewer than 7 edges lets a valid frame through, so
+the proof could not replace the mutant. The mutant still breaks a rule of the specification, because lane 3's
+gate is open while the core domain is in reset.
+
+Two checks now test the lane clocks of the hop chapter at every lane:
+
+- While the core domain is in reset, every lane's gate enable is low. ``tb/bhs_clock_gate_checks.sv`` binds
+  this check into every instance of the gate cell and takes the reset at the ``rst_core_n`` port, because the
+  mutant runs simulate the design flattened, where only the ports and the cells keep their names. A reset is
+  judged from the first clk_core edge after it is asserted, or from the third edge where a run starts in reset.
+- A lane that has been dark for DELAY + 9 cycles has its gate enable low, except in the one cycle before
+  ``lane_lit`` rises, in which a lane becoming lit is enabled ahead of it. This check needs ``lane_lit`` and the
+  enable by name, so it is bound into the top by ``tb/bhs_lane_checks.sv`` and runs in ``make lane-checks``
+  only. On the RTL the longest drain at four lanes was 17 cycles, in the ``cuts`` run, which is exactly the
+  bound.
+
+The sign-off command does not accept a bind in the design's own bench, whose files its design check reads for
+places that reach inside the design. The first check therefore runs as a second bench (``[[extra_bench]]`` in
+each level's sign-off configuration), which is the same testbench with the same twelve runs and the check file
+added. The coverage and mutant checks run it, and the bench check and gatesim do not. At a release the second
+bench does not count. Both checks call ``$error`` rather than assert, because the sign-off command builds its
+benches without assertions. The first version used assertions, and the mutant draw on it still left 26 and 91
+standing (run ``mut3a`` below).
+
+The draws were repeated with ``signoff run --only`` on each level. Each draw is the same as in the whole
+sign-off runs, because the RTL has not changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 22 22 26
+
+   * - Run
+     - Level
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``mut3a`` (mutants, assertions)
+     - four lanes
+     - 28 of 30
+     - 19 of 20
+     - 26, 29, 91
+   * - ``ci3`` (lock, design, bench, coverage, mutants)
+     - four lanes
+     - 29 of 30 (28 by the own bench)
+     - 20 of 20 (19 by the own bench)
+     - 29
+   * - ``ci3`` (lock, design, bench, coverage, mutants)
+     - three lanes
+     - 29 of 30 (29 by the own bench)
+     - 19 of 20 (19 by the own bench)
+     - 29, 111
+
+In run ``ci3`` at four lanes the bench passed, coverage reached 99.7% of the lines and 99.3% of the branches
+with the design's own bench alone as with both, and the second bench caught mutant 26 in the ``reset_random``
+run and mutant 91 in the ``capacity`` run, both from the start of all ones that the mutant runs use. Mutant 29
+is the arbiter's ``queue_tag`` bit of run ``closure``. Its equivalence proof did not finish within its time in
+this run, as in run ``closure``, and run ``final`` proved it equivalent. The lock check found no copy of the
+locked files to compare with in this worktree, so it was not applicable. At three lanes the bench, coverage
+(99.7% and 99.3%) and mutants passed, and the second bench caught no mutant that the design's own bench
+missed. Its survivors are mutant 29, whose proof again did not finish, and mutant 111, the enable of
+``previous_block_open`` (above).
 
 Unit benches
 ------------
@@ -158,11 +225,15 @@ Own checks
 - ``make clock-targets``: clk_core insertion delay, skew among flops without an offset, each scheduled offset
   against its plan, the hold-buffer share of cell area and utilization. It fails on a layout with a delay cell
   in front of one leaf net.
-- ``make lane-checks``: every run of the testbench with ``tb/bhs_lane_checks.sv`` bound into each lane, since
-  the sign-off bench may not reach inside the design. It asserts that ``hop_save_pending`` is never set and that
-  a start of block read with no block open is a restore that meets no active context, and it reports how close
-  a hop's marker came to a save. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop
-  keeps the expected tag, or whose start of block leaves no block open.
+- ``make lane-checks``: every run of the testbench with ``tb/bhs_lane_checks.sv`` bound into each lane and
+  its dark-lane check bound into the top, and with the clock gate checks bound into the gate cells, since the
+  sign-off bench may not reach inside the design. It
+  asserts that ``hop_save_pending`` is never set and that a start of block read with no block open is a
+  restore that meets no active context, and it reports how close a hop's marker came to a save and each lane's
+  longest drain. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop keeps the
+  expected tag, or whose start of block leaves no block open. The clock gate checks fail on copies in which
+  one delay stage always counts as busy, in which the delay line's epoch bits count as busy, and in which the
+  frame pipeline has no reset.
 - ``make check-floorplan``: the fixed outline, utilization, keep-outs, pin sides, macro orientation, chains and
   routing layers of the placed design. It fails on a floorplan with a flipped macro row.
 - ``make skew-schedule``: the skew schedule's table from the routed layout, with each group's clock latency at

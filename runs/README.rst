@@ -34,6 +34,8 @@ Records
   against the repair-built chains.
 - ``derivative_signoff.rst``: the derivative's whole sign-off run, recorded in ``signoff.csv``, the runs that
   led to it, the worst path of each clock group, and the released level rebuilt from the same head.
+- ``mutants_clock_gates.rst``: better tests for the derivative's two surviving mutants, the checks of the lane
+  clock gates, and the mutant draws of both levels with them.
 
 Run times
 ---------

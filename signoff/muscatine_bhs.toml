@@ -21,8 +21,8 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
-# the testbench once more with the clock gate checks bound into the top, since the design's own bench may not
-# reach inside the design; a dark lane's gate and the gates in reset show at no port
+# the testbench once more with the clock gate checks bound into the gate cells, since the design's own bench
+# may not reach inside the design; the gates in reset show at no port
 [[extra_bench]]
 top = "muscatine_bhs_tb"
 files = ["model/bhs_model_pkg.sv", "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv",

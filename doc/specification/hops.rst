@@ -129,3 +129,14 @@ handed over. The enable is also set at edge H+1 for a lane that becomes lit, so 
 runs from edge H+2. A dark lane's gate therefore closes only after its save has been written and
 its writer is idle. The lane buffer's read port and the output arbiter run on the ungated clock,
 so complete symbols drain after a lane's gate has closed.
+
+A lane that goes dark at edge H+2 has its gate closed no later than DELAY + 9 cycles after that edge
+(17 at four lanes, 16 at three). Its last sample is read at edge H+2 and reaches the NCO DELAY - 1
+edges later. The hop's marker follows one edge behind, and the context leaves with it, so the save is
+made and a symbol in assembly is cut in cycle H+2+DELAY. The cut passes the 7 stages of the frame
+pipeline, and the symbol writer's last word and its deselect take 2 more edges, so the enable falls
+after edge H+11+DELAY. The save of lane l is acknowledged at most l + 2 cycles after it is made, as the chapter on
+contexts shows, which stays inside this bound at every accepted lane count.
+
+Every term of the enable is a clk_core register that ``rst_core_n`` clears. While the core domain is
+in reset every lane's gate is therefore closed, and no lane register is clocked.

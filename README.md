@@ -120,7 +120,9 @@ Open points:
 
 - The lane-buffer macros' worst clock pin lies 144 ps from the mean, against 150 ps, and on a second placement
   the balanced trunk put one at 151 ps. The latest sink is 3.830 ns, over the 3.8 ns aim.
-- Mutants 26 and 91 survived at four lanes and have no better test yet (`doc/verification.rst`).
+- Mutants 26 and 91 of the four-lane draw are caught by the clock gate checks, which run as a second bench that
+  does not count at a release; the design's own bench alone still catches 28 of 30 and 19 of 20
+  (`doc/verification.rst`).
 - Four antenna rounds were needed; the last two put buffers halfway along one port buffer's input wire.
 - The strap-end feed points in the configuration are generated from the floorplan (`make LEVEL=muscatine_bhs4
   power-sources`), and nothing checks that they are current after a floorplan change.
