@@ -144,7 +144,7 @@ Two checks now test the lane clocks of the hop chapter at every lane:
   ``lane_lit`` rises, in which a lane becoming lit is enabled ahead of it. This check needs ``lane_lit`` and the
   enable by name, so it is bound into the top by ``tb/bhs_lane_checks.sv`` and runs in ``make lane-checks``
   only. On the RTL the longest drain at four lanes was 17 cycles, in the ``cuts`` run, which is exactly the
-  bound.
+  bound. At three lanes no run came closer than 8 cycles to its bound of 16.
 
 The sign-off command does not accept a bind in the design's own bench, whose files its design check reads for
 places that reach inside the design. The first check therefore runs as a second bench (``[[extra_bench]]`` in

@@ -63,5 +63,29 @@ lanes it passed design, bench (162 s), coverage (99.656% of lines, 99.281% of br
 (523 s). Mutant 29's proof did not finish in it, as in run ``closure``. The lock check was not applicable,
 because the worktree had no copy of the locked files beside it. At three lanes design, bench (172 s),
 coverage (99.656% and 99.281%, 178 s) and mutants (536 s) passed, with mutants 29 and 111 standing as in run
-``closure``. The RTL copies of ``tests/cases`` for the new
-checks were run through ``tests/lane_checks.sh`` as noted in the verification chapter.
+``closure``. The new RTL copies were run through ``tests/lane_checks.sh``, which builds with assertions and binds both check
+files:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Copy
+     - Lanes
+     - Outcome
+   * - none
+     - 3 and 4
+     - every run passes; longest drain 17 of 17 cycles at four lanes (``cuts``), 8 of 16 at three
+   * - ``lane_gate_stays_open.sed``
+     - 4
+     - ``hops``, ``cuts`` and ``contexts`` fail: "clock gate still enabled 17 cycles after the lane went dark"
+   * - ``lane_frame_unreset.sed``
+     - 3 and 4
+     - ``resets``, ``reset_sweep`` and ``reset_random`` fail: "clock gate enabled while the core domain is in
+       reset"
+   * - ``lane_gate_never_closes.sed``
+     - 3 and 4
+     - all twelve runs fail on the reset rule, with the first version of the checks only
+
+The four-lane pass and the never-closes copy were run on the first version of the checks, and the whole
+``make lane-checks-case`` was not run.
