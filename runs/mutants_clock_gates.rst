@@ -87,5 +87,6 @@ files:
      - 3 and 4
      - all twelve runs fail on the reset rule, with the first version of the checks only
 
-The four-lane pass and the never-closes copy were run on the first version of the checks, and the whole
+The four-lane pass, the four-lane run of the frame copy and the never-closes copy were run on the first version
+of the checks, and the whole
 ``make lane-checks-case`` was not run.
