@@ -88,5 +88,4 @@ files:
      - all twelve runs fail on the reset rule, with the first version of the checks only
 
 The four-lane pass, the four-lane run of the frame copy and the never-closes copy were run on the first version
-of the checks, and the whole
-``make lane-checks-case`` was not run.
+of the checks, and the whole ``make lane-checks-case`` was not run.
