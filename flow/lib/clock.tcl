@@ -314,7 +314,8 @@ proc apply_skew_schedule {schedule} {
     uplevel #0 [list source $schedule]
     set ::tree_clock clk_core
     set ::offset_tolerance 0.05
-    set hang_threshold 0.14
+    # a level may hang its groups anew from a smaller error, to keep margin to the 150 ps for what routing moves
+    set hang_threshold [expr {[info exists ::hang_threshold] ? $::hang_threshold : 0.14}]
     set ::skew_buffer sky130_fd_sc_hd__clkbuf_16
     set ::scheduled_patterns [concat [dict keys $::skew_schedule] $::balanced_sinks]
 

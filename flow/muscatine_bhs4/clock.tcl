@@ -565,7 +565,57 @@ foreach leaf [$block getInsts] {
 }
 flush $report
 
+# a hung buffer stands beside the driver that feeds it, so its own wire runs to its flops. Where those flops see a
+# slow edge (0.19 ns at ss on placed wires, as for the split of slow leaves), the buffer moves to their centre and
+# is fed anew from the tree net that brings them nearest the target, and what is still slow is split. Left beside
+# their drivers, 60 hung buffers gave 129 flops up to 233 ps at the typical corner, against the specification's
+# 150 ps
+proc move_slow_hangs {pattern target} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        if {![string match $pattern [$inst getName]]} continue
+        set sinks [loads_of [[output_of $inst] getNet]]
+        if {[llength $sinks] == 0} continue
+        set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {get_property [pin_of $iterm] slew_max_rise}]]
+        if {$worst <= 0.19} continue
+        set place [centre $sinks]
+        $inst setLocation {*}$place
+        incr moved
+        if {$target eq ""} continue
+        set own [[output_of $inst] getNet]
+        set candidates [lsearch -all -inline -not -exact [branch_nets [branch_root [[$inst findITerm A] getNet]]] $own]
+        set buffer_delay 0.3
+        set best_error 1e9
+        for {set round 0} {$round < 4} {incr round} {
+            set input [best_net $candidates $target $place $buffer_delay]
+            if {$input eq ""} break
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $input
+            estimate_parasitics -placement
+            set achieved [mean_arrival $sinks]
+            if {abs($achieved - $target) < $best_error} {
+                set best_error [expr {abs($achieved - $target)}]
+                set best_input $input
+            }
+            if {abs($achieved - $target) <= $::offset_tolerance} break
+            set buffer_delay [expr {$buffer_delay + $target - $achieved}]
+        }
+        if {$best_error < 1e9 && [[$inst findITerm A] getNet] ne $best_input} {
+            [$inst findITerm A] disconnect
+            [$inst findITerm A] connect $best_input
+        }
+    }
+    estimate_parasitics -placement
+    return $moved
+}
+puts $report "hung buffers moved to their flops: [move_slow_hangs clock_late_* $flop_mean]"
+split_slow_leaves
+flush $report
+
+# groups are hung anew beyond 0.10 ns on placed wires, since routing moved the macro pins by up to 0.05 ns more
+set hang_threshold 0.10
 apply_skew_schedule constraints/skew_schedule_bhs4.tcl
+puts $report "schedule buffers moved to their sinks: [move_slow_hangs skew_* {}]"
 
 # the trunk's nets are kept from repair once the schedule has hung its groups; the taps' nets are left to it
 foreach net [concat [list $mux_net $root_net] $branch_nets [lmap index {0 1 2 3} {$block findNet clock_trunk_${index}_clock}]] {
