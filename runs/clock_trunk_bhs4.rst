@@ -353,3 +353,63 @@ Sign-off was not run on either layout, and ``make checks``, the pictures and the
 rebuilt. No shared file changed (only the derivative's clock step), so the released level was not rebuilt. The
 offsets of the macro pins are set on placed wires with no allowance for what routing moves, and a second round at
 the route stage, which could bring the bank macros of B inside the limit, was not tried.
+
+Clock slew of the hung buffers
+------------------------------
+
+The whole sign-off run ``release11_record`` on the layout above (placement A, the clock step of d93bcf2) failed
+one check::
+
+    FAIL  clocks       14 of 16 items passed, 1327 s
+    slew/func/tt_025C_1v80   233.44 ps (at most 150), g_lane[0].u_writer.buffer_wdata[19]$_DFFE_PP_/CLK;
+                             129 of 13560 pins over
+
+Every pin over the limit hung on one of the buffers that the late-leaf step adds, or on one buffer of the skew
+schedule. That step reuses the released block's way of hanging sinks, which places the new buffer beside the
+driver of the net that feeds it. Its own wire then runs to its flops, up to 800 um away, and a clkbuf_16 at the
+end of such a wire gave 230 ps at the typical corner::
+
+    clock_late_1   at (1328,  707) um, 20 sinks at x 1215 to 1449, y 39 to 211 um, from clock_branch_1
+    clock_late_3   at (1335,  699) um, 10 sinks at x 799 to 1383, y 771 to 790 um, from clock_branch_1
+    skew_1         at (2057,  870) um,  1 sink at (1170, 940) um
+
+The clock step now moves every hung buffer whose flops see more than 0.19 ns of slew at ss on placed wires (the
+limit that the released block's leaf split uses) to their centre, and feeds it anew from the tree net that brings
+them nearest the flops' mean; the split of slow leaves then runs once more. On placement A 20 hung buffers and
+one buffer of the schedule moved, and a sign-off ``clocks`` run on that layout read 121 ps at the worst pin.
+
+Moving them shifted the macro pins against the mean, and the lane-buffer macros routed 0.162 ns off. The skew
+schedule, which hangs a group anew beyond 0.14 ns on placed wires, had left that pin at 0.113 ns. The derivative
+now hangs its groups anew beyond 0.10 ns (a variable of the shared schedule step, unset and so 0.14 ns in the
+released block). Figures of the clock targets check on the final DEF of placement A:
+
+==============================================  ==============  ==============  ==============
+Figure (final, ss, routed parasitics)           d93bcf2         moved buffers   83ffe2b
+==============================================  ==============  ==============  ==============
+latest clk_core sink (limit 4.0, aim 3.8)       3.540 ns        3.640 ns        3.630 ns
+skew among flops without an offset (0.6)        0.440 ns        0.510 ns        0.520 ns
+bank macros against the mean (limit 0.150)      0.133 ns        0.108 ns        0.099 ns
+shadow registers against the mean               0.143 ns        0.122 ns        0.119 ns
+lane-buffer macros against the mean             0.117 ns        0.162 ns, FAIL  0.121 ns
+hold buffers, share of standard-cell area       1.23%           1.32%           1.40%
+worst clock pin slew at tt (limit 150 ps)       233 ps, FAIL    121 ps          see release_1_1
+==============================================  ==============  ==============  ==============
+
+The flow's own extraction of 83ffe2b's layout gave slow setup +1.153 ns and fast hold +0.148 ns after the ECO
+rounds, detailed routing ended with 0 violations, and the antenna check left 0 pins.
+
+Placement B (global density 0.33) with the clock step of 83ffe2b, taken through the same steps to its final DEF,
+missed three targets of the clock targets check::
+
+    clock_targets: insertion delay 3.760 ns at g_beam[1].u_fifo.head_i[1]$_DFFE_PP_/CLK, limit 4.0 ns, ok
+    clock_targets: skew 0.610 ns over 9616 flops without an offset (3.150 to 3.760 ns, mean 3.411), FAIL
+    clock_targets: offset u_context_engine.g_bank*.u_macro: ... off by 0.189 ns, limits 0.150 and 2.0 ns, FAIL
+    clock_targets: offset g_lane*.u_lane.shadow_data_q*: ... off by 0.179 ns, limits 0.150 and 2.0 ns, FAIL
+    clock_targets: offset g_lane*.u_buffer.u_macro: ... off by 0.091 ns, limits 0.150 and 2.0 ns, ok
+    clock_targets: hold buffers 1.55% of standard-cell area, ok
+
+Its flow extraction gave slow setup +0.574 ns and fast hold +0.146 ns, with 0 routing violations and 0 antenna
+pins. The leaves of the derivative therefore meet the targets on placement A, which is released, but not with
+margin on a new placement: the moved buffers are fed anew on placed wires only, and the groups still move by up
+to 0.08 ns from placed to routed wires. A second round of the schedule on the routed layout, as an ECO, was not
+tried.

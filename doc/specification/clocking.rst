@@ -79,7 +79,7 @@ clk_core trunk of the four-lane derivative
 
 In the released block the tree builder builds the whole clk_core tree from the clock mux down, and its latency
 moved with the placement. The derivative's larger core is clocked through a trunk that the clock step builds and
-places by script, and the builder builds only the leaves below it. The clk_core pin stands on the south edge at
+places by script, down to the leaves. The clk_core pin stands on the south edge at
 the centroid of the clk_core sinks (x = 1,572 um) with the clock mux fixed beside it. A clkbuf_16 root beside the
 mux drives two clkinv_16 branches along the edge channel, one at the foot of the bank gap for the west half of
 the middle band and one at the foot of the channel between lane buffers 0 and 1 for the east half. Each branch
@@ -88,9 +88,12 @@ of the lane's flops, and a clkinv_16 tap for a quarter of the ungated flops. Bel
 beside it) and each tap the clock step builds three levels of clkinv_16 by script: the flops are quartered at the
 medians of the wider side, each quarter gets a cell at its centroid, and so on, which leaves about 20 flops a leaf.
 The tree builder builds only the clk_chan and hclk trees. Each gate and tap is brought to the latest one's mean
-with delay cells ahead of it, and a leaf more than 0.12 ns late has its flops hung on a buffer of its own. Every
-macro clock pin has a buffer beside it, outside the halo on the pin's side, fed from the nearest branch cell and
-brought to the flops' mean with delay cells.
+with delay cells ahead of it, and a leaf more than 0.12 ns late has its flops hung on a buffer of its own. A hung
+buffer whose flops see more than 0.19 ns of slew at ss on placed wires is moved to their centre and fed anew, so
+that every clock pin stays under the 150 ps limit at the typical corner. Every macro clock pin has a buffer beside
+it, outside the halo on the pin's side, fed from the nearest branch cell and brought to the flops' mean with delay
+cells. The skew schedule then hangs anew every group more than 0.10 ns from its plan on placed wires (0.14 ns in
+the released block), because routing moves the macro pins by up to 0.05 ns more.
 
 .. list-table::
    :header-rows: 1
