@@ -17,8 +17,7 @@ blocks keeps them apart. The routed database keeps the RTL top's name, ``muscati
 read-back fails on a view under another cell name, a GDS or abstract whose size differs from the layout's, a
 name that the SDC or SPEF reader does not find, an unconstrained endpoint, a loaded net without parasitics, a
 command that is not plain SDC, an abstract that breaks the rules given under the outline below, or a view that
-does not load. The derivative has no routed layout yet, so its naming has been built and read back only on the
-released layout (``make handoff handoff-case HANDOFF_CELL=muscatine_bhs4 HANDOFF_DIR=DIR``).
+does not load.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +277,8 @@ Four-lane derivative, muscatine_bhs4
 The derivative is the same block at four lanes, with eight SRAM macros and 323 Msample/s. Its views carry the
 cell name ``muscatine_bhs4`` and are read back under it, while its routed database keeps the RTL top's name. Its
 ports, modes, clocks, port budgets and reset rules are those above. Where it differs, the figures below come from
-its whole sign-off run ``derivative`` (layout of commit 5747e7f) and from ``make LEVEL=muscatine_bhs4 handoff`` on
-the same layout. It passed sign-off but is not released.
+its whole sign-off run ``release11_record`` (layout of commit 83ffe2b, release 1.1) and from ``make
+LEVEL=muscatine_bhs4 handoff`` on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -296,14 +295,14 @@ the same layout. It passed sign-off but is not released.
      - met5 ``VPWR`` and ``VGND``, 3.2 um wide at a pitch of 27.2 um (70 and 71 straps), over met4 straps of
        1.6 um at 55.2 um
    * - Power in the workload run, typical corner
-     - 167.4 mW, 69.9 mW of it in the SRAMs (estimate)
+     - 167.8 mW, 69.9 mW of it in the SRAMs (estimate)
    * - Static IR drop, fed only at both ends of each met5 strap
-     - 0.236% (4.25 mV) on VPWR, 0.239% (4.30 mV) on VGND, within the block's 1% share (estimate)
+     - 0.241% (4.33 mV) on VPWR, 0.240% (4.33 mV) on VGND, within the block's 1% share (estimate)
    * - Scan chains
      - ``scan_in[0]`` to ``[3]`` 1,975 clk_core flops each, ``[4]`` 1,972, ``[5]`` and ``[6]`` 1,753 clk_chan
        flops each, ``[7]`` 182 hclk flops; a pattern load takes 1,975 clk_scan cycles
    * - Worst setup and hold slack (func)
-     - +1.047 ns at ss, +0.149 ns at ff
+     - +1.359 ns at ss, +0.142 ns at ff
 
 The insertion delay of each clock, late arrival with the constraints' derates, as the mean with the earliest
 and latest sink:
@@ -317,21 +316,21 @@ and latest sink:
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 3.676 (3.567 to 3.832)
-     - 2.039 (1.969 to 2.125)
-     - 1.381 (1.329 to 1.442)
+     - 3.362 (3.112 to 3.631)
+     - 1.870 (1.744 to 2.041)
+     - 1.270 (1.187 to 1.390)
    * - ``clk_chan``
-     - 3.444 (3.357 to 3.483)
-     - 1.883 (1.837 to 1.909)
-     - 1.265 (1.231 to 1.283)
+     - 3.301 (3.274 to 3.329)
+     - 1.804 (1.787 to 1.821)
+     - 1.203 (1.191 to 1.214)
    * - ``hclk``
-     - 1.299 (1.294 to 1.304)
-     - 0.703 (0.700 to 0.707)
-     - 0.470 (0.468 to 0.472)
+     - 1.309 (1.304 to 1.320)
+     - 0.719 (0.715 to 0.726)
+     - 0.486 (0.483 to 0.491)
    * - ``clk_scan`` (shift)
-     - 4.826 (4.605 to 5.171)
-     - 2.655 (2.524 to 2.848)
-     - 1.783 (1.691 to 1.914)
+     - 4.504 (4.151 to 5.047)
+     - 2.479 (2.297 to 2.774)
+     - 1.666 (1.548 to 1.847)
 
 At four lanes the stream is loaded to 97%, so the sink must take at least 97% of the stream's cycles when the
 four lanes run at full rate, or symbols are dropped and counted as the interface specification gives. The

@@ -192,6 +192,11 @@ locked files to compare with in this worktree, so it was not applicable. At thre
 missed. Its survivors are mutant 29, whose proof again did not finish, and mutant 111, the enable of
 ``previous_block_open`` (above).
 
+The whole sign-off run ``release11_record`` of release 1.1 (four lanes) caught 30 of 30 mutants and 20 of 20 in
+the control logic with both benches, with one more proved equivalent and one set aside by rule. Its release run
+``release11``, which counts the design's own bench alone, caught 29 of 30 (96.7%) and 19 of 20 (95%). The
+survivors there are mutants 26 and 91, the two that only the clock gate checks catch.
+
 Unit benches
 ------------
 

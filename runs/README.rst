@@ -36,6 +36,8 @@ Records
   led to it, the worst path of each clock group, and the released level rebuilt from the same head.
 - ``mutants_clock_gates.rst``: better tests for the derivative's two surviving mutants, the checks of the lane
   clock gates, and the mutant draws of both levels with them.
+- ``release_1_1.rst``: the whole sign-off run, the release run and the clean build of release 1.1, the four-lane
+  derivative.
 
 Run times
 ---------

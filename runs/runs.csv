@@ -23,3 +23,9 @@ derivative,5747e7f,4,sign-off,54182,13560,814610,2873.6 x 1917.6,50.3,1.047,0.00
 released_rebuild,5747e7f,3,GDS (final DEF identical to release 1.0),,11620,,2718.6 x 1719.0,,,,,,,derivative_signoff.rst
 clock_leaves_bhs4,27df734,4,ECO,,,813583,2873.6 x 1917.6,50.3,1.051 (flow),0.00,0.145 (flow),0,0 router markers,clock_trunk_bhs4.rst
 clock_leaves_bhs4_b,27df734 (density 0.33),4,ECO,,,814604,2873.6 x 1917.6,50.3,0.962 (flow),0.00,0.149 (flow),0,0 router markers,clock_trunk_bhs4.rst
+release11_record_first,4b09bc5 (layout of d93bcf2),4,sign-off,54182,,814499,2873.6 x 1917.6,50.3,,,0.139,,0 (clocks FAIL: slew 233 ps at tt),clock_trunk_bhs4.rst
+clock_slew_fix_bhs4,83ffe2b,4,ECO,,,815568,2873.6 x 1917.6,50.4,1.153 (flow),0.00,0.148 (flow),0,0 router markers,clock_trunk_bhs4.rst
+clock_slew_fix_bhs4_b,83ffe2b (density 0.33),4,ECO,,,816742,2873.6 x 1917.6,50.4,0.574 (flow),0.00,0.146 (flow),0,0 router markers,clock_trunk_bhs4.rst
+release11_record,83ffe2b,4,sign-off,54182,,816439,2873.6 x 1917.6,50.4,1.359,0.00,0.142,,0,release_1_1.rst
+release11,4d87b71 (layout of 83ffe2b),4,sign-off --release,54182,13560,816439,2873.6 x 1917.6,50.4,1.359,0.00,0.142,0,0,release_1_1.rst
+release11_clean,4d87b71 (clean clone),4,make signoff,54182,13560,816439,2873.6 x 1917.6,50.4,1.359,0.00,0.142,0,0,release_1_1.rst

@@ -13,7 +13,7 @@ The same RTL is built at two levels. The design description of each level sets t
 | Level | Lanes | SRAM macros | Throughput | Die | Status |
 |---|---|---|---|---|---|
 | `muscatine_bhs` (release 1.0) | 3 | 7 | 242 Msample/s | 2,738.84 x 1,740.80 um | signed off |
-| `muscatine_bhs4` (four-lane derivative) | 4 | 8 | 323 Msample/s | 2,893.86 x 1,939.36 um | passes sign-off, not released |
+| `muscatine_bhs4` (release 1.1) | 4 | 8 | 323 Msample/s | 2,893.86 x 1,939.36 um | signed off |
 
 <img src="doc/images/muscatine_bhs/layout.png" alt="layout of release 1.0" width="400"> <img src="doc/images/muscatine_bhs4/layout.png" alt="layout of the four-lane derivative" width="420">
 
@@ -83,58 +83,65 @@ Open points, none of them a failing check:
   four-lane derivative; its three-lane stimulus is unchanged, and the released level's bench, coverage and
   mutant checks pass with it in CI.
 
-## Four-lane derivative, muscatine_bhs4
+## Release 1.1, muscatine_bhs4
 
 The derivative is the frozen RTL at `LANES` = 4 (`designs/muscatine_bhs4.json` sets the define), laid out with its
-own outline, clk_core trunk, reset trees, power grid and scan chains. The figures come from the whole sign-off
-run `derivative` of the layout built from commit 5747e7f (`runs/derivative_signoff.rst`, recorded in
-`runs/signoff.csv`), and from the project's own checks on the same layout (`make LEVEL=muscatine_bhs4 ...`).
+own outline, clk_core trunk and scripted leaves, reset trees, power grid and scan chains. Its layout is built from
+commit 83ffe2b, and release 1.1 is commit 4d87b71, which adds only that layout's records and pictures. The
+figures come from the whole sign-off run `release11_record` of that layout (recorded in `runs/signoff.csv`), its
+release run `release11`, and the project's own checks on the same layout (`make LEVEL=muscatine_bhs4 ...`), as
+`runs/release_1_1.rst` gives them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60 (func / shift) | >= 0 | +1.047 ns / +10.21 ns | derivative |
-| Hold, ss and ff (func, worst at ff) | >= 0 | +0.526 ns (ss), +0.149 ns (ff) | derivative |
-| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | derivative |
-| clk_core insertion delay, with offsets | <= 4.0 ns (3.8 ns aimed) | 3.830 ns worst, 3.676 ns mean | clock-targets |
-| Skew among clk_core flops without an offset | <= 0.6 ns | 0.260 ns | clock-targets |
-| Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; worst pin 144 ps off | clock-targets |
-| Hold buffers | < 8% of cell area | 1.43% | clock-targets |
-| Die area | no goal yet | 5,612,236 um2 (2,893.86 x 1,939.36 um, fixed) | derivative |
-| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.3% (final) | check-floorplan, derivative |
-| Static IR drop, 5 mW a macro | <= 3% (block's share 1%) | 0.239% (4.30 mV), fed at the strap ends | derivative |
-| Block time / throughput (locked goal) | 66 cycles / >= 323 Msample/s | 66 cycles / 323 Msample/s | derivative |
+| Setup, ss_100C_1v60 (func / shift) | >= 0 | +1.359 ns / +10.24 ns | release11_record |
+| Hold, ss and ff (func, worst at ff) | >= 0 | +0.537 ns (ss), +0.142 ns (ff) | release11_record |
+| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | release11_record |
+| clk_core insertion delay, with offsets | <= 4.0 ns (3.8 ns aimed) | 3.630 ns worst, 3.361 ns mean | clock-targets |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | clock-targets |
+| Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; bank macros 99 ps, shadow registers 119 ps, lane-buffer macros 121 ps off | clock-targets |
+| Clock slew at the typical corner | <= 150 ps | 121 ps | release11_record |
+| Hold buffers | < 8% of cell area | 1.40% | clock-targets |
+| Die area (locked goal) | <= 5,613,000 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um, fixed) | release11_record |
+| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.4% (final) | check-floorplan, release11_record |
+| Static IR drop, 5 mW a macro | <= 3% (block's share 1%) | 0.241% (4.33 mV), fed at the strap ends | release11_record |
+| Block time / throughput (locked goal) | 66 cycles / >= 323 Msample/s | 66 cycles / 323 Msample/s | release11_record |
 | Longest scan chain | balanced by domain | 1,975 flops (5 clk_core, 2 clk_chan, 1 hclk chains) | check-floorplan, scan-shift |
-| clk_core reset, recovery at ss | >= 0 | +7.629 ns through 10 stages (release 1.0: +1.466 ns, about 40) | reset-report |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | derivative |
-| Mutants, all / control | >= 85% / >= 70% | 96.7% / 95% | derivative |
-| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | derivative |
-| Cells (locked limit 72,000) | <= 108,000 synthesized | 54,228 synthesized, 54,182 logic | derivative |
-| Power, workload run at tt | reported | 167.4 mW, 69.9 mW of it in the SRAMs | derivative |
+| clk_core reset, recovery at ss | >= 0 | +7.411 ns through 10 stages (release 1.0: +1.466 ns, about 40) | reset-report |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | release11_record |
+| Mutants, all / control | >= 85% / >= 70% | 100% / 100% with the clock gate checks; 96.7% / 95% by the own bench, which binds at a release | release11_record, release11 |
+| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | release11_record |
+| Cells (locked limit 72,000) | <= 108,000 synthesized | 54,228 synthesized, 54,182 logic, 72,095 placed | release11_record |
+| Power, workload run at tt | reported | 167.8 mW, 69.9 mW of it in the SRAMs | release11_record |
 
-Run `derivative` gave `SIGNOFF PASS muscatine_bhs4: 29 passed`, and the own checks (clock targets, floorplan and
-scan, scan shift, four-state, lane checks, skew schedule, hand-off read-back under the cell name `muscatine_bhs4`)
-passed, each with its bad input failing. `signoff/pending` is empty. The derivative is not released: its
-release run, a clean `make signoff` and the die goal that its limits will get are still to come.
+Figures that rest on the SRAMs are estimates, as for release 1.0.
+
+**Signed off.** Run `release11_record` gave `SIGNOFF PASS muscatine_bhs4: 29 passed`, and `signoff run --release`
+on the same layout gave `SIGNOFF PASS muscatine_bhs4: 30 passed`. `make signoff` on a clean clone of 4d87b71
+rebuilt byte-identical final DEFs of both levels, gave the same verdicts, and the own checks passed with each bad
+input failing (`runs/release_1_1.rst`). `signoff/pending` holds one row under the project's own key
+`clock_targets`, the clock groups' margin below, which no sign-off check judges.
 
 Open points:
 
-- The lane-buffer macros' worst clock pin lies 144 ps from the mean, against 150 ps, and on a second placement
-  the balanced trunk put one at 151 ps. The latest sink is 3.830 ns, over the 3.8 ns aim.
-- Mutants 26 and 91 of the four-lane draw are caught by the clock gate checks, which run as a second bench that
-  does not count at a release; the design's own bench alone still catches 28 of 30 and 19 of 20
-  (`doc/verification.rst`).
-- Four antenna rounds were needed; the last two put buffers halfway along one port buffer's input wire.
-- The strap-end feed points in the configuration are generated from the floorplan (`make LEVEL=muscatine_bhs4
-  power-sources`), and nothing checks that they are current after a floorplan change.
+- The clock groups keep less margin than aimed: the shadow registers lie 119 ps and the lane-buffer macros 121 ps
+  from the flops' mean, against an aim of 100 ps under the 150 ps limit. A second placement (global density
+  0.33) with the same flow missed the skew limit (0.610 ns) and put the bank macros 189 ps and the shadow
+  registers 179 ps off (`runs/clock_trunk_bhs4.rst`). This stands in `signoff/pending` under the clock targets
+  check. Any new placement of the derivative must pass `make LEVEL=muscatine_bhs4 checks` again.
+- The mutants of the lane clock gates (26 and 91 of run `derivative`) are caught by a second bench that binds
+  checks into the gate cells (`[[extra_bench]]`), since the design's own bench may not reach inside the design.
+  The release bars count the own bench alone (`doc/verification.rst`).
+- Four antenna rounds are needed; the last ones put buffers halfway along a port buffer's input wire.
 
 ## Releases
 
 | Release | Commit | Status | Open |
 |---|---|---|---|
 | 1.0 | e709b1e (layout built from 6a765a5, RTL frozen at 2c322c4) | signed off: `signoff run --release` and a clean `make signoff` both gave SIGNOFF PASS | the open points above; the SRAM timing, power and IR figures are estimates on typical-only views |
-| 1.1 (planned) | not released; the derivative's layout is built from 5747e7f | whole sign-off run `derivative` gave SIGNOFF PASS | release run, clean build, die goal, the open points above |
+| 1.1 | 4d87b71 (four-lane derivative, layout built from 83ffe2b) | signed off: `signoff run --release` and a clean `make signoff` both gave SIGNOFF PASS | the clock groups' margin (listed in `signoff/pending`) and the open points above |
 
-The release record is `runs/release_1_0.rst`, and `make handoff` builds the views that chip integration takes,
+The release records are `runs/release_1_0.rst` and `runs/release_1_1.rst`, and `make handoff` builds the views that chip integration takes,
 as `doc/integration.rst` describes.
 
 ## Building
@@ -142,10 +149,11 @@ as `doc/integration.rst` describes.
 From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME` set:
 
 1. `make check-tools` lists the tools and fails on any that is missing.
-2. `make ci` runs the test command on both levels, in about 19 minutes on a loaded machine.
+2. `make ci` runs the test command on both levels, in about 27 minutes on a loaded machine.
 3. `make signoff` rebuilds every result of both levels from the committed files: synthesis, every layout stage,
    the GDS, the pictures, the hand-off views and their read-back, the whole sign-off run and the own checks. It
-   took 50 minutes on four threads for release 1.0 alone and needs up to 30 GB of memory. It writes under
+   took 2 hours 25 minutes on four threads for both levels of release 1.1, on a loaded machine, and needs up to
+   30 GB of memory. It writes under
    `build/LEVEL/`, and `build/` may be a link to a folder elsewhere.
 
 Every target below works on one level, `muscatine_bhs` unless `LEVEL=muscatine_bhs4` is given; `ci` and
@@ -167,7 +175,7 @@ Every target below works on one level, `muscatine_bhs` unless `LEVEL=muscatine_b
 Required tools: the sign-off command `signoff` (1.6d), the synthesis, layout, equivalence and four-state
 simulation tools named in `tools/README.rst`, OpenROAD, Verilator, KLayout, Magic and Netgen (run by the
 sign-off command), the sky130A kit under `$PDK_ROOT`, OpenROAD's flow folder under `$FLOW_HOME` (for the
-sky130hd platform's RC settings, tracks and KLayout technology), and rumur for `make model`. `make
+sky130hd platform's RC settings, tracks and KLayout technology), and rumur for `make model` (Debian's package `rumur`). `make
 check-tools` names any that is missing, and `make ci` runs it first. `.ci/run` installs make, Tcl and Python from Debian's
 packages.
 
