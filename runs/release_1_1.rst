@@ -63,7 +63,11 @@ The sign-off command ended with::
     SIGNOFF PASS muscatine_bhs: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS muscatine_bhs4: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The whole target took 2 hours 25 minutes on four threads, with a release run, a CI run and other layout runs
+Every figure of the derivative's run equalled the release run's except the simulation time and the mutant
+scores. That run counts the second bench too, so mutants 26 and 91 were caught, and mutant 29 (the arbiter's
+``queue_tag`` bit) survived because its equivalence proof did not finish on the loaded machine, as in run
+``closure`` of release 1.0. It gave 29 of 30 (96.7%) and 20 of 20 in the control logic, and 93.3% and 95% by the
+design's own bench alone. The whole target took 2 hours 25 minutes on four threads, with a release run, a CI run and other layout runs
 beside it on the machine, and its largest process held 10.6 GB.
 
 Own checks and models

@@ -88,31 +88,31 @@ Open points, none of them a failing check:
 The derivative is the frozen RTL at `LANES` = 4 (`designs/muscatine_bhs4.json` sets the define), laid out with its
 own outline, clk_core trunk and scripted leaves, reset trees, power grid and scan chains. Its layout is built from
 commit 83ffe2b, and release 1.1 is commit 4d87b71, which adds only that layout's records and pictures. The
-figures come from the whole sign-off run `release11_record` of that layout (recorded in `runs/signoff.csv`), its
-release run `release11`, and the project's own checks on the same layout (`make LEVEL=muscatine_bhs4 ...`), as
-`runs/release_1_1.rst` gives them.
+figures come from the release run `release11` of that layout, whose record check matched the figures that the
+whole sign-off run `release11_record` wrote to `runs/signoff.csv`, and from the project's own checks on the same layout (`make
+LEVEL=muscatine_bhs4 ...`), as `runs/release_1_1.rst` gives them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, ss_100C_1v60 (func / shift) | >= 0 | +1.359 ns / +10.24 ns | release11_record |
-| Hold, ss and ff (func, worst at ff) | >= 0 | +0.537 ns (ss), +0.142 ns (ff) | release11_record |
-| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | release11_record |
+| Setup, ss_100C_1v60 (func / shift) | >= 0 | +1.359 ns / +10.24 ns | release11 |
+| Hold, ss and ff (func, worst at ff) | >= 0 | +0.537 ns (ss), +0.142 ns (ff) | release11 |
+| Port budgets, drivers, loads, derates | as specified | sdc, constrained, exceptions pass | release11 |
 | clk_core insertion delay, with offsets | <= 4.0 ns (3.8 ns aimed) | 3.630 ns worst, 3.361 ns mean | clock-targets |
 | Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | clock-targets |
 | Scheduled offsets against plan / largest | <= 150 ps / <= 2.0 ns | both planned at 0; bank macros 99 ps, shadow registers 119 ps, lane-buffer macros 121 ps off | clock-targets |
-| Clock slew at the typical corner | <= 150 ps | 121 ps | release11_record |
+| Clock slew at the typical corner | <= 150 ps | 121 ps | release11 |
 | Hold buffers | < 8% of cell area | 1.40% | clock-targets |
-| Die area (locked goal) | <= 5,613,000 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um, fixed) | release11_record |
-| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.4% (final) | check-floorplan, release11_record |
-| Static IR drop, 5 mW a macro | <= 3% (block's share 1%) | 0.241% (4.33 mV), fed at the strap ends | release11_record |
-| Block time / throughput (locked goal) | 66 cycles / >= 323 Msample/s | 66 cycles / 323 Msample/s | release11_record |
+| Die area (locked goal) | <= 5,613,000 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um, fixed) | release11 |
+| Utilization | 48% at the floorplan | 47.9% (floorplan), 50.4% (final) | check-floorplan, release11 |
+| Static IR drop, 5 mW a macro | <= 3% (block's share 1%) | 0.241% (4.33 mV), fed at the strap ends | release11 |
+| Block time / throughput (locked goal) | 66 cycles / >= 323 Msample/s | 66 cycles / 323 Msample/s | release11 |
 | Longest scan chain | balanced by domain | 1,975 flops (5 clk_core, 2 clk_chan, 1 hclk chains) | check-floorplan, scan-shift |
 | clk_core reset, recovery at ss | >= 0 | +7.411 ns through 10 stages (release 1.0: +1.466 ns, about 40) | reset-report |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | release11_record |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | release11 |
 | Mutants, all / control | >= 85% / >= 70% | 100% / 100% with the clock gate checks; 96.7% / 95% by the own bench, which binds at a release | release11_record, release11 |
-| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | release11_record |
-| Cells (locked limit 72,000) | <= 108,000 synthesized | 54,228 synthesized, 54,182 logic, 72,095 placed | release11_record |
-| Power, workload run at tt | reported | 167.8 mW, 69.9 mW of it in the SRAMs | release11_record |
+| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | release11 |
+| Cells (locked limit 72,000) | <= 108,000 synthesized | 54,228 synthesized, 54,182 logic, 72,095 placed | release11 |
+| Power, workload run at tt | reported | 167.8 mW, 69.9 mW of it in the SRAMs | release11 |
 
 Figures that rest on the SRAMs are estimates, as for release 1.0.
 
