@@ -3,6 +3,7 @@ SKEW_SCHEDULE := constraints/skew_schedule_bhs4.tcl
 SKEW_TABLE := doc/skew_schedule_table_bhs4.rst
 CI_GROUPS := lock,design,bench,coverage,mutants
 PLACE_EXTRA := flow/muscatine_bhs4/reset_trees.tcl
+CLOCK_EXTRA := flow/muscatine_bhs4/clock_edits.tcl
 
 # current for the grid estimate until the workload runs on the derivative's own layout: the standard cells share
 # 98.5 mW by cell area, and each macro draws its typical Liberty power plus the specification's 5 mW
