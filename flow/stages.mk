@@ -1,6 +1,6 @@
 # stages after placement, each from the database of the one before; included by the Makefile after tools/tools.mk
 POST_PLACE_COMMON := $(FLOW_COMMON) flow/lib/corners.tcl
-ECO_SCRIPTS := flow/$(LEVEL)/eco.tcl flow/lib/eco.tcl
+ECO_SCRIPTS := flow/$(LEVEL)/eco.tcl flow/lib/eco.tcl $(ECO_EXTRA)
 KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
 PLATFORM_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
 GDS_LEFS := $(KIT_LIBS)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_LIBS)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef \

@@ -113,6 +113,11 @@ if {$antenna_list ne "" && [file exists $antenna_list]} {
 
 remove_fillers
 global_route -start_incremental
+
+# a level's own step on the routed clock tree, in the first round and ahead of its repair
+if {[info exists eco_clock_step] && $eco_from eq "6_final"} {
+    source $eco_clock_step
+}
 repair_design_with_test_ports
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.05

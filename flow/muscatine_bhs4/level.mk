@@ -4,6 +4,8 @@ SKEW_TABLE := doc/skew_schedule_table_bhs4.rst
 CI_GROUPS := lock,design,bench,coverage,mutants
 PLACE_EXTRA := flow/muscatine_bhs4/reset_trees.tcl
 CLOCK_EXTRA := flow/muscatine_bhs4/clock_edits.tcl
+ECO_EXTRA := flow/muscatine_bhs4/clock_trim.tcl flow/muscatine_bhs4/clock_edits.tcl flow/lib/clock.tcl \
+	$(SKEW_SCHEDULE)
 
 # current for the grid estimate until the workload runs on the derivative's own layout: the standard cells share
 # 98.5 mW by cell area, and each macro draws its typical Liberty power plus the specification's 5 mW

@@ -1,0 +1,804 @@
+source flow/lib/clock.tcl
+source flow/muscatine_bhs4/clock_edits.tcl
+source constraints/skew_schedule_bhs4.tcl
+
+set dbu [$block getDbUnitsPerMicron]
+set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf4s*}
+set skew_buffer sky130_fd_sc_hd__clkbuf_16
+set offset_tolerance 0.03
+set feeds [dict create]
+set feed_limit 3
+set trim_report [open $results/reports/${eco_to}_clock_trim.txt w]
+
+# the round times shift mode beside the functional one, and clk_scan reaches every clk_core sink 1.04 ns after
+# clk_core does, so the clock step's helpers read the late rising arrival of the functional slow scene here
+proc late_rise {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    set late ""
+    foreach {match value} [regexp -all -inline {\(clk_core [\^v]\) r [-0-9.]+:(-?[0-9]+\.[0-9]+)} $text] {
+        if {$late eq "" || $value > $late} {
+            set late $value
+        }
+    }
+    return $late
+}
+
+proc arrival {iterm} {
+    late_rise [pin_of $iterm]
+}
+
+# clock nets as they stand, so that the nets whose pins change here lose their wires
+set clock_net_pins [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        dict set clock_net_pins [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
+    }
+}
+
+# routed arrivals from the parasitics that the round has loaded, and the same arrivals on placed wires; a sink is
+# expected where routing had it, moved by what the changes move it on placed wires
+set register_pins [all_registers -clock clk_core -clock_pins -edge_triggered]
+set routed_arrivals [dict create]
+foreach pin $register_pins {
+    dict set routed_arrivals [get_full_name $pin] [late_rise $pin]
+}
+estimate_parasitics -placement
+set placed_arrivals [dict create]
+foreach pin $register_pins {
+    dict set placed_arrivals [get_full_name $pin] [late_rise $pin]
+}
+
+proc expected {pin} {
+    set name [get_full_name $pin]
+    expr {[dict get $::routed_arrivals $name] + [late_rise $pin] - [dict get $::placed_arrivals $name]}
+}
+
+proc expected_mean {pins} {
+    expr {[tcl::mathop::+ {*}[lmap pin $pins {expected $pin}]] / [llength $pins]}
+}
+
+# sinks of the check: flops without an offset, shadow registers and macro clock pins
+set scheduled_patterns [concat [dict keys $skew_schedule] $balanced_sinks]
+set choices_of_branches {}
+set free_pins {}
+set shadow_pins {}
+foreach pin $register_pins {
+    set inst_name [get_full_name [$pin instance]]
+    if {[get_property [$pin instance] is_macro]} continue
+    if {[string match g_lane*.u_lane.shadow_data_q* $inst_name]} {
+        lappend shadow_pins $pin
+        continue
+    }
+    set claimed 0
+    foreach pattern $scheduled_patterns {
+        if {[string match $pattern $inst_name]} {
+            set claimed 1
+        }
+    }
+    if {!$claimed} {
+        lappend free_pins $pin
+    }
+}
+
+proc free_figures {} {
+    set times [lmap pin $::free_pins {expected $pin}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+lassign [free_figures] flop_mean earliest latest
+puts $trim_report [format "routed flops' mean %.3f ns over %d flops without an offset, %+.3f to %+.3f ns, skew %.3f ns" \
+    $flop_mean [llength $free_pins] [expr {$earliest - $flop_mean}] [expr {$latest - $flop_mean}] \
+    [expr {$latest - $earliest}]]
+
+# hang_sinks times the design after every move, which takes about 3 s in this round with four scenes, so the
+# groups are hung all at once and fed anew a round at a time, each from the net that best_net picks for its error.
+# A group that came late adds its error to the buffer's own delay, so that it looks to an earlier net (hang_sinks
+# takes the error off, and a late group then goes to a later net)
+proc feed_rounds {groups at_driver} {
+    for {set round 0} {$round < 5} {incr round} {
+        set open {}
+        foreach index [lsearch -all -exact [lmap group $groups {dict get $group done}] 0] {
+            set group [lindex $groups $index]
+            set buffer [$::block findInst [dict get $group name]]
+            set current [[$buffer findITerm A] getNet]
+            set candidates [lmap net [dict get $group candidates] {
+                if {$net ne $current && [dict exists $::feeds $net] && [dict get $::feeds $net] >= $::feed_limit} continue
+                set net
+            }]
+            set input [best_net $candidates [dict get $group target] [dict get $group place] [dict get $group buffer_delay]]
+            if {$input ne "" && $input ne $current} {
+                dict incr ::feeds $input
+                if {$current ne "NULL"} {
+                    dict incr ::feeds $current -1
+                }
+            }
+            lappend open $index $input
+        }
+        if {[llength $open] == 0} break
+        foreach {index input} $open {
+            set buffer [$::block findInst [dict get [lindex $groups $index] name]]
+            if {$input eq "" || [[$buffer findITerm A] getNet] eq $input} continue
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $input
+            if {$at_driver} {
+                $buffer setLocation {*}[[[driver_of $input] getInst] getLocation]
+            }
+        }
+        estimate_parasitics -placement
+        foreach {index input} $open {
+            set group [lindex $groups $index]
+            set error [expr {[mean_arrival [dict get $group iterms]] - [dict get $group target]}]
+            if {$input ne "" && abs($error) < [dict get $group best_error]} {
+                dict set group best_error [expr {abs($error)}]
+                dict set group best_input $input
+            }
+            if {$input eq "" || abs($error) <= $::offset_tolerance} {
+                dict set group done 1
+            }
+            dict set group buffer_delay [expr {[dict get $group buffer_delay] + $error}]
+            lset groups $index $group
+        }
+    }
+    foreach group $groups {
+        set buffer [$::block findInst [dict get $group name]]
+        set input [dict get $group best_input]
+        if {$input ne "" && [[$buffer findITerm A] getNet] ne $input} {
+            dict incr ::feeds $input
+            if {[[$buffer findITerm A] getNet] ne "NULL"} {
+                dict incr ::feeds [[$buffer findITerm A] getNet] -1
+            }
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $input
+            if {$at_driver} {
+                $buffer setLocation {*}[[[driver_of $input] getInst] getLocation]
+            }
+        }
+    }
+    estimate_parasitics -placement
+    return $groups
+}
+
+# each group is brought to the mean by what the move gives on placed wires: its target on placed wires is its own
+# placed mean less its expected offset. A buffer whose sinks see more than 0.19 ns of slew at ss on placed wires
+# moves halfway to their centre (moved all the way, as in the clock step, such buffers came 0.2 to 0.5 ns late from
+# the long wire ahead of them), and a group goes back to its net where no tree net brings it nearer or its edge
+# stays slow. Only the nets of the tree's clkbuf_16 and
+# clkinv_16 cells feed a hung buffer, since the trunk's nets are kept from new loads and a delay cell or a macro
+# pin's buffer at the head of that wire made its flops up to 1.2 ns late. No net feeds more than three hung
+# buffers: without a limit the late leaves around the banks all went to the nearest branch, and on placement B the
+# bank macro pins behind it came 0.5 ns late
+proc hang_groups {entries mean} {
+    set groups {}
+    foreach entry $entries {
+        lassign $entry name pins
+        set iterms [lmap pin $pins {sta::sta_to_db_pin $pin}]
+        set old_net [[lindex $iterms 0] getNet]
+        set offset [expr {[expected_mean $pins] - $mean}]
+        set target [expr {[mean_arrival $iterms] - $offset}]
+        lappend groups [dict create name $name pins $pins iterms $iterms target $target offset $offset \
+            old_net $old_net place [centre $iterms] buffer_delay 0.3 best_error [expr {abs($offset)}] best_input "" \
+            done 0 candidates [lmap net [branch_nets [branch_root $old_net]] {
+                if {$net eq $old_net || [$net isDoNotTouch]} continue
+                set driver [[driver_of $net] getInst]
+                if {![string match *_16 [[$driver getMaster] getName]] || [string match clock_pin_* [$driver getName]]} continue
+                set net
+            }]]
+    }
+    foreach group $groups {
+        set name [dict get $group name]
+        set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::skew_buffer] $name]
+        $buffer setLocation {*}[dict get $group place]
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $::block ${name}_clock]
+        $net setSigType CLOCK
+        [$buffer findITerm X] connect $net
+        foreach iterm [dict get $group iterms] {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    set groups [feed_rounds $groups 1]
+
+    set kept {}
+    foreach group $groups {
+        set name [dict get $group name]
+        if {[dict get $group best_input] eq ""} {
+            set buffer [$::block findInst $name]
+            if {[[$buffer findITerm A] getNet] ne "NULL"} {
+                dict incr ::feeds [[$buffer findITerm A] getNet] -1
+            }
+            foreach iterm [dict get $group iterms] {
+                $iterm disconnect
+                $iterm connect [dict get $group old_net]
+            }
+            set buffer [$::block findInst $name]
+            set net [[output_of $buffer] getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        } else {
+            lappend kept $group
+        }
+    }
+    estimate_parasitics -placement
+    set slow {}
+    foreach group $kept {
+        set slews [lmap iterm [dict get $group iterms] {get_property [pin_of $iterm] slew_max_rise}]
+        if {[tcl::mathfunc::max {*}$slews] <= 0.19} continue
+        set buffer [$::block findInst [dict get $group name]]
+        lassign [$buffer getLocation] x y
+        lassign [dict get $group place] cx cy
+        $buffer setLocation [expr {($x + $cx) / 2}] [expr {($y + $cy) / 2}]
+        lappend slow $group
+    }
+    estimate_parasitics -placement
+    set restored 0
+    foreach group $slow {
+        set slews [lmap iterm [dict get $group iterms] {get_property [pin_of $iterm] slew_max_rise}]
+        set offset [expr {[expected_mean [dict get $group pins]] - $mean}]
+        if {[tcl::mathfunc::max {*}$slews] <= 0.19 && abs($offset) < abs([dict get $group offset]) - 0.02} continue
+        dict incr ::feeds [[[$::block findInst [dict get $group name]] findITerm A] getNet] -1
+        foreach iterm [dict get $group iterms] {
+            $iterm disconnect
+            $iterm connect [dict get $group old_net]
+        }
+        set buffer [$::block findInst [dict get $group name]]
+        set net [[output_of $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lset groups [lsearch -exact [lmap item $groups {dict get $item name}] [dict get $group name]] \
+            [dict set group best_input ""]
+        incr restored
+    }
+    estimate_parasitics -placement
+    # a group that the others' moves left worse off than it started goes back to its leaf
+    set worse 0
+    foreach index [lsearch -all -not -exact [lmap group $groups {dict get $group best_input}] ""] {
+        set group [lindex $groups $index]
+        if {abs([expected_mean [dict get $group pins]] - $mean) <= abs([dict get $group offset])} continue
+        set buffer [$::block findInst [dict get $group name]]
+        dict incr ::feeds [[$buffer findITerm A] getNet] -1
+        foreach iterm [dict get $group iterms] {
+            $iterm disconnect
+            $iterm connect [dict get $group old_net]
+        }
+        set net [[output_of $buffer] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        lset groups $index [dict set group best_input ""]
+        incr worse
+    }
+    if {$worse > 0} {
+        estimate_parasitics -placement
+    }
+    set results [dict create]
+    foreach group $groups {
+        dict set results [dict get $group name] [list [dict get $group offset] \
+            [expr {[expected_mean [dict get $group pins]] - $mean}] [expr {[dict get $group best_input] ne ""}]]
+    }
+    list $results $restored
+}
+
+proc by_net {pins} {
+    set groups [dict create]
+    foreach pin $pins {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend groups [[$iterm getNet] getName] $pin
+    }
+    return $groups
+}
+
+# each lane gate and quadrant tap against the mean of the flops below it: a late one may lose the delay cell next to
+# it, an early one may gain one, and its own cell takes the size that, with that change, comes nearest. Routing
+# moved whole branches, and on placement B the flops below one quadrant tap came up to 0.35 ns late
+set branch_limit 0.06
+set branch_of [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^clock_tap_([0-3])$} [$inst getName] -> index]} {
+        dict set branch_of [[output_of $inst] getNet] [list [$inst getName] clock_tap_$index {clkinv_2 clkinv_4 clkinv_8 clkinv_16}]
+    } elseif {[regexp {^g_lane\\?\[([0-3])\\?\]\.u_clock_gate\.u_gate$} [$inst getName] -> index]} {
+        dict set branch_of [[output_of $inst] getNet] [list [$inst getName] clock_lane_$index {sdlclkp_1 sdlclkp_2 sdlclkp_4}]
+    }
+}
+set branch_pins [dict create]
+foreach pin $free_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {![dict exists $branch_of $net]} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {[dict exists $branch_of $net]} {
+        dict lappend branch_pins [lindex [dict get $branch_of $net] 0] $pin
+    }
+}
+
+proc input_of {inst} {
+    expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}
+}
+
+proc branch_ahead {inst base} {
+    set driver [driver_of [[input_of $inst] getNet]]
+    if {$driver ne "" && [string match ${base}_*delay_* [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+puts $trim_report [format "\nlane gates and quadrant taps more than %.2f ns from the flops' mean of %.3f ns" $branch_limit \
+    $flop_mean]
+set trim_branches {}
+dict for {net entry} $branch_of {
+    lassign $entry cell_name base sizes
+    set pins [dict get $branch_pins $cell_name]
+    set need [expr {$flop_mean - [expected_mean $pins]}]
+    if {abs($need) > $branch_limit} {
+        lappend trim_branches [list $cell_name $base $sizes $pins $need]
+    }
+}
+set held {}
+foreach inst [$block getInsts] {
+    foreach entry $trim_branches {
+        lassign $entry cell_name base
+        if {[$inst getName] eq $cell_name || [string match ${base}_*delay_* [$inst getName]]} {
+            if {[$inst isDoNotTouch]} {
+                lappend held [$inst getName]
+            }
+            unset_dont_touch [get_cells [$inst getName]]
+        }
+    }
+}
+# the quadrant nets are kept from repair, and a delay cell goes on them only here
+set held_nets {}
+foreach entry $trim_branches {
+    lassign $entry cell_name base
+    set net [[input_of [$block findInst $cell_name]] getNet]
+    while {1} {
+        if {[$net isDoNotTouch]} {
+            lappend held_nets [$net getName]
+            $net setDoNotTouch 0
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match ${base}_*delay_* [[$driver getInst] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+}
+proc branch_means {} {
+    lmap entry $::trim_branches {mean_arrival [lmap pin [lindex $entry 3] {sta::sta_to_db_pin $pin}]}
+}
+if {[llength $trim_branches] > 0} {
+    set start [branch_means]
+    set options [lmap entry $trim_branches {list [list none 0.0]}]
+    set dropped {}
+    foreach entry $trim_branches {
+        lassign $entry cell_name base sizes pins need
+        set cell [branch_ahead [$block findInst $cell_name] $base]
+        if {$need < 0 && $cell ne ""} {
+            lappend dropped $cell_name [$cell getName] [string range [[$cell getMaster] getName] 17 end]
+            remove_delay $cell
+        }
+    }
+    if {[llength $dropped] > 0} {
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_branches change [branch_means] start_time $start {
+            if {[lsearch -exact $dropped [lindex $entry 0]] >= 0} {
+                lset options $index end+1 [list drop [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+        foreach {cell_name delay_name master} $dropped {
+            insert_delay $delay_name [input_of [$block findInst $cell_name]] $master
+        }
+    }
+    foreach master {clkbuf_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+        set added {}
+        foreach entry $trim_branches {
+            lassign $entry cell_name base sizes pins need
+            if {$need > 0} {
+                lappend added [insert_delay ${base}_trim_delay [input_of [$block findInst $cell_name]] $master]
+            }
+        }
+        if {[llength $added] == 0} break
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_branches change [branch_means] start_time $start {
+            if {[lindex $entry 4] > 0} {
+                lset options $index end+1 [list $master [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+        foreach cell $added {
+            remove_delay $cell
+        }
+    }
+    set own_sizes [lmap entry $trim_branches {string range [[[$block findInst [lindex $entry 0]] getMaster] getName] 17 end}]
+    set size_changes [lmap entry $trim_branches {list}]
+    foreach step {0 1 2 3} {
+        set tried {}
+        foreach entry $trim_branches {
+            set size [lindex $entry 2 $step]
+            if {$size eq ""} continue
+            [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            lappend tried [lindex $entry 0]
+        }
+        if {[llength $tried] == 0} break
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_branches change [branch_means] start_time $start {
+            set size [lindex $entry 2 $step]
+            if {$size ne ""} {
+                lset size_changes $index end+1 [list $size [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+    }
+    set index 0
+    foreach entry $trim_branches own $own_sizes {
+        set own_change [lindex [lsearch -inline -index 0 [lindex $size_changes $index] $own] 1]
+        lset size_changes $index [lmap pair [lindex $size_changes $index] {list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]}]
+        [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$own]
+        incr index
+    }
+    set added_cells {}
+    foreach entry $trim_branches branch_options $options sizes $size_changes own $own_sizes {
+        lassign $entry cell_name base size_list pins need
+        set best [list none $own [expr {abs($need)}]]
+        foreach option $branch_options {
+            foreach size $sizes {
+                set error [expr {abs($need - [lindex $option 1] - [lindex $size 1])}]
+                if {$error < [lindex $best 2] - 0.005} {
+                    set best [list [lindex $option 0] [lindex $size 0] $error]
+                }
+            }
+        }
+        lassign $best change size
+        set inst [$block findInst $cell_name]
+        if {$change eq "drop"} {
+            remove_delay [branch_ahead $inst $base]
+        } elseif {$change ne "none"} {
+            lappend added_cells [[insert_delay ${base}_trim_delay [input_of $inst] $change] getName]
+        }
+        $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        $inst setPlacementStatus PLACED
+        lappend choices_of_branches [list $change $size]
+    }
+    estimate_parasitics -placement
+    foreach entry $trim_branches choice $choices_of_branches change [branch_means] start_time $start {
+        lassign $entry cell_name base sizes pins need
+        lassign $choice cell size
+        set action [expr {$cell eq "none" ? "delay cells kept" : ($cell eq "drop" ? "one delay cell dropped" : "$cell added")}]
+        puts $trim_report [format "  %-32s %4d flops, %+.3f ns needed, %+.3f ns added, %s, size %s" $cell_name \
+            [llength $pins] $need [expr {$change - $start_time}] $action $size]
+    }
+    foreach name [concat $held $added_cells] {
+        if {[$block findInst $name] ne "NULL"} {
+            set_dont_touch [get_cells $name]
+        }
+    }
+}
+foreach name $held_nets {
+    if {[$block findNet $name] ne "NULL"} {
+        [$block findNet $name] setDoNotTouch 1
+    }
+}
+flush $trim_report
+lassign [free_figures] flop_mean earliest latest
+
+# late leaves first, latest first, since they set the skew
+set leaf_limit 0.10
+set late_leaves {}
+set leaf_of [dict create]
+dict for {net_name pins} [by_net $free_pins] {
+    set offset [expr {[expected_mean $pins] - $flop_mean}]
+    if {$offset > $leaf_limit} {
+        lappend late_leaves [list $net_name $offset $pins]
+    }
+}
+set trim_index 0
+set entries {}
+foreach entry [lsort -real -decreasing -index 1 $late_leaves] {
+    lassign $entry net_name offset pins
+    lappend entries [list clock_trim_[incr trim_index] $pins]
+    dict set leaf_of clock_trim_$trim_index [[driver_of [$block findNet $net_name]] getInst]
+}
+lassign [hang_groups $entries $flop_mean] hung restored
+puts $trim_report [format "\nleaves later than the mean by over %.2f ns, hung anew (%d left on their nets for slew)" $leaf_limit $restored]
+foreach entry $entries {
+    lassign $entry name pins
+    lassign [dict get $hung $name] offset now kept
+    set leaf [dict get $leaf_of $name]
+    puts $trim_report [format "  %-32s %3d flops at %+.3f ns, now %+.3f ns%s" [$leaf getName] [llength $pins] $offset \
+        $now [expr {$kept ? "" : ", left on it"}]]
+    set leaf_net [[output_of $leaf] getNet]
+    if {[llength [loads_of $leaf_net]] == 0} {
+        odb::dbInst_destroy $leaf
+        odb::dbNet_destroy $leaf_net
+    }
+}
+flush $trim_report
+
+# shadow registers by net, against the mean that the leaves leave
+set group_limit 0.06
+for {set pass 1} {$pass <= 3} {incr pass} {
+    lassign [free_figures] flop_mean earliest latest
+    puts $trim_report [format "\nshadow registers more than %.2f ns from the flops' mean of %.3f ns, hung anew" $group_limit $flop_mean]
+    set entries {}
+    set shadow_nets [dict create]
+    dict for {net_name pins} [by_net $shadow_pins] {
+        set offsets [lmap pin $pins {expr {abs([expected $pin] - $flop_mean)}}]
+        if {[tcl::mathfunc::max {*}$offsets] <= $group_limit} continue
+        lappend entries [list clock_trim_[incr trim_index] $pins]
+        dict set shadow_nets clock_trim_$trim_index $net_name
+    }
+    lassign [hang_groups $entries $flop_mean] hung restored
+    foreach entry $entries {
+        lassign $entry name pins
+        lassign [dict get $hung $name] offset now kept
+        puts $trim_report [format "  %-32s %3d sinks at %+.3f ns, now %+.3f ns%s" [dict get $shadow_nets $name] \
+            [llength $pins] $offset $now [expr {$kept ? "" : ", left on it"}]]
+    }
+    flush $trim_report
+}
+
+# each macro pin's buffer, and each buffer of the skew schedule: a late pin or group may lose the delay cell next to
+# its buffer, an early one may gain one, and the buffer takes the size that, with that change, comes nearest; each
+# change is tried on every buffer at once, since they hang on different branches. A shadow group that the schedule
+# made later with delay cells and routing made late again finds no earlier net to hang on
+set pin_limit 0.06
+proc pin_times {} {
+    lmap entry $::trim_pins {mean_arrival [lindex $entry 1]}
+}
+
+proc ahead_of {buffer_name base} {
+    set driver [driver_of [[[$::block findInst $buffer_name] findITerm A] getNet]]
+    if {$driver ne "" && [string match ${base}_*delay_* [[$driver getInst] getName]]} {
+        return [$driver getInst]
+    }
+    return ""
+}
+
+for {set pass 1} {$pass <= 2} {incr pass} {
+    lassign [free_figures] flop_mean earliest latest
+    puts $trim_report [format "\nmacro clock pins and schedule buffers more than %.2f ns from the flops' mean of %.3f ns" $pin_limit $flop_mean]
+    set trim_pins {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
+            set driver [[driver_of [$iterm getNet]] getInst]
+            if {![regexp {^(clock_pin_.*_clk[01]|skew_[0-9]+)} [$driver getName] base]} continue
+            set need [expr {$flop_mean - [expected [pin_of $iterm]]}]
+            if {abs($need) > $pin_limit} {
+                lappend trim_pins [list [$driver getName] [list $iterm] $need $base]
+            }
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {![regexp {^skew_[0-9]+$} [$inst getName]]} continue
+        set loads [loads_of [[output_of $inst] getNet]]
+        set pins [lmap iterm $loads {pin_of $iterm}]
+        if {[llength $pins] == 0 || [lsearch -exact $shadow_pins [lindex $pins 0]] < 0} continue
+        set need [expr {$flop_mean - [expected_mean $pins]}]
+        if {abs($need) > $pin_limit} {
+            lappend trim_pins [list [$inst getName] $loads $need [$inst getName]]
+        }
+    }
+    if {[llength $trim_pins] == 0} break
+    set chain_cells {}
+    foreach inst [$block getInsts] {
+        foreach entry $trim_pins {
+            if {[string match [lindex $entry 3]* [$inst getName]] && [$inst getName] ni $chain_cells} {
+                lappend chain_cells [$inst getName]
+                unset_dont_touch [get_cells [$inst getName]]
+            }
+        }
+    }
+
+    set start [pin_times]
+    set options [lmap entry $trim_pins {list [list none 0.0]}]
+
+    # drop the delay cell next to a late pin's buffer
+    set dropped {}
+    foreach entry $trim_pins {
+        lassign $entry buffer_name iterm need base
+        set cell [ahead_of $buffer_name $base]
+        if {$need < 0 && $cell eq "" && $buffer_name ne $base} {
+            set cell [$block findInst $buffer_name]
+        }
+        if {$need < 0 && $cell ne ""} {
+            lappend dropped $buffer_name [$cell getName] [string range [[$cell getMaster] getName] 17 end]
+            remove_delay $cell
+        }
+    }
+    if {[llength $dropped] > 0} {
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_pins change [pin_times] start_time $start {
+            if {[lsearch -exact $dropped [lindex $entry 0]] >= 0} {
+                lset options $index end+1 [list drop [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+        foreach {buffer_name cell_name master} $dropped {
+            if {$buffer_name eq $cell_name} {
+                insert_delay $cell_name [driver_of [[lindex $trim_pins [lsearch -index 0 $trim_pins $buffer_name] 1 0] getNet]] $master
+            } else {
+                insert_delay $cell_name [[$block findInst $buffer_name] findITerm A] $master
+            }
+        }
+    }
+
+    # a smaller delay cell next to a late pin's buffer, for a need below what dropping it gives
+    foreach master {clkdlybuf4s25_2 clkbuf_2} {
+        set swapped {}
+        foreach entry $trim_pins {
+            lassign $entry buffer_name iterms need base
+            set cell [ahead_of $buffer_name $base]
+            if {$need < 0 && $cell ne "" && [$cell getMaster] ne [[ord::get_db] findMaster sky130_fd_sc_hd__$master]} {
+                lappend swapped [$cell getName] [$cell getMaster]
+                $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+            }
+        }
+        if {[llength $swapped] == 0} continue
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_pins change [pin_times] start_time $start {
+            set cell [ahead_of [lindex $entry 0] [lindex $entry 3]]
+            if {$cell ne "" && [dict exists $swapped [$cell getName]]} {
+                lset options $index end+1 [list swap_$master [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+        foreach {cell_name master_handle} $swapped {
+            [$block findInst $cell_name] swapMaster $master_handle
+        }
+    }
+
+    # one more delay cell ahead of an early pin's buffer
+    foreach master {clkbuf_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
+        set added {}
+        foreach entry $trim_pins {
+            lassign $entry buffer_name iterm need
+            if {$need > 0} {
+                lappend added [insert_delay ${buffer_name}_trim_delay_$pass [[$block findInst $buffer_name] findITerm A] $master]
+            }
+        }
+        if {[llength $added] == 0} break
+        estimate_parasitics -placement
+        set index 0
+        foreach entry $trim_pins change [pin_times] start_time $start {
+            if {[lindex $entry 2] > 0} {
+                lset options $index end+1 [list $master [expr {$change - $start_time}]]
+            }
+            incr index
+        }
+        foreach cell $added {
+            remove_delay $cell
+        }
+    }
+
+    # sizes of the buffer, each against its own
+    set own_sizes [lmap entry $trim_pins {string range [[[$block findInst [lindex $entry 0]] getMaster] getName] 17 end}]
+    set size_changes [lmap entry $trim_pins {list}]
+    foreach size {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+        foreach entry $trim_pins {
+            [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        }
+        estimate_parasitics -placement
+        set index 0
+        foreach change [pin_times] start_time $start {
+            lset size_changes $index end+1 [list $size [expr {$change - $start_time}]]
+            incr index
+        }
+    }
+    set index 0
+    foreach entry $trim_pins own $own_sizes {
+        set own_change [lindex [lsearch -inline -index 0 [lindex $size_changes $index] $own] 1]
+        lset size_changes $index [lmap pair [lindex $size_changes $index] {list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]}]
+        [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$own]
+        incr index
+    }
+
+    # each pin takes the pair of chain change and size that comes nearest its need, taken as the sum of the two
+    set choices {}
+    foreach entry $trim_pins pin_options $options sizes $size_changes own $own_sizes {
+        set need [lindex $entry 2]
+        set best [list none $own [expr {abs($need)}]]
+        set behind [expr {[lindex $entry 0] ne [lindex $entry 3] && [ahead_of [lindex $entry 0] [lindex $entry 3]] eq ""}]
+        foreach option $pin_options {
+            foreach size $sizes {
+                if {$behind && [lindex $option 0] eq "drop" && [lindex $size 0] ne $own} continue
+                set error [expr {abs($need - [lindex $option 1] - [lindex $size 1])}]
+                if {$error < [lindex $best 2] - 0.005} {
+                    set best [list [lindex $option 0] [lindex $size 0] $error]
+                }
+            }
+        }
+        lappend choices $best
+    }
+    set trim_cells {}
+    foreach entry $trim_pins choice $choices {
+        lassign $entry buffer_name iterm need base
+        lassign $choice change size
+        set buffer [$block findInst $buffer_name]
+        if {$change eq "drop" && [ahead_of $buffer_name $base] eq ""} {
+            remove_delay $buffer
+            continue
+        } elseif {$change eq "drop"} {
+            remove_delay [ahead_of $buffer_name $base]
+        } elseif {[string match swap_* $change]} {
+            set cell [ahead_of $buffer_name $base]
+            $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[string range $change 5 end]]
+            $cell setPlacementStatus PLACED
+        } elseif {$change ne "none"} {
+            lappend trim_cells [[insert_delay ${buffer_name}_trim_delay_$pass [$buffer findITerm A] $change] getName]
+        }
+        $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+        $buffer setPlacementStatus PLACED
+    }
+    estimate_parasitics -placement
+    foreach entry $trim_pins choice $choices change [pin_times] start_time $start {
+        lassign $entry buffer_name iterm need
+        set cell [lindex $choice 0]
+        set action [expr {$cell eq "none" ? "delay cells kept" : ($cell eq "drop" ? "one delay cell dropped" : "$cell added")}]
+        if {[string match swap_* $cell]} {
+            set action "delay cell next to it now [string range $cell 5 end]"
+        }
+        puts $trim_report [format "  %-64s %+.3f ns needed, %+.3f ns added, %s, size %s" $buffer_name $need \
+            [expr {$change - $start_time}] $action [lindex $choice 1]]
+    }
+    foreach name [concat $chain_cells $trim_cells] {
+        if {[$block findInst $name] ne "NULL"} {
+            set_dont_touch [get_cells $name]
+        }
+    }
+    flush $trim_report
+}
+
+# expected figures of the check once routed again
+lassign [free_figures] flop_mean earliest latest
+puts $trim_report [format "\nexpected after the trim: flops' mean %.3f ns, %+.3f to %+.3f ns, skew %.3f ns" $flop_mean \
+    [expr {$earliest - $flop_mean}] [expr {$latest - $flop_mean}] [expr {$latest - $earliest}]]
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk0 clk1}} {
+            lappend macro_pins [pin_of $iterm]
+        }
+    }
+}
+foreach pattern $scheduled_patterns {
+    set offsets {}
+    foreach pin [concat $shadow_pins $macro_pins] {
+        if {[string match $pattern [get_full_name [$pin instance]]]} {
+            lappend offsets [expr {[expected $pin] - $flop_mean}]
+        }
+    }
+    if {[llength $offsets] == 0} {
+        puts $trim_report "  $pattern: no sinks"
+        continue
+    }
+    puts $trim_report [format "  %-36s %+.3f to %+.3f ns over %d sinks" $pattern [tcl::mathfunc::min {*}$offsets] \
+        [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
+}
+
+set rewired 0
+dict for {net_name ids} $clock_net_pins {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]] eq $ids} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rewired
+}
+puts $trim_report "clock nets whose pins changed, routed again: $rewired"
+close $trim_report
+
+# routed parasitics again for the repairs; the new nets have none until the round extracts
+if {$signoff_parasitics ne "" && [file exists $signoff_parasitics/ss_100C_1v60.spef]} {
+    read_corner_parasitics $signoff_parasitics/ss_100C_1v60.spef $signoff_parasitics/ff_n40C_1v95.spef
+} else {
+    read_corner_parasitics $results/${eco_to}_before_slow.spef $results/${eco_to}_before_fast.spef
+}
