@@ -29,7 +29,8 @@ Records
 - ``release_1_0.rst``: the release run and the clean build of release 1.0.
 - ``first_pass_bhs4.rst``: the four-lane derivative's first full pass and sign-off run, which fixed its outline.
 - ``clock_trunk_bhs4.rst``: the derivative's clk_core trunk, its budget stage by stage, three placements,
-  the first route, and the branches balanced against each other on global routes.
+  the first route, the branches balanced against each other on global routes, and the routed trim of the first
+  ECO round.
 - ``reset_trees_bhs4.rst``: the derivative's resets on planned buffer trees, with recovery and removal slack
   against the repair-built chains.
 - ``derivative_signoff.rst``: the derivative's whole sign-off run, recorded in ``signoff.csv``, the runs that

@@ -413,3 +413,106 @@ pins. The leaves of the derivative therefore meet the targets on placement A, wh
 margin on a new placement: the moved buffers are fed anew on placed wires only, and the groups still move by up
 to 0.08 ns from placed to routed wires. A second round of the schedule on the routed layout, as an ECO, was not
 tried.
+
+Routed trim in the first ECO round
+----------------------------------
+
+The clock step chooses every buffer, delay cell and hung group on placed wires or global routes, and routing then
+moves each branch, leaf and macro pin by its own amount. On placement B the first ECO round's own extraction put
+the flops below quadrant tap 2 about 0.26 ns after the mean of the flops without an offset, and the flops of lanes
+1 and 3 0.13 to 0.17 ns before it (``reports/7_1_eco_clock_trim.txt``)::
+
+    routed flops' mean 3.411 ns over 9616 flops without an offset, -0.259 to +0.348 ns, skew 0.607 ns
+      g_lane\[1\].u_clock_gate.u_gate  1266 flops, +0.168 ns needed, +0.148 ns added, delay cells kept, size sdlclkp_2
+      g_lane\[3\].u_clock_gate.u_gate  1266 flops, +0.126 ns needed, +0.146 ns added, delay cells kept, size sdlclkp_2
+      clock_tap_2                      1199 flops, -0.260 ns needed, -0.251 ns added, delay cells kept, size clkinv_16
+      clock_tap_3                      1108 flops, -0.098 ns needed, -0.104 ns added, one delay cell dropped, size clkinv_8
+
+The first ECO round (``7_1_eco``) now balances the tree once more ahead of its repair, in
+``flow/muscatine_bhs4/clock_trim.tcl``. ``flow/lib/eco.tcl`` sources it only where a level names it and only in the
+round from ``6_final``, so the released level's rounds are unchanged. The step takes each sink's arrival at ss
+from the routed parasitics that the round has loaded, against the mean that the clock targets check uses, and
+chooses each change by what it moves the sinks on placed wires. It works in four steps:
+
+* each lane gate and quadrant tap more than 0.06 ns from the mean loses or gains one delay cell ahead of it and
+  takes the size of its own cell that comes nearest;
+* leaves more than 0.10 ns late are hung anew on a clkbuf_16 of their own;
+* shadow-register groups more than 0.06 ns from the mean are hung anew, in three passes;
+* macro clock pins and the skew schedule's buffers more than 0.06 ns off lose, shrink or gain a delay cell ahead of
+  their buffer and take the size that comes nearest, in two passes.
+
+The round then reads its routed parasitics again for the repairs, and the clock nets whose pins changed lose their
+wires and are routed with the round's other changes. The delay cell, resize and hung buffer procs of the clock step
+moved to ``flow/muscatine_bhs4/clock_edits.tcl`` to be shared. The clock step rebuilt with them from placement A's
+``3_place.odb`` gave a ``4_cts.def`` identical to the main line's (MD5 8509ce08).
+
+Six findings shaped the step:
+
+* The library's ``hang_sinks`` times the design after every move, which took 2.8 s a move with the round's four
+  scenes, so 114 late leaves on A would have taken over half an hour. The step hangs every group of a pass at
+  once and feeds them anew a round at a time.
+* ``hang_sinks`` takes a group's error off its guess of the buffer's own delay, so a group that came late is sent
+  to a later net. The step adds the error instead. The clock step keeps the library proc as it is, since both
+  levels' clock steps use it.
+* The round times shift mode too, and ``arrival_max_rise`` read the clk_scan edge, which reaches every clk_core
+  sink 1.037 ns after clk_core's (within 0.1 ps). The step reads the functional slow scene.
+* In the first versions hung buffers moved to their flops' centre came 0.2 to 0.5 ns late from the long wire ahead
+  of them, buffers fed from a delay cell's or a macro pin buffer's net came up to 1.2 ns late, and on B the late
+  leaves around the banks all went to one branch, which made the bank macro pins behind it 0.5 ns late. Only the
+  tree's clkbuf_16 and clkinv_16 nets outside the trunk now feed a hung buffer, no net feeds more than three, a
+  buffer whose flops would see more than 0.19 ns of slew moves only halfway, and a group goes back to its leaf where
+  the edge stays slow or the others' moves left it worse off.
+* Hanging leaves anew cannot mend a late branch, since the nearest nets are the branch's own. On B only a few of the
+  quadrant tap's late leaves moved, and the tap's own step brought them back.
+* A first full version left the ECO round's own variable of the cells as they stood overwritten, so every cell
+  counted as moved and the round rerouted 76,635 nets. Its figures are not kept.
+
+The clock targets check on each final DEF after ``make LEVEL=muscatine_bhs4 eco``, before (A from the main line's
+build of 83ffe2b, B from the same flow in a scratch build) and after the change:
+
+==============================================  ==============  ==============  ==============  ==============
+Figure (final, ss, routed parasitics)           A before        B before        A after         B after
+==============================================  ==============  ==============  ==============  ==============
+latest clk_core sink (limit 4.0, aim 3.8)       3.630 ns        3.760 ns        3.620 ns        3.660 ns
+mean of the flops without an offset             3.361 ns        3.411 ns        3.390 ns        3.431 ns
+skew among them (limit 0.6)                     0.520 ns        0.610 ns, FAIL  0.500 ns        0.480 ns
+bank macros against the mean (limit 0.150)      0.099 ns        0.189 ns, FAIL  0.030 ns        0.071 ns
+shadow registers against the mean               0.119 ns        0.179 ns, FAIL  0.100 ns        0.149 ns
+lane-buffer macros against the mean             0.121 ns        0.091 ns        0.080 ns        0.111 ns
+hold buffers, share of standard-cell area       1.40%           1.55%           1.52%           1.79%
+==============================================  ==============  ==============  ==============  ==============
+
+Worst slack in ns from the flow's own extraction after the last round (``reports/7_eco_corners.txt``):
+
+=====================  ==============  ==============  ==============  ==============
+Scene and check        A before        B before        A after         B after
+=====================  ==============  ==============  ==============  ==============
+slow setup, final      1.153           0.574           1.000           0.602
+slow hold, final       0.558           0.430           0.558           0.429
+fast hold, final       0.148           0.146           0.120           0.106
+shift_fast hold, final 0.148           0.146           0.120           0.106
+=====================  ==============  ==============  ==============  ==============
+
+Both placements now pass the clock targets check, with 0 routing violations in every round, 0 antenna pins after
+the last round and positive slack in every scene. On A every group lies within the 0.10 ns aim (the shadow
+registers exactly at it). On B the skew falls from 0.61 to 0.48 ns and the bank macros come within 0.071 ns, but
+the shadow registers stay at 0.149 ns, 1 ps inside the 150 ps limit, and the lane-buffer macros at 0.111 ns, so B
+misses the aim on both. The shadow registers that miss hang on two buffers that the skew schedule added on placed
+wires to make them later, and routing made them 0.15 ns late::
+
+      skew_7                                                           -0.147 ns needed, +0.000 ns added, delay cells kept, size clkbuf_16
+      skew_12                                                          -0.149 ns needed, +0.000 ns added, delay cells kept, size clkbuf_16
+
+Neither has a delay cell ahead to drop or a larger size, and hanging their registers anew found no earlier net.
+Of the late leaves 41 of 114 on A and 28 of 79 on B were hung anew, 33 on each went back to their leaf for slew,
+and the rest found no earlier net. The hold buffers rose to 1.52% and 1.79%, and the slow setup slack of A fell
+by 0.15 ns, since the trim moves launch and capture clocks alike.
+
+Not run
+^^^^^^^
+
+Sign-off was not run on either layout, so the clock slew of the hung buffers at the typical corner is checked only
+by the step's own limit of 0.19 ns at ss on placed wires. ``make checks``, the pictures and the skew schedule table
+were not rebuilt. The released level was rebuilt once from synthesis in the same clone with the hook in place, and
+its final DEF is unchanged (MD5 b574d110). A step that undoes a schedule buffer, or gives a late group a smaller
+buffer, was not tried.

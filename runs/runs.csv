@@ -23,3 +23,5 @@ derivative,5747e7f,4,sign-off,54182,13560,814610,2873.6 x 1917.6,50.3,1.047,0.00
 released_rebuild,5747e7f,3,GDS (final DEF identical to release 1.0),,11620,,2718.6 x 1719.0,,,,,,,derivative_signoff.rst
 clock_leaves_bhs4,27df734,4,ECO,,,813583,2873.6 x 1917.6,50.3,1.051 (flow),0.00,0.145 (flow),0,0 router markers,clock_trunk_bhs4.rst
 clock_leaves_bhs4_b,27df734 (density 0.33),4,ECO,,,814604,2873.6 x 1917.6,50.3,0.962 (flow),0.00,0.149 (flow),0,0 router markers,clock_trunk_bhs4.rst
+clock_trim_bhs4,d4bf016,4,ECO,,,816654,2873.6 x 1917.6,50.4,1.000 (flow),0.00,0.120 (flow),0,0 router markers,clock_trunk_bhs4.rst
+clock_trim_bhs4_b,d4bf016 (density 0.33),4,ECO,,,819082,2873.6 x 1917.6,50.4,0.602 (flow),0.00,0.106 (flow),0,0 router markers,clock_trunk_bhs4.rst

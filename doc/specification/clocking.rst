@@ -129,6 +129,19 @@ derivative"), and the aim is 3.8 ns at the latest sink. On three placements of t
 reached its taps and gates at 1.81 to 2.08 ns and the latest sink moved by 0.17 ns, where the released block's
 builder moved it by up to 1.1 ns.
 
+Routing moves each branch, leaf and macro pin by its own amount, so the first ECO round (``7_1_eco``) balances
+the tree once more on the routed layout, ahead of its timing and hold repair. It takes every clk_core sink's
+arrival at ss from the round's own extraction and measures it against the mean of the flops without an offset,
+as the clock targets check does. A lane gate or quadrant tap whose flops lie more than 0.06 ns from that mean
+loses or gains one delay cell ahead of it and takes the size of its own cell that comes nearest. Leaves more than
+0.10 ns late and shadow-register groups more than 0.06 ns from the mean are hung anew on a clkbuf_16 of their
+own, and a macro clock pin more than 0.06 ns off loses or gains one delay cell ahead of its buffer and takes the
+size that comes nearest. Each change is chosen by what it moves the sinks on placed wires, added to the routed
+arrival. A hung buffer whose flops would see more than 0.19 ns of slew at ss moves halfway towards them, and its
+flops go back to their own leaf where the edge stays slow. The round then reads its routed parasitics again and
+routes the changed clock nets with the rest of its changes. The later rounds leave the clock tree as it is, and
+the released block's rounds have no such step.
+
 Modes
 -----
 
