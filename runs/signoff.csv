@@ -18,16 +18,16 @@ muscatine_bhs,wire_length_um,3.71002e+06
 muscatine_bhs4,bench_block_cycles,66
 muscatine_bhs4,bench_cycles,17306
 muscatine_bhs4,bench_throughput_msps,323
-muscatine_bhs4,cell_area_um2,816439
+muscatine_bhs4,cell_area_um2,817525
 muscatine_bhs4,core_area_um2,5.51045e+06
 muscatine_bhs4,die_area_um2,5.61224e+06
 muscatine_bhs4,excepted_endpoints,1096
 muscatine_bhs4,exceptions,16
-muscatine_bhs4,hold_slack_ns,0.142342
+muscatine_bhs4,hold_slack_ns,0.115562
 muscatine_bhs4,max_delays_ns,12
 muscatine_bhs4,period_ns,12
-muscatine_bhs4,power_mw,167.811
-muscatine_bhs4,setup_slack_ns,1.35926
+muscatine_bhs4,power_mw,168.635
+muscatine_bhs4,setup_slack_ns,1.2551
 muscatine_bhs4,synth_cells,54228
 muscatine_bhs4,timed_endpoints,58907
-muscatine_bhs4,wire_length_um,4.39911e+06
+muscatine_bhs4,wire_length_um,4.41427e+06
