@@ -278,7 +278,9 @@ The derivative is the same block at four lanes, with eight SRAM macros and 323 M
 cell name ``muscatine_bhs4`` and are read back under it, while its routed database keeps the RTL top's name. Its
 ports, modes, clocks, port budgets and reset rules are those above. Where it differs, the figures below come from
 its whole sign-off run ``release11_record`` (layout of commit 83ffe2b, release 1.1) and from ``make
-LEVEL=muscatine_bhs4 handoff`` on the same layout.
+LEVEL=muscatine_bhs4 handoff`` on the same layout. The layout that the head of the repository builds adds a routed trim of the clock tree
+and is not released. Its views read back with clk_core at 3.390 ns (3.120 to 3.621 ns) at ss, 1.886 ns at tt and
+1.280 ns at ff, worst setup slack +1.255 ns at ss and hold slack +0.116 ns at ff (run ``trim_record``).
 
 .. list-table::
    :header-rows: 1

@@ -511,8 +511,24 @@ by 0.15 ns, since the trim moves launch and capture clocks alike.
 Not run
 ^^^^^^^
 
-Sign-off was not run on either layout, so the clock slew of the hung buffers at the typical corner is checked only
-by the step's own limit of 0.19 ns at ss on placed wires. ``make checks``, the pictures and the skew schedule table
-were not rebuilt. The released level was rebuilt once from synthesis in the same clone with the hook in place, and
-its final DEF is unchanged (MD5 b574d110). A step that undoes a schedule buffer, or gives a late group a smaller
-buffer, was not tried.
+Sign-off was not run on placement B, so the clock slew of its hung buffers at the typical corner is checked only
+by the step's own limit of 0.19 ns at ss on placed wires. The released level was rebuilt from synthesis with the
+hook in place, and its final DEF is unchanged (MD5 b574d1108e4e29d15295891c9dc64abe). A step that undoes a schedule
+buffer, or gives a late group a smaller buffer, was not tried.
+
+Sign-off of placement A
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Placement A was rebuilt from the clock step with the merged flow, and its final DEF came out identical to the one
+above (MD5 890a9948976715a0816b110ea41d7680). ``signoff run --record`` on it (run ``trim_record``) passed every
+check in 36 minutes on four threads and wrote the derivative's rows of ``signoff.csv``::
+
+    slew/func/tt_025C_1v80   145.03 ps (at most 150), u_arbiter.queue_rate[1][10]$_DFFE_PP_/CLK; 0 of 13560 pins over
+    mutants all              100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+    SIGNOFF PASS muscatine_bhs4: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Against release 1.1 the worst setup slack at ss fell from +1.359 to +1.255 ns, the hold slack at ff from +0.142 to
++0.116 ns, and the worst clock pin slew at tt rose from 121 to 145 ps. Power rose from 167.8 to 168.6 mW and the
+IR drop from 0.241% to 0.247%. ``make checks``, ``check-floorplan`` and ``skew-schedule`` passed on the same
+layout, with each bad input failing, and the pictures and the skew schedule table were regenerated from it. The
+hand-off views were built and read back, but a release run and a clean ``make signoff`` were not run.

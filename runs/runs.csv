@@ -31,3 +31,4 @@ release11,4d87b71 (layout of 83ffe2b),4,sign-off --release,54182,13560,816439,28
 release11_clean,4d87b71 (clean clone),4,make signoff,54182,13560,816439,2873.6 x 1917.6,50.4,1.359,0.00,0.142,0,0,release_1_1.rst
 clock_trim_bhs4,d4bf016,4,ECO,,,816654,2873.6 x 1917.6,50.4,1.000 (flow),0.00,0.120 (flow),0,0 router markers,clock_trunk_bhs4.rst
 clock_trim_bhs4_b,d4bf016 (density 0.33),4,ECO,,,819082,2873.6 x 1917.6,50.4,0.602 (flow),0.00,0.106 (flow),0,0 router markers,clock_trunk_bhs4.rst
+trim_record,3e5caee (layout of d4bf016),4,sign-off,54182,13560,817525,2873.6 x 1917.6,50.4,1.255,0.00,0.116,0,0,clock_trunk_bhs4.rst

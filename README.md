@@ -119,20 +119,44 @@ Figures that rest on the SRAMs are estimates, as for release 1.0.
 **Signed off.** Run `release11_record` gave `SIGNOFF PASS muscatine_bhs4: 29 passed`, and `signoff run --release`
 on the same layout gave `SIGNOFF PASS muscatine_bhs4: 30 passed`. `make signoff` on a clean clone of 4d87b71
 rebuilt byte-identical final DEFs of both levels, gave the same verdicts, and the own checks passed with each bad
-input failing (`runs/release_1_1.rst`). `signoff/pending` holds one row under the project's own key
+input failing (`runs/release_1_1.rst`). Its `signoff/pending` held one row under the project's own key
 `clock_targets`, the clock groups' margin below, which no sign-off check judges.
 
-Open points:
+Open points of release 1.1:
 
 - The clock groups keep less margin than aimed: the shadow registers lie 119 ps and the lane-buffer macros 121 ps
   from the flops' mean, against an aim of 100 ps under the 150 ps limit. A second placement (global density
   0.33) with the same flow missed the skew limit (0.610 ns) and put the bank macros 189 ps and the shadow
-  registers 179 ps off (`runs/clock_trunk_bhs4.rst`). This stands in `signoff/pending` under the clock targets
-  check. Any new placement of the derivative must pass `make LEVEL=muscatine_bhs4 checks` again.
+  registers 179 ps off (`runs/clock_trunk_bhs4.rst`). Any new placement of the derivative must pass `make
+  LEVEL=muscatine_bhs4 checks` again.
 - The mutants of the lane clock gates (26 and 91 of run `derivative`) are caught by a second bench that binds
   checks into the gate cells (`[[extra_bench]]`), since the design's own bench may not reach inside the design.
   The release bars count the own bench alone (`doc/verification.rst`).
 - Four antenna rounds are needed; the last ones put buffers halfway along a port buffer's input wire.
+
+### Since release 1.1
+
+The derivative's first ECO round now balances the clk_core tree once more on the routed layout (the clocking
+chapter of the specification, `runs/clock_trunk_bhs4.rst`). The layout that the head of the repository builds
+therefore differs from release 1.1, and it is signed off but not released. The whole sign-off run `trim_record`
+of that layout gave `SIGNOFF PASS muscatine_bhs4: 29 passed` and wrote the derivative's rows of `runs/signoff.csv`,
+so a sign-off run of the head compares with it. The released level's final DEF built at the head keeps release
+1.0's MD5. A clean `make signoff` and a release run of the head have not been run. Release 1.1 is rebuilt from
+commit 4d87b71.
+
+| Target | Limit | Release 1.1 | Head, placement A | Head, placement B (density 0.33) | Run |
+|---|---|---|---|---|---|
+| Latest clk_core sink | <= 4.0 ns (3.8 ns aimed) | 3.630 ns | 3.620 ns | 3.660 ns | clock-targets |
+| Skew among flops without an offset | <= 0.6 ns | 0.520 ns | 0.500 ns | 0.480 ns | clock-targets |
+| Bank / shadow / lane-buffer groups off the mean | <= 150 ps (100 ps aimed) | 99 / 119 / 121 ps | 30 / 100 / 80 ps | 71 / 149 / 111 ps | clock-targets |
+| Hold buffers | < 8% | 1.40% | 1.52% | 1.79% | clock-targets |
+| Clock slew at tt | <= 150 ps | 121 ps | 145 ps | not run | release11, trim_record |
+| Setup at ss / hold at ff | >= 0 | +1.359 / +0.142 ns | +1.255 / +0.116 ns | +0.602 / +0.106 ns (flow) | release11, trim_record |
+| Power, workload run at tt | reported | 167.8 mW | 168.6 mW | not run | release11, trim_record |
+
+Placement A now keeps every group within the 100 ps aim, and placement B passes every limit but keeps its shadow
+registers 149 ps and lane-buffer macros 111 ps off. That miss stands in `signoff/pending` under the clock targets
+check. The routed trim also took 24 ps of the typical-corner clock slew margin and 26 ps of fast hold slack.
 
 ## Releases
 
