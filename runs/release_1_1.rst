@@ -3,7 +3,8 @@ Release 1.1
 
 Release 1.1 is the four-lane derivative ``muscatine_bhs4`` at commit 4d87b71. Its layout is the one built from
 commit 83ffe2b (placement A, global density 0.35), and the commits up to 4d87b71 add only that layout's records,
-pictures and skew schedule table; later commits change documents only. Run ``release11_record`` judged the layout
+pictures and skew schedule table. The routed clock trim that came after the release changes the derivative's
+layout, so the head of the repository no longer rebuilds this one (``clock_trunk_bhs4.rst``). Run ``release11_record`` judged the layout
 and wrote ``signoff.csv``, run ``release11`` judged it with the release bars, and ``make signoff`` rebuilt both
 levels from a clean clone of 4d87b71. The three-lane level stays release 1.0, unchanged.
 
