@@ -531,4 +531,7 @@ Against release 1.1 the worst setup slack at ss fell from +1.359 to +1.255 ns, t
 +0.116 ns, and the worst clock pin slew at tt rose from 121 to 145 ps. Power rose from 167.8 to 168.6 mW and the
 IR drop from 0.241% to 0.247%. ``make checks``, ``check-floorplan`` and ``skew-schedule`` passed on the same
 layout, with each bad input failing, and the pictures and the skew schedule table were regenerated from it. The
-hand-off views were built and read back, but a release run and a clean ``make signoff`` were not run.
+hand-off views were built and read back. ``make signoff`` on a clean clone of 3729a72 gave the same final DEFs of
+both levels and SIGNOFF PASS at both (30 passed each). Its own checks of the derivative passed as far as the
+lane checks, and the run was stopped before the floorplan check and the skew schedule table. No release run was
+made.

@@ -141,8 +141,11 @@ chapter of the specification, `runs/clock_trunk_bhs4.rst`). The layout that the 
 therefore differs from release 1.1, and it is signed off but not released. The whole sign-off run `trim_record`
 of that layout gave `SIGNOFF PASS muscatine_bhs4: 29 passed` and wrote the derivative's rows of `runs/signoff.csv`,
 so a sign-off run of the head compares with it. The released level's final DEF built at the head keeps release
-1.0's MD5. A clean `make signoff` and a release run of the head have not been run. Release 1.1 is rebuilt from
-commit 4d87b71.
+1.0's MD5. `make signoff` on a clean clone of commit 3729a72 rebuilt both final DEFs byte-identical to the judged
+ones (derivative MD5 890a9948976715a0816b110ea41d7680) and gave SIGNOFF PASS at both levels (30 passed each).
+Its own checks of the derivative passed up to the lane checks, and the run was stopped there, ahead of the
+floorplan check and the skew schedule table, so those two ran only in the working build. No release run of the
+head has been made. Release 1.1 is rebuilt from commit 4d87b71.
 
 | Target | Limit | Release 1.1 | Head, placement A | Head, placement B (density 0.33) | Run |
 |---|---|---|---|---|---|
