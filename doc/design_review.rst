@@ -170,3 +170,56 @@ released testbench at four lanes added the third case below.
      - The derivation and the sign-off IR run feed each met5 strap at its two ends on the block's edges
        (``power.sources``). Fed that way the released grid drops 0.34% against 0.046%.
      - The derivative's whole sign-off run (ir group) with the sources in its configuration.
+
+Functional ECO 1 on the derivative
+----------------------------------
+
+The plan of release 1.2 (the ``STREAM_STALLS`` counter on the routed layout of ``muscatine_bhs4``)
+was reviewed in the same way before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - The start layout's worst clock-pin slew at tt is 145 ps against 150 ps, at an output arbiter flop
+       where the stall flop goes. Hanging the 17 new clock pins (about 41 fF, plus 15 to 25 fF of wire) on
+       that leaf adds 30 to 60 ps of slew, and the nearest leaf can be a lane leaf behind its clock gate,
+       which stops the counter while the lane is dark.
+     - high
+     - The new flops get a clock buffer of their own at their centroid, fed from an ungated clk_core
+       branch and sized for 150 ps at tt. It is the one clock cell added to the tree.
+     - The ECO level's whole sign-off run (clock slew at tt) and the clock targets check on its layout.
+   * - With ``ID`` and the cell name unchanged, software could tell release 1.2 from 1.1 only by the answer
+       at 0x001C. Every transfer from the fall of ``rst_core_n`` to shortly after its release gets ERROR,
+       so a probe after a core reset takes 1.2 for 1.1, and on 1.1 every probe is a bus fault.
+     - high
+     - ``STATUS[31:24]`` reads the register map revision with OKAY on every release: 1 on 1.2, 0 before.
+     - The patched testbench's ``stream`` and ``resets`` runs read the revision field. The locked
+       testbench's ``STATUS`` reads still pass at both released levels.
+   * - Saturation needs 65,535 held cycles (786 us), longer than any run's watchdog, and a longer run
+       would be repeated by every mutant and gate simulation, while CI already takes about 27 minutes.
+     - high
+     - Saturation is tested in the registers' unit bench with the stall input driven directly. The
+       top-level testbench extends its ``stream`` and ``resets`` runs and adds no run. In CI the ECO
+       level takes bench, coverage and mutants in place of the frozen derivative.
+     - The registers' unit bench in ``make units``, and the CI time of the landing.
+   * - A beat held in pin cycles w-1 and w, with a clear executed in cycle w. The stall flop holds the
+       stall of w-1 during w and the clear wins at the end of w, so the stall lost is that of w-1 and the
+       count reads 1 afterwards. The shared counter rule would predict 0.
+     - medium
+     - The specification gives the rule of ``STREAM_STALLS`` once, in pin cycles, and exempts it from
+       the shared counter rule.
+     - ``stream``: a clear in a cycle with a held beat, predicted to the cycle.
+   * - The registers whose fan-in changes are ``reg_rdata``, ``reg_error`` and the new flops, and their
+       cones are the whole read mux and access decode, a few hundred gates of the start netlist rather
+       than a few tens. Unlisted addresses are refused in clk_core, since the AHB slave checks only size
+       and alignment.
+     - medium
+     - The ECO is sized from those cones, the ECO stage writes the frozen check's exception list from the
+       swept cells, and the change stays in clk_core.
+     - The ECO level's frozen check, with its figures ``cells_added``, ``cells_removed`` and
+       ``cells_moved``.

@@ -333,23 +333,24 @@ The slave takes a transfer at a rising hclk edge at which ``ahb_hsel``, ``ahb_hr
 ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY get a zero-wait OKAY response. HBURST
 and HPROT are ignored. Data are little-endian 32-bit words.
 
-The following transfers are answered with the two-cycle ERROR response straight from the
-address decode, with no access to the core domain:
+A size other than word (``ahb_hsize`` not 2) or an address with bits [1:0] not zero is answered
+with the two-cycle ERROR response straight from the slave's decode, with no access to the core
+domain. A transfer while the slave sees the core domain in reset is refused with ERROR by the
+bridge, also without an access.
 
-* a size other than word (``ahb_hsize`` not 2) or an address with bits [1:0] not zero,
+Every other transfer crosses into clk_core through a request and acknowledge bridge. The core
+side answers ERROR for:
+
 * an address that the register map does not list, including the per-lane registers of lanes
   ``LANES`` to 7,
 * a write to a register of access RO or a read of one of access WO,
-* any transfer while the slave sees the core domain in reset.
-
-Every other transfer crosses into clk_core through a request and acknowledge bridge.
+* the cases given with each register below.
 ``ahb_hreadyout`` is low until the answer returns. The number of wait states is not fixed. It
 follows from two synchronizer stages each way, one clk_core cycle for a register access, up to
 3 cycles for a context access plus up to ``LANES`` cycles behind context saves on the bank port,
 and the output register. At the nominal clocks this gives 2 to 10 wait states, and the master must
 simply follow ``ahb_hreadyout``. A read returns the value at the clk_core cycle in which the
-access executes, and a write takes effect in that cycle. The core side can also answer ERROR, as
-given in the register tables below. A transfer that gets ERROR changes nothing.
+access executes, and a write takes effect in that cycle. A transfer that gets ERROR changes nothing.
 
 A transfer taken at the first rising hclk edge after ``hresetn`` rises is served normally.
 
@@ -388,9 +389,10 @@ Control and status
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0x00000000
+     - 0x00000000, 0x01000000 from release 1.2
      - [0] commit pending. [1] active plan bank. [12:8] dwell index. [23:16] lit beam mask of
-       the current dwell.
+       the current dwell. [31:24] register map revision: 1 at ``muscatine_bhs4`` from release
+       1.2, and 0 on releases 1.0 and 1.1.
    * - 0x000C
      - ``PLAN_LENGTH``
      - RW
@@ -413,6 +415,12 @@ Control and status
      - 0x00000000
      - [15:0] strobes ignored because they came within the minimum dwell after the previous
        accepted hop.
+   * - 0x001C
+     - ``STREAM_STALLS``
+     - RO, clear
+     - 0x00000000
+     - [15:0] clk_core cycles in which ``sym_valid`` was high and ``sym_ready`` low at the pins.
+       Present at ``muscatine_bhs4`` from release 1.2 only.
 
 Counters by beam and lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -33,8 +33,31 @@ of its own cycle.
        cannot be written is met.
    * - ``SYMBOLS_SENT[l]``
      - The transfer of the last beat of a symbol of lane l.
+   * - ``STREAM_STALLS``
+     - A clk_core cycle in which ``sym_valid`` is high and ``sym_ready`` low at the pins
+       (``muscatine_bhs4`` from release 1.2).
 
 ``STATUS`` gives the commit pending bit, the active plan bank, the dwell index and the lit beam
 mask. The last three change at edge H+1 of an accepted hop. ``LANE_MAP`` gives the beam and the
 lit bit of each lane as the lane registers hold them, so it changes at edge H+2. ``ACTIVE_PLAN``
 reads the active bank, and ``PLAN`` and ``PLAN_LENGTH`` the inactive one.
+
+Stream stalls
+-------------
+
+``STREAM_STALLS`` exists at ``muscatine_bhs4`` from release 1.2. At ``muscatine_bhs`` and on
+releases 1.0 and 1.1 its address 0x001C is unlisted and gets ERROR. Software tells the register
+maps apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and 0 before, always with OKAY.
+``ID`` is the same on every release.
+
+``sym_ready`` already ends the block's worst setup path, so the stall event is taken into a
+flop beside the output arbiter (the stall flop), and the pin drives nothing else new. The count
+therefore lags the pins by one cycle, and the counter rule above does not hold for it. In pin
+cycles, with the access executed in clk_core cycle w:
+
+* a read returns the stalls of pin cycles up to w-2,
+* a clear loses the stall of pin cycle w-1 and counts that of cycle w.
+
+A beat held in cycles w-1 and w with a clear in cycle w thus reads 1 afterwards. ``rst_core_n``
+clears the count and the stall flop. Like the other counters it saturates at 0xFFFF.
+
