@@ -1,5 +1,6 @@
 # one level a call: make LEVEL=muscatine_bhs4 place; targets named for every level run each level in turn
-LEVELS := muscatine_bhs muscatine_bhs4
+LEVELS := muscatine_bhs muscatine_bhs4 muscatine_bhs4_eco1
+.DEFAULT_GOAL := all
 LEVEL ?= muscatine_bhs
 TOP := muscatine_bhs
 BUILD := build
