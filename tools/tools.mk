@@ -29,7 +29,8 @@ endef
 # equivalence of the placed netlist with the RTL; scan_out leaves both, since the RTL only ties it low, and scan_en
 # is held low, so that every scan flop takes its functional input
 EQUIV_DIR := $(LEVEL_BUILD)/eqcheck
-EQUIV_NETLIST := $(PNR_DIR)/3_place.v
+# a level that CI does not place gives its synthesized netlist
+EQUIV_NETLIST ?= $(PNR_DIR)/3_place.v
 EQUIV_BUDGET_S := 900
 
 $(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(RTL_FILES) $(SYNTH_NETLIST)
@@ -38,7 +39,7 @@ $(EQUIV_DIR)/pass: $(EQUIV_NETLIST) $(RTL_FILES) $(SYNTH_NETLIST)
 	$(SYNTH_TOOL) ref --top $(TOP) --lib $(KIT_LIB) $(addprefix --lib ,$(filter %.lib,$(VIEW_FILES))) \
 		--all-boxes --remove-port scan_out $(addprefix -D ,$(RTL_DEFINES)) --findings $(EQUIV_DIR)/inputs/ref.findings -o $(EQUIV_DIR)/inputs/ref.v $(RTL_FILES) \
 		> $(EQUIV_DIR)/ref.log 2>&1 || (tail -20 $(EQUIV_DIR)/ref.log; exit 1)
-	sed -e '/^\s*scan_out,\s*$$/d' -e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
+	sed -e '/^\s*scan_out,\s*$$/d' -e '1,/;/s/\<scan_out, //' -e 's/^\(\s*\)output \[7:0\] scan_out;/\1wire [7:0] scan_out;/' \
 		$(EQUIV_NETLIST) > $(EQUIV_DIR)/inputs/net.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/inputs/stages
 	printf '%s\n' \
