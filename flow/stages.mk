@@ -9,6 +9,8 @@ GDS_LAYOUTS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds $(foreach mac
 
 .PHONY: cts route finish eco gds pictures
 
+# an ECO level starts from another level's routed database and makes its own 6_final
+ifeq ($(ECO_START),)
 cts: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(POST_PLACE_COMMON) flow/$(LEVEL)/clock.tcl flow/lib/clock.tcl $(SKEW_SCHEDULE) \
 	$(CLOCK_EXTRA)
@@ -23,6 +25,8 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(POST_PLACE_COMMON) flow/lib/route
 finish: $(PNR_DIR)/6_final.odb
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FLOW_COMMON) flow/lib/finish.tcl
 	$(call layout,flow/lib/finish.tcl,$(PNR_DIR)/6_final.log)
+
+endif
 
 # antenna pins over their ratio as sign-off reads them, with the platform's LEF views
 ANTENNA_CHECK = DEF=$(1) MACRO_VIEWS=$(MACRO_VIEWS) OUT=$(2) openroad -exit -no_init -no_splash scripts/antenna_check.tcl \
@@ -67,7 +71,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 
 pictures: $(IMAGES)/layout.png
 $(IMAGES)/layout.png: $(PNR_DIR)/final.def scripts/layout_pictures.tcl
-	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) QT_QPA_PLATFORM=offscreen \
+	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) $(PICTURES_ENV) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_pictures.tcl > $(PNR_DIR)/pictures.log 2>&1 \
 		|| (tail -20 $(PNR_DIR)/pictures.log; exit 1)
 

@@ -29,3 +29,32 @@ bench ci-level: $(ECO_SOURCE)/applied
 ECO_START := $(BUILD)/muscatine_bhs4/pnr
 $(ECO_START)/7_eco.odb $(ECO_START)/final.def:
 	$(MAKE) LEVEL=muscatine_bhs4 eco
+
+# the patch: the changed registers' cones from the patched netlist, put into the start database as 6_final, on which
+# the derivative's ECO rounds then run
+ECO_CONES := $(PNR_DIR)/eco_cones.tcl
+$(ECO_CONES): $(SYNTH_NETLIST) $(BUILD)/muscatine_bhs4/synth/muscatine_bhs.v eco/$(LEVEL)/changed_registers.txt \
+		scripts/eco_cones.py
+	mkdir -p $(PNR_DIR)
+	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(BUILD)/muscatine_bhs4/synth/muscatine_bhs.v \
+		eco/$(LEVEL)/changed_registers.txt $@
+$(BUILD)/muscatine_bhs4/synth/muscatine_bhs.v:
+	$(MAKE) LEVEL=muscatine_bhs4 synth
+
+$(PNR_DIR)/6_final.odb: $(ECO_START)/7_eco.odb $(ECO_CONES) flow/$(LEVEL)/patch.tcl $(FLOW_COMMON)
+	ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES) $(call layout,flow/$(LEVEL)/patch.tcl,$(PNR_DIR)/6_final.log)
+	cat $(PNR_DIR)/eco_patch.txt
+
+# one antenna round after the repair round
+ANTENNA_ROUNDS := 1
+
+# CI builds this level as far as its netlist: the layout is the start database's, which CI does not route
+CI_STEPS := synth equivalence early-netlist xcheck xcheck-case
+EQUIV_NETLIST := $(SYNTH_NETLIST)
+
+# the floorplan and scan targets, held on the final layout against the start's floorplan
+CHECK_PLACED := $(PNR_DIR)/final.def
+CHECK_FLOORPLAN_DEF := $(ECO_START)/1_floorplan.def
+
+# the layout pictures with a close-up of the new flops and their clock, reset and scan enable buffers
+PICTURES_ENV := CLOSE_UP="u_registers.stream_stalls_count* u_arbiter.event_stream_stall* eco1_clock_buffer eco1_*_buffer"
