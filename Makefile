@@ -26,7 +26,7 @@ include tools/tools.mk
 include flow/stages.mk
 include flow/handoff.mk
 
-.PHONY: all views synth floorplan global place equivalence early bench check-floorplan check-floorplan-case ci clean
+.PHONY: all views synth floorplan global place equivalence early early-netlist bench check-floorplan check-floorplan-case ci clean
 
 all: place
 
@@ -80,20 +80,26 @@ equivalence: $(EQUIV_DIR)/pass
 early: $(PNR_DIR)/3_place.def
 	signoff run -j $(THREADS) $(CONFIG) --early $(PNR_DIR)/3_place.def --out $(SIGNOFF_DIR)/early
 
+# the same on the synthesized netlist, for a level that CI does not place
+early-netlist: $(SYNTH_NETLIST)
+	signoff run -j $(THREADS) $(CONFIG) --early $(SYNTH_NETLIST) --out $(SIGNOFF_DIR)/early
+
 # the testbench, run as sign-off runs it
 bench:
 	signoff run -j $(THREADS) $(CONFIG) --only design,bench --out $(SIGNOFF_DIR)/bench
 
 # floorplan and scan targets of the placed design, and the case that must fail
-CHECK_FLOORPLAN := PLACED_DEF=$(PNR_DIR)/3_place.def FLOORPLAN_DEF=$(PNR_DIR)/1_floorplan.def SETTINGS=flow/$(LEVEL)/setup.tcl \
+CHECK_PLACED ?= $(PNR_DIR)/3_place.def
+CHECK_FLOORPLAN_DEF ?= $(PNR_DIR)/1_floorplan.def
+CHECK_FLOORPLAN := PLACED_DEF=$(CHECK_PLACED) FLOORPLAN_DEF=$(CHECK_FLOORPLAN_DEF) SETTINGS=flow/$(LEVEL)/setup.tcl \
 	openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 
-check-floorplan: $(PNR_DIR)/3_place.def
+check-floorplan: $(CHECK_PLACED)
 	FEED_CONFIG=$(CONFIG) FEED=$(FEED) $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan.log 2>&1 || (grep -v INFO $(PNR_DIR)/check_floorplan.log; exit 1)
 	grep "^ok\|^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan.log
 
 # the case damages the placed design before the check, which must then fail for that reason
-check-floorplan-case: $(PNR_DIR)/3_place.def
+check-floorplan-case: $(CHECK_PLACED)
 	CASE=tests/cases/floorplan_flipped.tcl FEED_CONFIG=$(CONFIG) FEED=$(FEED) $(CHECK_FLOORPLAN) > $(PNR_DIR)/check_floorplan_case.log 2>&1; \
 	status=$$?; grep "^FAIL\|check_floorplan" $(PNR_DIR)/check_floorplan_case.log; \
 	if [ $$status -eq 0 ]; then echo "the check passed a damaged floorplan"; exit 1; fi; \
@@ -107,15 +113,10 @@ check-floorplan-case: $(PNR_DIR)/3_place.def
 ci: check-tools views power-sources-case
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
 
+CI_STEPS ?= place equivalence early check-floorplan check-floorplan-case xcheck xcheck-case
 ci-level:
 	signoff run -j $(THREADS) $(CONFIG) --only $(CI_GROUPS) --out $(SIGNOFF_DIR)/ci
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-floorplan-case
-	$(MAKE) xcheck
-	$(MAKE) xcheck-case
+	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
 # protocol models of the context save and restore, outside CI
 MODEL_DIR := $(BUILD)/protocol

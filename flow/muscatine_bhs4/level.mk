@@ -1,7 +1,9 @@
 IMAGES := doc/images/muscatine_bhs4
 SKEW_SCHEDULE := constraints/skew_schedule_bhs4.tcl
 SKEW_TABLE := doc/skew_schedule_table_bhs4.rst
-CI_GROUPS := lock,design,bench,coverage,mutants
+# the ECO level runs the testbench, coverage and mutants on the patched RTL in its place, since this RTL and bench
+# no longer change
+CI_GROUPS := lock,design
 PLACE_EXTRA := flow/muscatine_bhs4/reset_trees.tcl
 CLOCK_EXTRA := flow/muscatine_bhs4/clock_edits.tcl
 ECO_EXTRA := flow/muscatine_bhs4/clock_trim.tcl flow/muscatine_bhs4/clock_edits.tcl flow/lib/clock.tcl \
