@@ -2,7 +2,7 @@
 # each mode as plain SDC; the sessions' logs and files in between go to work/
 HANDOFF_DIR := $(LEVEL_BUILD)/handoff
 # every view and its file carry the level's name, while the database keeps the RTL top's
-HANDOFF_CELL := $(LEVEL)
+HANDOFF_CELL ?= $(LEVEL)
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_MODES := func shift
 .PHONY: handoff handoff-readback handoff-case
