@@ -225,15 +225,30 @@ skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
 	$(call must_fail,tests/cases/skew_schedule_unmatched.tcl,SCHEDULE=tests/cases/skew_schedule_unmatched.tcl \
 		TABLE=$(CHECKS_DIR)/skew_schedule_case.rst WORK=$(CHECKS_DIR)/skew_schedule_case $(SKEW_SCHEDULE_TABLE))
 
-# every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule
-.PHONY: signoff signoff-level
+# every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule;
+# the released level runs beside the derivative, and the ECO level starts once the derivative's layout stands
+.PHONY: signoff signoff-level signoff-after-gds derivative-gds $(addprefix signoff-of-,$(LEVELS))
 signoff:
 	rm -rf $(MACRO_VIEWS)
-	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
+	$(MAKE) views
+	$(MAKE) -j3 $(addprefix signoff-of-,$(LEVELS))
+
+signoff-of-muscatine_bhs:
+	$(MAKE) LEVEL=muscatine_bhs signoff-level
+derivative-gds:
+	$(MAKE) LEVEL=muscatine_bhs4 clean
+	$(MAKE) LEVEL=muscatine_bhs4 gds
+signoff-of-muscatine_bhs4: derivative-gds
+	$(MAKE) LEVEL=muscatine_bhs4 signoff-after-gds
+signoff-of-muscatine_bhs4_eco1: derivative-gds
+	$(MAKE) LEVEL=muscatine_bhs4_eco1 signoff-level
 
 signoff-level:
 	$(MAKE) clean
 	$(MAKE) gds
+	$(MAKE) signoff-after-gds
+
+signoff-after-gds:
 	$(MAKE) pictures
 	$(MAKE) handoff
 	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full

@@ -17,6 +17,9 @@ bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['benc
 python3 -c "import json; print('\n'.join(json.load(open('$design'))['bench']['plusargs']))" > "$work/plusargs.txt"
 if [ -n "$case_file" ]; then
   target=$(sed -n 's/^# file: //p' "$case_file")
+  # a level built from a patched copy of the sources takes the damage in its own copy
+  target=$(echo "$sources" | tr ' ' '\n' | grep -x "\(.*/\)\?$target" | head -1)
+  [ -n "$target" ] || { echo "case $case_file names a file that is not among the sources"; exit 1; }
   sed -f "$case_file" "$target" > "$work/$(basename "$target")"
   cmp -s "$target" "$work/$(basename "$target")" && { echo "lane checks: case $case_file changes nothing"; exit 1; }
   sources=$(echo "$sources" | sed "s|$target|$work/$(basename "$target")|")
