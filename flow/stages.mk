@@ -71,7 +71,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/merge_gds.py
 
 pictures: $(IMAGES)/layout.png
 $(IMAGES)/layout.png: $(PNR_DIR)/final.def scripts/layout_pictures.tcl
-	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) $(PICTURES_ENV) QT_QPA_PLATFORM=offscreen \
+	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_init -no_splash scripts/layout_pictures.tcl > $(PNR_DIR)/pictures.log 2>&1 \
 		|| (tail -20 $(PNR_DIR)/pictures.log; exit 1)
 

@@ -33,39 +33,3 @@ picture $images/congestion.png [concat $unwired {{{Heat Maps/Estimated Congestio
 # placement density
 picture $images/density.png [concat $unwired {{{Heat Maps/Placement Density} true}}]
 
-# close-up of the cells that CLOSE_UP names by pattern, highlighted, with 40 um around them
-if {[info exists ::env(CLOSE_UP)]} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set x0 {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        foreach pattern $::env(CLOSE_UP) {
-            if {[string match $pattern $name]} {
-                set box [$inst getBBox]
-                if {$x0 eq ""} {
-                    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-                }
-                set x0 [expr {min($x0, [$box xMin])}]
-                set y0 [expr {min($y0, [$box yMin])}]
-                set x1 [expr {max($x1, [$box xMax])}]
-                set y1 [expr {max($y1, [$box yMax])}]
-                break
-            }
-        }
-    }
-    if {$x0 eq ""} {
-        error "layout_pictures: CLOSE_UP matches no cell"
-    }
-    foreach pattern $::env(CLOSE_UP) {
-        select -type Inst -name $pattern -highlight 0
-    }
-    set margin 40.0
-    set area [list [expr {$x0 / double($dbu) - $margin}] [expr {$y0 / double($dbu) - $margin}] \
-        [expr {$x1 / double($dbu) + $margin}] [expr {$y1 / double($dbu) + $margin}]]
-    set options {}
-    foreach option $plain {
-        lappend options -display_option $option
-    }
-    save_image -area $area -width 800 {*}$options $images/close_up.png
-}

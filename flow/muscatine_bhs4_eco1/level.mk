@@ -56,5 +56,11 @@ EQUIV_NETLIST := $(SYNTH_NETLIST)
 CHECK_PLACED := $(PNR_DIR)/final.def
 CHECK_FLOORPLAN_DEF := $(ECO_START)/1_floorplan.def
 
-# the layout pictures with a close-up of the new flops and their clock, reset and scan enable buffers
-PICTURES_ENV := CLOSE_UP="u_registers.stream_stalls_count* u_arbiter.event_stream_stall* eco1_clock_buffer eco1_*_buffer"
+# beside the layout pictures, a close-up of the new flops with their clock net and their clock, reset and scan
+# enable buffers
+pictures: $(IMAGES)/close_up.png
+$(IMAGES)/close_up.png: $(PNR_DIR)/final.def scripts/close_up_picture.tcl
+	DEF=$< MACRO_VIEWS=$(MACRO_VIEWS) IMAGES=$(IMAGES) QT_QPA_PLATFORM=offscreen CLOSE_UP_NETS=eco1_clock \
+		CLOSE_UP="u_registers.stream_stalls_count* u_arbiter.event_stream_stall* eco1_clock_buffer eco1_*_buffer" \
+		openroad -gui -exit -no_init -no_splash scripts/close_up_picture.tcl > $(PNR_DIR)/close_up.log 2>&1 \
+		|| (tail -20 $(PNR_DIR)/close_up.log; exit 1)
