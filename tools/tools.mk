@@ -5,7 +5,7 @@ EQUIV_TOOL := eqcheck
 THREADS := 4
 
 # installed commands that the build needs besides make, tcl and python3
-REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klayout signoff verilator
+REQUIRED_TOOLS := $(SYNTH_TOOL) $(LAYOUT_TOOL) $(EQUIV_TOOL) poppy openroad klayout signoff verilator patch
 .PHONY: check-tools
 check-tools:
 	@missing=""; for tool in $(REQUIRED_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
