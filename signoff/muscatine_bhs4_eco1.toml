@@ -1,4 +1,4 @@
-include = "signoff/muscatine_bhs4_eco1.limits.toml"
+include = ["signoff/muscatine_bhs4_eco1.limits.toml", "signoff/muscatine_bhs4_eco1.frozen.toml"]
 design = "designs/muscatine_bhs4_eco1.json"
 
 # the layout to judge; -D layout=DIR judges a saved copy
@@ -9,6 +9,18 @@ layout = "build/muscatine_bhs4_eco1/pnr"
 synth = "build/muscatine_bhs4_eco1/synth/muscatine_bhs.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
+
+# the ECO changes the start layout only by its patch: the changed registers' cones, the new flops with their one
+# clock buffer, and the repair of the new logic
+[frozen]
+start = "build/muscatine_bhs4/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the exceptions are written by the ECO stage: start cells of the old read mux and access decode that the patch leaves driving nothing, the 17 new flops that join clk_core and the clock buffer that feeds only them"
+
+# the exception list as the ECO stage writes it, committed so that the configuration stands alone
+[[rebuilt]]
+committed = "signoff/muscatine_bhs4_eco1.frozen.toml"
+built = "build/muscatine_bhs4_eco1/pnr/frozen_except.toml"
 
 # the flow's run-time copies of the SRAM LEFs, which add an antenna gate area to every input pin
 [[macro]]
