@@ -17,6 +17,27 @@ start = "build/muscatine_bhs4/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the exceptions are written by the ECO stage: start cells of the old read mux and access decode that the patch leaves driving nothing, the 17 new flops that join clk_core and the clock buffer that feeds only them"
 
+# the ECO's size, from the patch's synthesized cones: 1,022 cone cells, 17 flops and three buffers come in, at most
+# one repair or antenna cell each is allowed on top, and the sweep removes the start cells that only the 25 changed
+# registers' data pins used (1,079 in the start database, 307 of them repair buffers)
+[[goal]]
+figure = "cells_added"
+max = 2084
+
+[[goal]]
+figure = "cells_removed"
+max = 1100
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# the cones reach 1,042 start signals and bring about 1,650 new nets, and the patch stage routes 2,799 nets again;
+# the router also moves neighbouring wires, so twice that count is allowed
+[[goal]]
+figure = "nets_rerouted"
+max = 5600
+
 # the exception list as the ECO stage writes it, committed so that the configuration stands alone
 [[rebuilt]]
 committed = "signoff/muscatine_bhs4_eco1.frozen.toml"
