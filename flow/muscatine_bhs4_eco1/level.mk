@@ -19,7 +19,9 @@ $(ECO_SOURCE)/applied: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv model/*.sv tes
 	cp -r rtl tb model tests $(ECO_SOURCE)/
 	for patch in $(ECO_PATCHES); do patch -s -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
 	touch $@
-$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): $(ECO_SOURCE)/applied ;
+# order-only: the stamp is written after the patched files, and as a plain prerequisite it would mark them changed
+# at every call
+$(filter $(ECO_SOURCE)/%,$(RTL_FILES)): | $(ECO_SOURCE)/applied ;
 
 .PHONY: source
 source: $(ECO_SOURCE)/applied
@@ -64,3 +66,4 @@ $(IMAGES)/close_up.png: $(PNR_DIR)/final.def scripts/close_up_picture.tcl
 		CLOSE_UP="u_registers.stream_stalls_count* u_arbiter.event_stream_stall* eco1_clock_buffer eco1_*_buffer" \
 		openroad -gui -exit -no_init -no_splash scripts/close_up_picture.tcl > $(PNR_DIR)/close_up.log 2>&1 \
 		|| (tail -20 $(PNR_DIR)/close_up.log; exit 1)
+include flow/muscatine_bhs4_eco1/tests.mk
