@@ -105,13 +105,19 @@ proc signal_net {signal} {
         }
         port {
             set net [[$::block findBTerm $name] getNet]
-            set loads [loads_of $net]
-            if {[llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
-                foreach iterm [[[lindex $loads 0] getInst] getITerms] {
-                    if {[$iterm isOutputSignal]} {
-                        set net [$iterm getNet]
+            # the port's input buffer, beside its antenna diode
+            foreach load [loads_of $net] {
+                if {[string match input* [[$load getInst] getName]]} {
+                    foreach iterm [[$load getInst] getITerms] {
+                        if {[$iterm isOutputSignal]} {
+                            set net [$iterm getNet]
+                        }
                     }
+                    break
                 }
+            }
+            if {[llength [$net getBTerms]] > 0} {
+                error "eco: port $name has no input buffer to join"
             }
             dict set ::touched [$net getName] $net
             return $net
@@ -167,9 +173,31 @@ foreach register $eco_registers {
 }
 puts $report "cone cells [llength $eco_cone_cells], registers [llength $eco_registers], new flops [llength $new_flops]"
 
+# the start cells on each cone cell's start inputs; those among them that the sweep removes were the old cone's
+# gates at the same signals, and their places guide the new cell's
+set new_net_ids [dict create]
+dict for {name net} $new_nets {
+    dict set new_net_ids [$net getId] 1
+}
+set old_loads [dict create]
+set beside_flops [dict create]
+dict for {name inst} $new_cells {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [dict exists $new_net_ids [$net getId]]} continue
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal] && [dict exists $start_cells [[$other getInst] getName]]} {
+                lappend loads [[$other getInst] getName]
+            }
+        }
+    }
+    dict set old_loads $name $loads
+}
+
 # dead gates: from each old data net back through cells that drive nothing any more
 set swept {}
-set freed {}
+set freed [dict create]
 set work $swept_from
 set destroyed [dict create]
 while {[llength $work] > 0} {
@@ -193,7 +221,7 @@ while {[llength $work] > 0} {
             }
         }
         lappend swept [$inst getName]
-        lappend freed [$inst getLocation]
+        dict set freed [$inst getName] [$inst getLocation]
         odb::dbInst_destroy $inst
     }
     dict unset touched [$net getName]
@@ -224,10 +252,6 @@ foreach cell $eco_cone_cells {
 # each cell's neighbours: the driver of a start net, every start pin of a new net, and the new cells on either
 set anchors [dict create]
 set neighbours [dict create]
-set new_net_ids [dict create]
-dict for {name net} $new_nets {
-    dict set new_net_ids [$net getId] 1
-}
 dict for {name inst} $new_cells {
     set points {}
     set others {}
@@ -248,6 +272,76 @@ dict for {name inst} $new_cells {
     dict set anchors $name $points
     dict set neighbours $name $others
 }
+# the counter's own logic, which no start register's cone shares, stands with the new flops, so that its carry
+# chain runs on short wires
+proc cone_of {registers} {
+    set found [dict create]
+    set work {}
+    foreach inst $registers {
+        lappend work [[$inst findITerm D] getNet]
+    }
+    while {[llength $work] > 0} {
+        set net [lindex $work 0]
+        set work [lrange $work 1 end]
+        set driver [driver_of $net]
+        if {$driver eq ""} continue
+        set name [[$driver getInst] getName]
+        if {![dict exists $::new_cells $name] || [dict exists $found $name]} continue
+        if {[lsearch -exact $::new_flops [$driver getInst]] >= 0} continue
+        dict set found $name 1
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend work [$iterm getNet]
+            }
+        }
+    }
+    return $found
+}
+set start_targets {}
+foreach register $eco_registers {
+    if {[lindex $register 2] eq "start"} {
+        lappend start_targets [find_inst [lindex $register 0]]
+    }
+}
+set shared [cone_of $start_targets]
+set counter_cells 0
+dict for {name dummy} [cone_of $new_flops] {
+    if {![dict exists $shared $name]} {
+        dict set fixed $name $beside
+        dict set beside_flops $name 1
+        incr counter_cells
+    }
+}
+puts $report "counter cells beside the arbiter $counter_cells"
+
+# a cone cell on start signals takes the free place of an old gate on the same signals, nearest their centre
+set used [dict create]
+set matched 0
+dict for {name inst} $new_cells {
+    if {[dict exists $fixed $name] || [dict exists $beside_flops $name]} continue
+    set candidates {}
+    foreach load [dict get $old_loads $name] {
+        if {[dict exists $freed $load] && ![dict exists $used $load]} {
+            lappend candidates $load
+        }
+    }
+    if {[llength $candidates] == 0} continue
+    set middle [centre [lmap load $candidates {dict get $freed $load}]]
+    set nearest ""
+    foreach load $candidates {
+        lassign [dict get $freed $load] x y
+        set distance [expr {abs($x - [lindex $middle 0]) + abs($y - [lindex $middle 1])}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $load
+            set nearest_distance $distance
+        }
+    }
+    dict set used $nearest 1
+    dict set fixed $name [dict get $freed $nearest]
+    incr matched
+}
+puts $report "cone cells on an old gate's place $matched"
+
 set position [dict create]
 dict for {name inst} $new_cells {
     if {[dict exists $fixed $name]} {
@@ -272,12 +366,17 @@ for {set round 0} {$round < 40} {incr round} {
 }
 # mean positions crowd the cells onto a few spots, so each cone cell takes the place of the nearest swept cell of the
 # old cone, whose spread global placement made routable, where one lies within reach
-set reach [expr {400 * $dbu}]
+set reach [expr {150 * $dbu}]
 set unplaced 0
-set free_places $freed
+set free_places {}
+dict for {load place} $freed {
+    if {![dict exists $used $load]} {
+        lappend free_places $place
+    }
+}
 dict for {name inst} $new_cells {
     set place [dict get $position $name]
-    if {![dict exists $fixed $name]} {
+    if {![dict exists $fixed $name] && ![dict exists $beside_flops $name]} {
         set nearest -1
         set nearest_distance $reach
         foreach point $free_places index [lsearch -all $free_places *] {
@@ -531,6 +630,24 @@ foreach net [$block getNets] {
     }
 }
 
+# drive and setup of the new logic on placement estimates, ahead of its routing; the start cells are held, and the
+# margin stays below the slack of the start paths through the nets that the patch joins (sym_ready keeps about 1 ns),
+# so that repair does not buffer those nets
+source flow/lib/corners.tcl
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0.3
+legalize
+foreach inst [$block getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && ![dict exists $new_cells [$inst getName]]} {
+        dict set new_cells [$inst getName] $inst
+    }
+}
+puts $report "new cells after repair on placement [dict size $new_cells]"
+
 # the exceptions of the frozen check: the swept cells, the new sinks and their one clock buffer
 set except [open $results/frozen_except.toml w]
 puts $except "# written by flow/muscatine_bhs4_eco1/patch.tcl: cells that the ECO removed from the start layout, and the"
@@ -550,19 +667,25 @@ puts $except "\]"
 close $except
 
 # only the touched nets and the new ones are routed again
-foreach net [dict values $new_nets] {
-    dict set touched [$net getName] $net
+# repair may have split or removed nets since, so they are found again by name
+set routed_nets [dict create]
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        dict set routed_nets $name $net
+    }
 }
-dict for {name inst} $new_cells {
+foreach inst [$block getInsts] {
+    if {[dict exists $start_cells [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set touched [$net getName] $net
+            dict set routed_nets [$net getName] $net
         }
     }
 }
 set rerouted 0
-dict for {name net} $touched {
+dict for {name net} $routed_nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -575,6 +698,44 @@ global_route -end_incremental
 
 set route_options [list -output_drc $results/reports/6_final_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4]
 file mkdir $results/reports
+detailed_route {*}$route_options
+if {[check_antennas -report_file $results/reports/6_final_antenna.txt] > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
+    detailed_route {*}$route_options
+    check_antennas -report_file $results/reports/6_final_antenna.txt
+}
+
+# setup of the new logic once more on its routed wires, with the same margin, since the placement estimates miss
+# the detours of the new nets; only the cells that this repair adds or changes are routed again
+extract_corners 6_final_routed
+global_route -start_incremental
+set before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set before_repair [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+repair_timing -setup -setup_margin 0.3
+legalize
+set repaired [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_repair $name]
+            && [dict get $before_repair $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set repaired [$net getName] $net
+        }
+    }
+}
+dict for {name net} $repaired {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+set report [open $results/eco_patch.txt a]
+puts $report "nets routed again after repair on routed wires [dict size $repaired]"
+close $report
+global_route -end_incremental
 detailed_route {*}$route_options
 if {[check_antennas -report_file $results/reports/6_final_antenna.txt] > 0} {
     repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
