@@ -29,3 +29,4 @@ bench ci-level: $(ECO_SOURCE)/applied
 ECO_START := $(BUILD)/muscatine_bhs4/pnr
 $(ECO_START)/7_eco.odb $(ECO_START)/final.def:
 	$(MAKE) LEVEL=muscatine_bhs4 eco
+include flow/muscatine_bhs4_eco1/tests.mk
