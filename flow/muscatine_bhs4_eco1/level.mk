@@ -66,4 +66,6 @@ $(IMAGES)/close_up.png: $(PNR_DIR)/final.def scripts/close_up_picture.tcl
 		CLOSE_UP="u_registers.stream_stalls_count* u_arbiter.event_stream_stall* eco1_clock_buffer eco1_*_buffer" \
 		openroad -gui -exit -no_init -no_splash scripts/close_up_picture.tcl > $(PNR_DIR)/close_up.log 2>&1 \
 		|| (tail -20 $(PNR_DIR)/close_up.log; exit 1)
+
+# the test rules of the patched copy
 include flow/muscatine_bhs4_eco1/tests.mk
