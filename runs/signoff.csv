@@ -31,3 +31,19 @@ muscatine_bhs4,setup_slack_ns,1.2551
 muscatine_bhs4,synth_cells,54228
 muscatine_bhs4,timed_endpoints,58907
 muscatine_bhs4,wire_length_um,4.41427e+06
+muscatine_bhs4_eco1,bench_block_cycles,66
+muscatine_bhs4_eco1,bench_cycles,17329
+muscatine_bhs4_eco1,bench_throughput_msps,323
+muscatine_bhs4_eco1,cell_area_um2,822803
+muscatine_bhs4_eco1,core_area_um2,5.51045e+06
+muscatine_bhs4_eco1,die_area_um2,5.61224e+06
+muscatine_bhs4_eco1,excepted_endpoints,1096
+muscatine_bhs4_eco1,exceptions,16
+muscatine_bhs4_eco1,hold_slack_ns,0.116084
+muscatine_bhs4_eco1,max_delays_ns,12
+muscatine_bhs4_eco1,period_ns,12
+muscatine_bhs4_eco1,power_mw,168.84
+muscatine_bhs4_eco1,setup_slack_ns,1.14772
+muscatine_bhs4_eco1,synth_cells,54236
+muscatine_bhs4_eco1,timed_endpoints,58992
+muscatine_bhs4_eco1,wire_length_um,4.60485e+06
