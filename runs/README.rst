@@ -39,6 +39,8 @@ Records
   clock gates, and the mutant draws of both levels with them.
 - ``release_1_1.rst``: the whole sign-off run, the release run and the clean build of release 1.1, the four-lane
   derivative.
+- ``release_1_2.rst``: the functional ECO of release 1.2 on the derivative's routed layout, the placements of its
+  cones, its sign-off runs, the figures before and after it, and the clean build of all three levels.
 
 Run times
 ---------

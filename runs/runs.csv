@@ -32,3 +32,5 @@ release11_clean,4d87b71 (clean clone),4,make signoff,54182,13560,816439,2873.6 x
 clock_trim_bhs4,d4bf016,4,ECO,,,816654,2873.6 x 1917.6,50.4,1.000 (flow),0.00,0.120 (flow),0,0 router markers,clock_trunk_bhs4.rst
 clock_trim_bhs4_b,d4bf016 (density 0.33),4,ECO,,,819082,2873.6 x 1917.6,50.4,0.602 (flow),0.00,0.106 (flow),0,0 router markers,clock_trunk_bhs4.rst
 trim_record,3e5caee (layout of d4bf016),4,sign-off,54182,13560,817525,2873.6 x 1917.6,50.4,1.255,0.00,0.116,0,0,clock_trunk_bhs4.rst
+eco1_try,1454d2d (patched copy),4,sign-off,54190,13577,,2873.6 x 1917.6,50.5,0.172,0.00,0.115,0,,release_1_2.rst
+eco1_record,b571779 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
