@@ -337,3 +337,68 @@ and latest sink:
 At four lanes the stream is loaded to 97%, so the sink must take at least 97% of the stream's cycles when the
 four lanes run at full rate, or symbols are dropped and counted as the interface specification gives. The
 duty-cycle bound on clk_core has not been measured on the derivative.
+
+Release 1.2 of muscatine_bhs4
+-----------------------------
+
+Release 1.2 replaces release 1.1 at integration. It keeps the cell name ``muscatine_bhs4``, the pins with their
+shapes, sides and order, the outline, the supply straps and the macro placement, so a chip that took release 1.1
+takes release 1.2 without a change to its floorplan or routing. The hand-off views are built again from the
+release 1.2 layout and read back under ``muscatine_bhs4``.
+
+The register map gains ``STREAM_STALLS`` at 0x001C, which counts the clk_core cycles in which the block offered a
+beat (``sym_valid`` high) and the sink held it (``sym_ready`` low). At four lanes the sink must take at least 97%
+of the stream's cycles, and the counter shows how close it came to that share before any symbol was dropped.
+The counter's rule in pin cycles is given in the specification's status chapter. Software tells the releases
+apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and 0 on releases 1.0 and 1.1, always with OKAY. ``ID``
+is unchanged, and on the older releases a read of 0x001C gets ERROR, so software must test the revision field
+before it reads the counter.
+
+The figures of release 1.2 come from its whole sign-off run ``eco1_record`` and from ``make
+LEVEL=muscatine_bhs4_eco1 handoff`` on the same layout. Where the table of the derivative above is silent,
+release 1.2 keeps its figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Release 1.2
+   * - Worst setup and hold slack (func)
+     - +1.148 ns at ss, +0.116 ns at ff
+   * - Power in the workload run, typical corner
+     - 168.8 mW, 69.9 mW of it in the SRAMs (estimate)
+   * - Static IR drop, fed only at both ends of each met5 strap
+     - 0.247% (4.45 mV), within the block's 1% share (estimate)
+   * - Scan chains
+     - ``scan_in[0]`` to ``[3]`` 1,975 clk_core flops each, ``[4]`` 1,989, ``[5]`` and ``[6]`` 1,753 clk_chan
+       flops each, ``[7]`` 182 hclk flops; a pattern load takes 1,989 clk_scan cycles
+
+The insertion delay of each clock, late arrival with the constraints' derates, as the mean with the earliest
+and latest sink:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
+   * - ``clk_core``
+     - 3.414 (3.139 to 3.659)
+     - 1.898 (1.758 to 2.046)
+     - 1.286 (1.195 to 1.391)
+   * - ``clk_chan``
+     - 3.296 (3.269 to 3.324)
+     - 1.801 (1.784 to 1.817)
+     - 1.202 (1.190 to 1.212)
+   * - ``hclk``
+     - 1.310 (1.304 to 1.320)
+     - 0.719 (0.715 to 0.726)
+     - 0.486 (0.483 to 0.491)
+   * - ``clk_scan`` (shift)
+     - 4.541 (4.176 to 5.046)
+     - 2.500 (2.311 to 2.774)
+     - 1.677 (1.555 to 1.847)
+

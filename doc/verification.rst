@@ -254,10 +254,72 @@ Own checks
   below met1 or on a cut layer. ``make handoff-case`` feeds it a functional SDC with a misspelled port, an
   abstract with its met4 obstruction drawn on li1, and a netlist under the other level's name.
 
+Release 1.2
+-----------
+
+The ECO level ``muscatine_bhs4_eco1`` is simulated from its patched copy of the sources. The locked testbench
+run on the patched RTL fails every run that reads ``STATUS`` (it expects ``STATUS[31:24]`` to read 0) and the
+``ahb`` run's read of 0x001C, which it still counts as unlisted, so the level's bench is the locked one with
+``eco/muscatine_bhs4_eco1/tb.patch``. The patch keeps every run and check and adds no run. Every ``STATUS``
+check expects the revision 1, and 0x001C leaves the list of unlisted addresses at this level only.
+
+The testbench counts, at every falling edge of clk_core, the pin cycles in which ``sym_valid`` is high and
+``sym_ready`` low, and it predicts ``STREAM_STALLS`` from that count with the rule of the specification's status
+chapter: a read executed in cycle w returns the held cycles up to w-2, counted from the last clear or reset.
+Where a read's execution cycle is known only within a window, the prediction is the range of counts over that
+window. The ``stream`` run reads the counter at random times under each ready pattern and compares every read
+exactly, and it forces ``sym_ready`` low over a chosen window so that a clear lands in a cycle with a held beat,
+which must then read 1 as the specification predicts. The ``resets`` run asserts ``rst_core_n`` alone in
+mid-traffic and makes a read of ``STREAM_STALLS`` the first access after it.
+
+Saturation needs 65,535 held cycles, longer than any run, so the registers' unit bench (patched by
+``units.patch``) takes ``STREAM_STALLS`` as one more counter and drives its stall input directly past 0xFFFF,
+with the same checks as the other counters. ``make LEVEL=muscatine_bhs4_eco1 units`` runs the patched unit
+benches.
+
+``make LEVEL=muscatine_bhs4_eco1 stream-stalls-case`` runs the bench on damaged copies of the patched RTL, each of
+which must fail for the reason that its case names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Damage
+   * - ``stream_stalls_no_lag.sed``
+     - no stall flop, so the count has no lag
+   * - ``stream_stalls_valid_only.sed``
+     - the event taken from ``sym_valid`` alone
+   * - ``stream_stalls_clear_keeps_event.sed``
+     - a clear that does not win over the event
+   * - ``stream_stalls_flop_unreset.sed``
+     - a stall flop that ``rst_core_n`` does not clear
+   * - ``stream_stalls_revision_zero.sed``
+     - the revision field of releases 1.0 and 1.1
+   * - ``stream_stalls_wrap.sed``
+     - a count that wraps at 0xFFFF, caught by the registers' unit bench
+
+The whole sign-off run ``eco1_record`` of release 1.2 measured 99.7% of the patched RTL's lines and 99.3% of its
+branches, and caught 29 of 30 mutants over all modules and 20 of 20 in control logic with both benches (93.3% and
+95% by the design's own bench, which binds at a release). The survivor is mutant 29, the arbiter's
+``queue_tag`` bit 1, whose equivalence proof ran out of time as in run ``closure``. No mutant of that draw
+touched the new stall logic, so the damaged copies above are its only mutation evidence.
+
+The bench's reads against hops, issued at fixed hclk edges, also located the clk_core cycle in which an access
+executes. Taken from ``STATUS`` and ``LANE_MAP``, which change at edges H+1 and H+2, that cycle makes every
+``STREAM_STALLS`` read match the specification's rule. Taken from ``HOP_COUNT`` it would lie two cycles earlier,
+so ``HOP_COUNT`` shows hops up to w-3 rather than w-1, and ``SYMBOLS_SENT`` counted last beats up to w-2 in
+directed probes. The shared counter rule of the status chapter is therefore not exact at the pins for those two
+counters. The locked testbench checks ``HOP_COUNT``'s read and clear only against each other, so it does not see
+this, and the frozen RTL was not changed for it.
+
 Known gaps
 ----------
 
 - Counter saturation at 0xFFFF is tested in the registers' unit bench only, not at the block's ports.
+- The shared counter rule of the specification is not exact at the pins for ``HOP_COUNT`` (two cycles) and
+  ``SYMBOLS_SENT`` (one cycle), as the release 1.2 bench found. The specification and the locked testbench
+  keep it as released.
 - Metastability is not modelled in simulation; the crossings rest on the sign-off command's structural check
   and on the testbench's sweeps of resets over handshake cycles.
 - The guard edge is measured without a late synchronizer resolution, which the simulator does not model. The
