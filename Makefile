@@ -227,6 +227,9 @@ skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
 
 # every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule;
 # the released level runs beside the derivative, and the ECO level starts once the derivative's layout stands
+# a whole sign-off run takes up to 14 GB, so the derivative's and the ECO level's runs wait for each other, and at most
+# two run at once: three beside a fourth ran a 47 GB machine out of memory
+SIGNOFF_QUEUE := $(if $(filter muscatine_bhs4%,$(LEVEL)),flock $(BUILD)/derivative_signoff.lock)
 .PHONY: signoff signoff-level signoff-after-gds derivative-gds $(addprefix signoff-of-,$(LEVELS))
 signoff:
 	rm -rf $(MACRO_VIEWS)
@@ -251,7 +254,7 @@ signoff-level:
 signoff-after-gds:
 	$(MAKE) pictures
 	$(MAKE) handoff
-	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
+	$(SIGNOFF_QUEUE) signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
 	$(MAKE) check-floorplan
 	$(MAKE) skew-schedule
