@@ -111,6 +111,36 @@ Figure              Measured   Goal   Reason of the bound
                                       router moves beside them
 ==================  =========  =====  ====================================================================
 
+Release run
+-----------
+
+``signoff run --release`` (run ``eco1_release``) on the same final DEF, rebuilt on another machine from commit
+1735e76 (``make LEVEL=muscatine_bhs4 gds``, then ``make LEVEL=muscatine_bhs4_eco1 gds``; final DEF MD5s
+890a9948976715a0816b110ea41d7680 for the start and 50786729a6c9fdcb98e0558fca224fd3 for the ECO), passed in 56
+minutes on four threads, beside the clean build below; its largest process held 10.5 GB::
+
+    PASS  rebuilt      1 of 1 items passed, 0 s
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  frozen       7 of 7 items passed, 556 s
+    PASS  slack        45 of 45 items passed, 1015 s
+    PASS  mutants      2 of 2 items passed, 3042 s
+    PASS  drc          3 of 3 items passed, 3332 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS muscatine_bhs4_eco1: 32 passed; not applicable: levels, faults
+
+The record check passed all 18 of its figures against ``signoff.csv``, and every figure of the report equalled
+the record run's: setup +1.148, +3.036 and +3.805 ns at ss, tt and ff, hold +0.509, +0.228 and +0.116 ns, shift
+setup +10.227 ns, clock slew 145 ps, power 168.8 mW, IR drop 0.247%, utilization 50.5%, 1,631 cells added, 1,079
+removed, 0 moved and 4,271 nets routed again. ``signoff/pending`` held one row, under the project's own key
+``clock_targets``, which the sign-off command does not judge. The configuration lists no ``[[fault]]``, so the
+faults check had nothing to plant.
+
+At a release the mutant check counts the design's own bench alone. It caught 28 of 30 mutants (93.3%) and 19 of
+20 in the control logic (95%), against 85% and 70%. The survivors are mutants 26 and 91 (the lane clock gates'
+``pipe_busy`` and ``frame``), which only the clock gate checks of the second bench catch, and mutant 29 (the
+arbiter's ``queue_tag`` bit 1), whose equivalence proof ran out of time, as in the record run.
+
 Before and after
 ----------------
 
