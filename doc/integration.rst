@@ -354,8 +354,9 @@ apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and 0 on releases 1.0 a
 is unchanged, and on the older releases a read of 0x001C gets ERROR, so software must test the revision field
 before it reads the counter.
 
-The figures of release 1.2 come from its whole sign-off run ``eco1_record`` and from ``make
-LEVEL=muscatine_bhs4_eco1 handoff`` on the same layout. Where the table of the derivative above is silent,
+The figures of release 1.2 come from its release run ``eco1_release`` (``signoff run --release``, SIGNOFF PASS),
+whose figures all equal those of the record run ``eco1_record``, and from ``make LEVEL=muscatine_bhs4_eco1
+handoff`` on the same layout. Where the table of the derivative above is silent,
 release 1.2 keeps its figures.
 
 .. list-table::
