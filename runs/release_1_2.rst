@@ -141,6 +141,29 @@ At a release the mutant check counts the design's own bench alone. It caught 28 
 ``pipe_busy`` and ``frame``), which only the clock gate checks of the second bench catch, and mutant 29 (the
 arbiter's ``queue_tag`` bit 1), whose equivalence proof ran out of time, as in the record run.
 
+Clean build
+-----------
+
+``make signoff`` ran once on a fresh clone of 1735e76, with an empty ``HOME`` and ``build/`` a link to an empty
+folder. It rebuilt the three levels, the ECO level from the derivative's routed database, with their pictures,
+hand-off views and read-back, whole sign-off runs, own checks and skew schedule tables. All three final DEFs came
+out byte-identical to the judged ones (released level b574d1108e4e29d15295891c9dc64abe, derivative
+890a9948976715a0816b110ea41d7680, ECO level 50786729a6c9fdcb98e0558fca224fd3), and the clone's work tree stayed
+clean, so the regenerated pictures and skew schedule tables equal the committed ones. The sign-off command
+ended with::
+
+    SIGNOFF PASS muscatine_bhs: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS muscatine_bhs4: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS muscatine_bhs4_eco1: 31 passed; not applicable: lock, levels, faults
+
+The lock check had nothing to compare in a clone that lies outside the project's checkout. Every figure of the
+ECO level's run equalled the record run's, mutants included (96.7% and 100% with both benches), and its own
+checks passed with their failing cases: clock targets (latest sink 3.660 ns, skew 0.520 ns, hold buffers 1.51%),
+floorplan and scan, scan shift, four-state, lane checks and hand-off read-back. The whole target took 3 hours 4
+minutes on four threads a tool, with the release run above beside it for an hour; the machine's memory in use
+peaked at 40 GB of 47 while three sign-off runs overlapped, and the largest process held 10.6 GB. The derivative's
+and the ECO level's whole runs waited for each other, as the target now makes them.
+
 Before and after
 ----------------
 

@@ -35,3 +35,4 @@ trim_record,3e5caee (layout of d4bf016),4,sign-off,54182,13560,817525,2873.6 x 1
 eco1_try,1454d2d (patched copy),4,sign-off,54190,13577,,2873.6 x 1917.6,50.5,0.172,0.00,0.115,0,,release_1_2.rst
 eco1_record,b571779 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
 eco1_release,1735e76 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
+clean_1_2,1735e76 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
