@@ -46,10 +46,12 @@ module bhs_control_registers #(
   input  logic [LANES-1:0] event_block_dropped,
   input  logic [LANES-1:0] event_partial_symbol,
   input  logic [LANES-1:0] event_symbol_dropped,
-  input  logic [LANES-1:0] event_symbol_sent
+  input  logic [LANES-1:0] event_symbol_sent,
+  input  logic event_stream_stall
 );
 
   localparam logic [23:0] ID_CODE = 24'h424853;
+  localparam logic [7:0] REVISION = 8'd1;
   localparam int LANE_BITS = $clog2(LANES);
 
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [1:0] increment);
@@ -86,6 +88,7 @@ module bhs_control_registers #(
   logic [15:0] partial_symbols_count [LANES];
   logic [15:0] symbols_dropped_count [LANES];
   logic [15:0] symbols_sent_count [LANES];
+  logic [15:0] stream_stalls_count;
 
   logic access_error;
   logic [31:0] read_value;
@@ -96,6 +99,7 @@ module bhs_control_registers #(
   logic [LANES-1:0] clear_partial_symbols;
   logic [LANES-1:0] clear_symbols_dropped;
   logic [LANES-1:0] clear_symbols_sent;
+  logic clear_stream_stalls;
   logic plan_write_ok;
   logic length_write_ok;
   logic commit_ok;
@@ -111,6 +115,7 @@ module bhs_control_registers #(
     clear_partial_symbols = '0;
     clear_symbols_dropped = '0;
     clear_symbols_sent = '0;
+    clear_stream_stalls = 1'b0;
     plan_write_ok = 1'b0;
     length_write_ok = 1'b0;
     commit_ok = 1'b0;
@@ -141,7 +146,7 @@ module bhs_control_registers #(
               commit_ok = reg_write && reg_wdata[0] && !commit_pending && !access_error;
             end
             3'd2: begin
-              read_value = {7'd0, 1'b0, lit_mask, 3'd0, dwell_index, 6'd0, active_bank, commit_pending};
+              read_value = {REVISION, lit_mask, 3'd0, dwell_index, 6'd0, active_bank, commit_pending};
               access_error = reg_write;
             end
             3'd3: begin
@@ -163,8 +168,9 @@ module bhs_control_registers #(
               read_value = {16'd0, hops_ignored_count};
               clear_hops_ignored = reg_write;
             end
-            default: begin
-              access_error = 1'b1;
+            3'd7: begin
+              read_value = {16'd0, stream_stalls_count};
+              clear_stream_stalls = reg_write;
             end
           endcase
         end
@@ -268,6 +274,7 @@ module bhs_control_registers #(
     if (!core_rst_n) begin
       hop_count <= '0;
       hops_ignored_count <= '0;
+      stream_stalls_count <= '0;
     end else begin
       if (request_clear && clear_hop) begin
         hop_count <= '0;
@@ -278,6 +285,11 @@ module bhs_control_registers #(
         hops_ignored_count <= '0;
       end else begin
         hops_ignored_count <= saturating_add(hops_ignored_count, {1'b0, event_hop_ignored});
+      end
+      if (request_clear && clear_stream_stalls) begin
+        stream_stalls_count <= '0;
+      end else begin
+        stream_stalls_count <= saturating_add(stream_stalls_count, {1'b0, event_stream_stall});
       end
     end
   end

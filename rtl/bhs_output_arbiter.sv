@@ -26,7 +26,8 @@ module bhs_output_arbiter #(
   output logic [7:0] sym_index,
   input  logic sym_ready,
 
-  output logic [LANES-1:0] event_symbol_sent
+  output logic [LANES-1:0] event_symbol_sent,
+  output logic event_stream_stall
 );
 
   // a 512-word buffer holds at most 16 complete SF 6 symbols
@@ -289,6 +290,7 @@ module bhs_output_arbiter #(
       sym_tag <= '0;
       sym_index <= '0;
       event_symbol_sent <= '0;
+      event_stream_stall <= 1'b0;
     end else begin
       if (skid_push) begin
         skid_tail <= skid_tail + 2'd1;
@@ -324,6 +326,9 @@ module bhs_output_arbiter #(
       for (int l = 0; l < LANES; l++) begin
         event_symbol_sent[l] <= transfer && sym_last && sym_lane == 3'(l);
       end
+
+      // the pin's ready already ends the worst setup path, so it only feeds this flop
+      event_stream_stall <= sym_valid && !sym_ready;
     end
   end
 

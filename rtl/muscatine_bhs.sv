@@ -282,6 +282,7 @@ module muscatine_bhs #(
   logic [LANES-1:0] event_partial_symbol;
   logic [LANES-1:0] event_symbol_dropped;
   logic [LANES-1:0] event_symbol_sent;
+  logic event_stream_stall;
 
   bhs_control_registers #(
     .LANES(LANES)
@@ -323,7 +324,8 @@ module muscatine_bhs #(
     .event_block_dropped(event_block_dropped),
     .event_partial_symbol(event_partial_symbol),
     .event_symbol_dropped(event_symbol_dropped),
-    .event_symbol_sent(event_symbol_sent)
+    .event_symbol_sent(event_symbol_sent),
+    .event_stream_stall(event_stream_stall)
   );
 
   // context engine and banks
@@ -502,7 +504,8 @@ module muscatine_bhs #(
     .sym_tag(sym_tag),
     .sym_index(sym_index),
     .sym_ready(sym_ready),
-    .event_symbol_sent(event_symbol_sent)
+    .event_symbol_sent(event_symbol_sent),
+    .event_stream_stall(event_stream_stall)
   );
 
   assign scan_out = '0;
