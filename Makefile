@@ -1,7 +1,7 @@
 # one level a call: make LEVEL=muscatine_bhs4 place; targets named for every level run each level in turn
-LEVELS := muscatine_bhs muscatine_bhs4 muscatine_bhs4_eco1
+LEVELS := muscatine_bhs4b
 .DEFAULT_GOAL := all
-LEVEL ?= muscatine_bhs
+LEVEL ?= muscatine_bhs4b
 TOP := muscatine_bhs
 BUILD := build
 DESIGN := designs/$(LEVEL).json
@@ -225,26 +225,12 @@ skew-schedule-case: $(CLOCK_DEF) $(SKEW_SPEFS)
 	$(call must_fail,tests/cases/skew_schedule_unmatched.tcl,SCHEDULE=tests/cases/skew_schedule_unmatched.tcl \
 		TABLE=$(CHECKS_DIR)/skew_schedule_case.rst WORK=$(CHECKS_DIR)/skew_schedule_case $(SKEW_SCHEDULE_TABLE))
 
-# every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule;
-# the released level runs beside the derivative, and the ECO level starts once the derivative's layout stands
-# a whole sign-off run takes up to 14 GB, so the derivative's and the ECO level's runs wait for each other, and at most
-# two run at once: three beside a fourth ran a 47 GB machine out of memory
-SIGNOFF_QUEUE := $(if $(filter muscatine_bhs4%,$(LEVEL)),flock $(BUILD)/derivative_signoff.lock)
-.PHONY: signoff signoff-level signoff-after-gds derivative-gds $(addprefix signoff-of-,$(LEVELS))
+# every level from a clean checkout to the GDS, then the whole sign-off, the project's own checks and the skew schedule
+.PHONY: signoff signoff-level signoff-after-gds
 signoff:
 	rm -rf $(MACRO_VIEWS)
 	$(MAKE) views
-	$(MAKE) -j3 $(addprefix signoff-of-,$(LEVELS))
-
-signoff-of-muscatine_bhs:
-	$(MAKE) LEVEL=muscatine_bhs signoff-level
-derivative-gds:
-	$(MAKE) LEVEL=muscatine_bhs4 clean
-	$(MAKE) LEVEL=muscatine_bhs4 gds
-signoff-of-muscatine_bhs4: derivative-gds
-	$(MAKE) LEVEL=muscatine_bhs4 signoff-after-gds
-signoff-of-muscatine_bhs4_eco1: derivative-gds
-	$(MAKE) LEVEL=muscatine_bhs4_eco1 signoff-level
+	for level in $(LEVELS); do $(MAKE) LEVEL=$$level signoff-level || exit 1; done
 
 signoff-level:
 	$(MAKE) clean
@@ -254,7 +240,7 @@ signoff-level:
 signoff-after-gds:
 	$(MAKE) pictures
 	$(MAKE) handoff
-	$(SIGNOFF_QUEUE) signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
+	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
 	$(MAKE) check-floorplan
 	$(MAKE) skew-schedule

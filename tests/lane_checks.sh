@@ -10,7 +10,7 @@ rm -rf "$work"
 mkdir -p "$work"
 cd "$root"
 
-design=${DESIGN:-designs/muscatine_bhs.json}
+design=${DESIGN:-designs/muscatine_bhs4b.json}
 sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 defines=$(python3 -c "import json; print(' '.join('-D' + d for d in json.load(open('$design')).get('defines') or []))")
 bench=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['bench']['files']))")

@@ -1,4 +1,4 @@
-# file: build/muscatine_bhs4_eco1/source/rtl/bhs_output_arbiter.sv
+# file: rtl/bhs_output_arbiter.sv
 # expect: STREAM_STALLS read in cycle [0-9]* after a clear
 # the stall event goes from the pins to the count without the stall flop, so the count has no lag
 /event_stream_stall <= 1'b0;/d

@@ -1,6 +1,6 @@
 source flow/lib/common.tcl
 source flow/lib/clock.tcl
-source flow/muscatine_bhs4/clock_edits.tcl
+source flow/muscatine_bhs4b/clock_edits.tcl
 
 open_clock_stage
 report_placed_half_cycle_paths
@@ -493,7 +493,7 @@ flush $report
 
 # groups are hung anew beyond 0.10 ns on placed wires, since routing moved the macro pins by up to 0.05 ns more
 set hang_threshold 0.10
-apply_skew_schedule constraints/skew_schedule_bhs4.tcl
+apply_skew_schedule constraints/skew_schedule.tcl
 puts $report "schedule buffers moved to their sinks: [move_slow_hangs skew_* {}]"
 
 # the trunk's nets are kept from repair once the schedule has hung its groups; the taps' nets are left to it

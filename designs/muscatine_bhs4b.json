@@ -103,7 +103,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/muscatine_bhs/setup.tcl",
+    "config": "flow/muscatine_bhs4b/setup.tcl",
     "sdc": [
       "constraints/func.sdc"
     ]
@@ -117,5 +117,8 @@
     "documents": [
       "Arithmetic, section 6.1"
     ]
-  }
+  },
+  "defines": [
+    "BHS_LANES=4"
+  ]
 }

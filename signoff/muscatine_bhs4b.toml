@@ -1,12 +1,12 @@
-include = "signoff/muscatine_bhs4.limits.toml"
-design = "designs/muscatine_bhs4.json"
+include = "signoff/muscatine_bhs4b.limits.toml"
+design = "designs/muscatine_bhs4b.json"
 
 # the layout to judge; -D layout=DIR judges a saved copy
 [vars]
-layout = "build/muscatine_bhs4/pnr"
+layout = "build/muscatine_bhs4b/pnr"
 
 [files]
-synth = "build/muscatine_bhs4/synth/muscatine_bhs.v"
+synth = "build/muscatine_bhs4b/synth/muscatine_bhs.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
@@ -117,7 +117,7 @@ names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the slave decodes every beat alone and treats SEQ like NONSEQ, so the burst type, the protection bits and the low bit of HTRANS carry nothing it needs; AHB-Lite still gives them to every slave"
 
 # feed points at both ends of every met5 strap on the die's west and east sides, written by
-# scripts/power_sources.py from build/muscatine_bhs4/pnr/1_floorplan.def
+# scripts/power_sources.py from build/muscatine_bhs4b/pnr/1_floorplan.def
 [power]
 # VPWR: 70 straps, 140 points
 sources.VPWR = [

@@ -1,6 +1,6 @@
 source flow/lib/clock.tcl
-source flow/muscatine_bhs4/clock_edits.tcl
-source constraints/skew_schedule_bhs4.tcl
+source flow/muscatine_bhs4b/clock_edits.tcl
+source constraints/skew_schedule.tcl
 
 set dbu [$block getDbUnitsPerMicron]
 set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf4s*}

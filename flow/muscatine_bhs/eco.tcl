@@ -1,1 +1,0 @@
-source flow/lib/eco.tcl

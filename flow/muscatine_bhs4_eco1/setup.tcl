@@ -1,2 +1,0 @@
-# the derivative's settings; the ECO keeps its floorplan, grid, scan allotment and routing layers
-source flow/muscatine_bhs4/setup.tcl
