@@ -10,7 +10,7 @@ mkdir -p "$work"
 cd "$root"
 
 kit=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-design=${DESIGN:-designs/muscatine_bhs.json}
+design=${DESIGN:-designs/muscatine_bhs4b.json}
 sources=$(python3 -c "import json; print(' '.join(json.load(open('$design'))['files']))")
 defines=$(python3 -c "import json; print(' '.join('-D' + d for d in json.load(open('$design')).get('defines') or []))")
 if [ -n "$case_file" ]; then
