@@ -3,6 +3,7 @@ module bhs_beam_fifo (
   input  logic chan_rst_n,
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic test_enable,
 
   // beam port pins, taken at the third clk_chan edge after rst_chan_n rises
   input  logic beam_valid,
@@ -250,16 +251,37 @@ module bhs_beam_fifo (
     end
   end
 
-  // storage
+  // storage, each word on a clock gate of its own that its write opens, since a word holds for a whole lap
   logic [20:0] sample_memory [16];
   logic [8:0] tag_memory [4];
 
-  always_ff @(posedge chan_clk) begin
-    if (write_enable) begin
-      sample_memory[write_address] <= {pin_sob, pin_i, pin_q};
+  for (genvar word = 0; word < 16; word++) begin : g_sample_word
+    logic word_clk;
+
+    bhs_clock_gate u_word_gate (
+      .clk(chan_clk),
+      .enable(write_enable && write_address == 4'(word)),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      sample_memory[word] <= {pin_sob, pin_i, pin_q};
     end
-    if (write_enable && pin_sob) begin
-      tag_memory[tag_write_address] <= pin_tag;
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : g_tag_word
+    logic word_clk;
+
+    bhs_clock_gate u_word_gate (
+      .clk(chan_clk),
+      .enable(write_enable && pin_sob && tag_write_address == 2'(word)),
+      .test_enable(test_enable),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      tag_memory[word] <= pin_tag;
     end
   end
 

@@ -1,5 +1,7 @@
 module bhs_context_bank (
   input  logic clk,
+  input  logic rst_n,
+  input  logic test_enable,
   input  logic port0_select,
   input  logic port0_write,
   input  logic [7:0] port0_address,
@@ -12,6 +14,8 @@ module bhs_context_bank (
 
   // low word
   bhs_sram_256x32 u_low (
+    .rst_n(rst_n),
+    .test_enable(test_enable),
     .clk0(clk),
     .cs0(port0_select),
     .we0(port0_write),
@@ -26,6 +30,8 @@ module bhs_context_bank (
 
   // high word
   bhs_sram_256x32 u_high (
+    .rst_n(rst_n),
+    .test_enable(test_enable),
     .clk0(clk),
     .cs0(port0_select),
     .we0(port0_write),

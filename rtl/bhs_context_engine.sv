@@ -3,6 +3,7 @@ module bhs_context_engine #(
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_enable,
   input  logic [LANES-1:0] restore_request,
   input  logic [LANES-1:0][8:0] restore_tag,
   input  logic [LANES-1:0] restore_cancel,
@@ -370,6 +371,8 @@ module bhs_context_engine #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     bhs_context_bank u_bank (
       .clk(clk),
+      .rst_n(rst_n),
+      .test_enable(test_enable),
       .port0_select(port0_select_q[b]),
       .port0_write(port0_write_q[b]),
       .port0_address(port0_address_q[b]),

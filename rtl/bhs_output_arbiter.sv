@@ -3,6 +3,7 @@ module bhs_output_arbiter #(
 ) (
   input  logic core_clk,
   input  logic core_rst_n,
+  input  logic test_enable,
 
   // symbol writers: complete symbols in, read pointers out
   input  logic [LANES-1:0] symbol_done,
@@ -213,13 +214,23 @@ module bhs_output_arbiter #(
     end
   end
 
-  // descriptor storage
-  always_ff @(posedge core_clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (symbol_done[l]) begin
-        queue_rate[l][queue_tail[l][3:0]] <= symbol_rate[l];
-        queue_tag[l][queue_tail[l][3:0]] <= symbol_tag[l];
-        queue_index[l][queue_tail[l][3:0]] <= symbol_index[l];
+  // descriptor storage, each entry on a clock gate of its own that its write opens, since an entry holds for a
+  // whole lap of its queue
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+      logic entry_clk;
+
+      bhs_clock_gate u_entry_gate (
+        .clk(core_clk),
+        .enable(symbol_done[l] && queue_tail[l][3:0] == 4'(entry)),
+        .test_enable(test_enable),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        queue_rate[l][entry] <= symbol_rate[l];
+        queue_tag[l][entry] <= symbol_tag[l];
+        queue_index[l][entry] <= symbol_index[l];
       end
     end
   end

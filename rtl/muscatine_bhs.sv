@@ -116,6 +116,7 @@ module muscatine_bhs #(
       .chan_rst_n(chan_rst_n),
       .core_clk(core_clk),
       .core_rst_n(core_rst_n),
+      .test_enable(scan_en),
       .beam_valid(beam_valid[beam]),
       .beam_sob(beam_sob[beam]),
       .beam_tag(beam_tag[9*beam +: 9]),
@@ -348,6 +349,7 @@ module muscatine_bhs #(
   ) u_context_engine (
     .clk(core_clk),
     .rst_n(core_rst_n),
+    .test_enable(scan_en),
     .restore_request(restore_request),
     .restore_tag(restore_tag),
     .restore_cancel(restore_cancel),
@@ -469,6 +471,8 @@ module muscatine_bhs #(
 
     // write port on the lane clock, read port on the free-running clock
     bhs_sram_512x32 u_buffer (
+      .rst_n(core_rst_n),
+      .test_enable(scan_en),
       .clk0(lane_clk),
       .cs0(write_select),
       .we0(write_enable),
@@ -488,6 +492,7 @@ module muscatine_bhs #(
   ) u_arbiter (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .test_enable(scan_en),
     .symbol_done(symbol_done),
     .symbol_rate(symbol_rate),
     .symbol_tag(symbol_tag),
