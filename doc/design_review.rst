@@ -223,3 +223,90 @@ was reviewed in the same way before the patch was written.
        swept cells, and the change stays in clk_core.
      - The ECO level's frozen check, with its figures ``cells_added``, ``cells_removed`` and
        ``cells_moved``.
+
+Revision B of the four-lane block
+---------------------------------
+
+The plan of revision B (``muscatine_bhs4b``, release 2.0), a new base layout of the four-lane block that lowers
+its power, was reviewed in the same way together with its locked limits and the landed release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 34 28
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - A lane saves tag 432 to bank 1 on port 0 at edge w, and the port's chip select is low in cycle w+1. A
+       port gate enabled by chip select alone gives no edge at w+1, so the port stays in its write of address
+       176, and the restore of tag 432 a few cycles later reads address 176 on port 1, which the locked SRAM
+       model returns as X into the shadow register. The drain of every run fails the same way at the lane
+       buffer. Release 1.2 never meets this because its port 0 takes an edge in cycle w+1.
+     - high
+     - Each port gate is open on the access edge and on the edge after it (chip select, or chip select
+       registered on the ungated clock), and each port gets one edge with chip select off after its domain's
+       reset ends.
+     - The locked testbench's ``hops``, ``contexts`` and ``stream`` runs, the second bench's SRAM port gate
+       check (open on every access edge and the next), and the SRAM wrapper's unit bench in ``make units``.
+   * - 40 mW of the SRAMs' 69.9 mW is the fixed 5 mW a macro, so only about 30 mW follows the port clocks, and
+       port gating with the edge after each access saves 18.7 mW at the measured duties, which leaves about
+       150 mW against the 140 mW goal. The plan's duty of a quarter for a lane buffer's read port was low, since
+       every word written is read once (35% to 37% of the cycles, as for the write port).
+     - high
+     - The specification's power chapter gives the fixed figure, the duties measured in the workload run and a
+       savings budget per item from release 1.2's instance power, set before layout, with the beam FIFOs'
+       storage first. The aim is 130 mW under the locked 140 mW. The FIFO storage, the SRAM ports and the leaves
+       reach 136 mW, so the arbiter's descriptor queue is gated as well, for an estimated 130.5 mW.
+     - The whole sign-off run's power figures and instance table before (release 1.2's layout) and after,
+       split by item with ``scripts/power_split.py``.
+   * - About 100 spare scan flops with their clocks tied leave about 100 unclocked register pins, which the
+       timing check reports in func and shift.
+     - high
+     - Spare flops hang on ungated clk_core leaves before the clock step, with data, scan enable and reset tied
+       inactive and no dont_touch, and count in skew, slew and power. They stand on no chain.
+     - The whole sign-off run (timing, constrained), and the floorplan and scan check on the final layout,
+       which names the spares with their reason.
+   * - The second bench's checks were bound into every ``sdlclkp_4`` and judged against the core reset. A FIFO
+       word gate stays enabled for the two clk_chan edges that the core-down synchronizer takes after
+       ``rst_core_n`` falls alone in mid-traffic, so the ``resets``, ``reset_sweep`` and ``reset_random`` runs
+       fail with no mutant on.
+     - high
+     - The checks are bound by gate and judged against each gate's own clock and reset, with one check for each
+       kind of gate.
+     - The second bench with no mutant on, in every run, and its damaged copies (``tests/cases/gate_*.sed``,
+       ``make gate-checks-case``), each of which the checks must fail.
+   * - A gate of about 0.4 ns at ss below a leaf puts the 256 shadow registers about +0.4 ns from the flops'
+       mean, against 150 ps, and takes about 0.15 ns at ff of their 0.155 ns of hold. Gates on other clk_core
+       banks use up the 80 ps left under the 0.6 ns skew limit, since release 1.2's flops span 3.139 to
+       3.659 ns.
+     - high
+     - The clock step hangs every gate below the trunk earlier by its own delay, and the gated flops count in
+       the skew and group figures. The shadow registers stay ungated.
+     - The clock targets check and the whole sign-off run (hold at ff) on the final layout.
+   * - Spare cells serve no function yet.
+     - medium
+     - The specification's power chapter gives their reason (later metal-only ECOs), count and places, and
+       the cell figures give them apart.
+     - The floorplan and scan check on the final layout, which names the spares.
+   * - Resizing the leaves reopens the clock slew at tt (145 ps against 150 ps) and the skew (0.520 ns against
+       0.6 ns).
+     - medium
+     - Leaves are sized to their load for an edge of at most 0.17 ns at ss on placed wires, 0.02 ns under the
+       split of slow leaves, and both figures are measured again on the routed layout.
+     - The whole sign-off run (clock slew at tt) and the clock targets check on the final layout.
+   * - 2,976 of the 3,506 clk_chan registers sit behind FIFO word gates.
+     - medium
+     - The FIFO word gates are hung earlier like every other gate, and the clk_chan port registers stay near
+       their clock's mean.
+     - The clock targets check on the final layout and the whole sign-off run (port budgets).
+   * - The workload's packets all use context bank 0, so bank 1's ports are idle in the power run.
+     - medium
+     - The specification's power chapter says so. The total would not change with the packets spread over
+       both banks.
+     - The power figures before and after.
+   * - The edge after an access also ends a port 1 read before port 0 writes that row, which the locked SRAM
+       model does not flag.
+     - medium
+     - Covered by the fix of the first case. The specification's power chapter gives the reason.
+     - The SRAM wrapper's unit bench in ``make units`` (the gate open on the edge after every access).

@@ -34,5 +34,6 @@ failing test, and its commit names that reason. At 48% utilization the frozen de
    specification/status
    specification/resets
    specification/clocking
+   specification/power
    specification/floorplan
    specification/sizing
