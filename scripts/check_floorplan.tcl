@@ -257,7 +257,12 @@ proc inversion {inst} {
     }
     return -1
 }
-proc clock_port {iterm} {
+# the clock port behind a clock pin; gated_name, where given, names a variable set to 1 if a clock gate is passed
+proc clock_port {iterm {gated_name ""}} {
+    if {$gated_name ne ""} {
+        upvar $gated_name gated
+    }
+    set gated 0
     set net [$iterm getNet]
     while {$net ne "NULL"} {
         foreach bterm [$net getBTerms] {
@@ -270,12 +275,18 @@ proc clock_port {iterm} {
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
         if {[string match *__mux2_* $master]} {
-            set net [[$inst findITerm A0] getNet]
+            set input A0
         } elseif {[string match *clkp_* $master]} {
-            set net [[$inst findITerm CLK] getNet]
+            set gated 1
+            set input CLK
         } else {
-            set net [[$inst findITerm A] getNet]
+            set input A
         }
+        set iterm [$inst findITerm $input]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+        set net [$iterm getNet]
     }
     return ""
 }
@@ -303,8 +314,12 @@ proc scan_loads {net {inverted 0}} {
     return $found
 }
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} {
+    if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
+    if {[string match $spare_prefix* [$inst getName]]} {
+        lappend spare_flops $inst
+    } else {
         lappend flops $inst
     }
 }
@@ -355,11 +370,72 @@ foreach clock $scan_chains index [lsearch -all $scan_chains *] {
     }
     pass "chain $index: $clock, $length flops"
 }
-set loose [expr {[llength $flops] - [dict size $stitched]}]
+set loose 0
+foreach inst $flops {
+    if {![dict exists $stitched [$inst getName]]} {
+        incr loose
+    }
+}
 if {$loose > 0} {
     fail "$loose scan flops are in no chain"
 } else {
-    pass "all [llength $flops] flops are in a chain"
+    pass "all [llength $flops] flops but the spares are in a chain"
+}
+
+# spare flops: off the chains, on the ungated clk_core clock, with data, scan enable and reset tied inactive
+proc tie_level {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [set driver [driver_of $net]] eq ""} {
+        return ""
+    }
+    if {![string match *__conb_* [[[$driver getInst] getMaster] getName]]} {
+        return ""
+    }
+    dict get {LO low HI high} [[$driver getMTerm] getName]
+}
+set bad_spares 0
+foreach inst $spare_flops {
+    set name [$inst getName]
+    set faults {}
+    if {[dict exists $stitched $name]} {
+        lappend faults "is on scan chain [dict get $stitched $name]"
+    }
+    if {[clock_port [$inst findITerm CLK] gated] ne "clk_core" || $gated} {
+        lappend faults "CLK is on no ungated clk_core net"
+    }
+    foreach {pin level} {D low SCD low SCE low RESET_B high} {
+        if {[tie_level [$inst findITerm $pin]] ne $level} {
+            lappend faults "$pin is not tied $level"
+        }
+    }
+    if {[llength $faults] > 0} {
+        fail "spare flop $name: [join $faults {, }]"
+        incr bad_spares
+    }
+}
+if {[llength $spare_flops] > 0 && $bad_spares == 0} {
+    pass "[llength $spare_flops] flops spare, on no scan chain: kept for metal-only ECOs"
+}
+
+# spare cells against the placed cells, without taps and fill; a share off the setting by more than half of it fails
+set placed_cells 0
+set spare_cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spare_cells
+    } else {
+        incr placed_cells
+    }
+}
+set share [expr {double($spare_cells) / $placed_cells}]
+set line [format "spare cells: %d in %d groups, %.2f%% of %d placed cells" $spare_cells [llength $spare_flops] \
+    [expr {100 * $share}] $placed_cells]
+if {abs($share - $spare_share) > $spare_share / 2} {
+    fail "$line, not about [expr {100 * $spare_share}]%"
+} else {
+    pass $line
 }
 
 # feed points of the configuration, generated anew from the floorplan

@@ -5,6 +5,9 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# spare cells for metal-only ECOs, legalized with the rest after repair
+source flow/lib/spares.tcl
+
 # planned reset trees, where the level has them, stand before repair, which then leaves them as built
 if {[file exists flow/$level/reset_trees.tcl]} {
     source flow/$level/reset_trees.tcl
@@ -19,6 +22,7 @@ detailed_placement
 check_placement -verbose
 require_supplies
 require_constrained
+require_spares
 
 # setup at ss_100C_1v60 with 5% derates and 0.36 ns uncertainty, ideal clocks
 estimate_parasitics -placement

@@ -24,3 +24,10 @@ FEED := strap-ends
 ANTENNA_ROUNDS := 4
 
 include flow/muscatine_bhs4b/tests.mk
+include flow/muscatine_bhs4b/spares.mk
+
+# CI also holds the spare flops to the floorplan and scan check's rules on the placed design
+CI_STEPS := place equivalence early check-floorplan check-floorplan-case spares-case xcheck xcheck-case
+
+# the level's own failing cases and the unit benches join the project's checks of make signoff
+checks: spares-case stream-stalls-case units

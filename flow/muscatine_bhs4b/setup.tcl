@@ -64,6 +64,29 @@ set scan_out_buffer sky130_fd_sc_hd__buf_2
 # placement
 set place_density 0.35
 
+# spares
+# metal-only ECOs need a few gates and a flop within reach of any part of the standard-cell area. About 65,000
+# cells are placed at four lanes; a grid of 12 x 9 points over the core leaves 68 points clear of the macros and
+# keep-outs, and with one group at each of the eight large units that gives 76 groups of 9 cells (684 cells), just
+# over 1% of the placed cells
+set spare_prefix spare_
+set spare_share 0.01
+set spare_grid {12 9}
+set spare_units {g_lane u_context_engine u_scheduler u_arbiter u_registers}
+set spare_flop sky130_fd_sc_hd__sdfrtp_1
+set spare_tie sky130_fd_sc_hd__conb_1
+# gate and the tie side of its inputs; the sides are mixed so that neither tie net drives more than the flow's
+# fanout limit of 16
+set spare_gates {
+    nand2 {sky130_fd_sc_hd__nand2_1 high}
+    nor2 {sky130_fd_sc_hd__nor2_1 low}
+    inv_a {sky130_fd_sc_hd__inv_1 low}
+    inv_b {sky130_fd_sc_hd__inv_1 low}
+    a21oi {sky130_fd_sc_hd__a21oi_1 high}
+    o21ai {sky130_fd_sc_hd__o21ai_1 low}
+    mux2 {sky130_fd_sc_hd__mux2_1 low}
+}
+
 # clock
 # x of the clk_core pin on the south edge: the clock pins of the 9,888 clk_core sinks (flops and macros) of the
 # placement with the pin at 1,400 um had their centroid at (1,572.2, 959.8) um, and the clock step reports it
