@@ -45,12 +45,36 @@ proc is_inverting {inst} {
 }
 
 # the OR with scan_mode that holds the reset released in shift mode
+# scan_mode itself, or scan_mode through repeaters with an even number of inversions, as synthesis may buffer it
+proc from_scan_mode {net} {
+    set inversions 0
+    for {set depth 0} {$depth < 8} {incr depth} {
+        if {[$net getName] eq "scan_mode"} {
+            return [expr {$inversions % 2 == 0}]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![is_repeater $driver] || [$driver findITerm A] eq "NULL"} {
+            return 0
+        }
+        if {[is_inverting $driver]} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
 proc is_scan_gate {inst} {
     if {![string match {sky130_fd_sc_hd__*or2_*} [[$inst getMaster] getName]]} {
         return 0
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq "scan_mode"} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [from_scan_mode [$iterm getNet]]} {
             return 1
         }
     }
