@@ -113,9 +113,14 @@ check-floorplan-case: $(CHECK_PLACED)
 ci: check-tools views power-sources-case
 	for level in $(LEVELS); do $(MAKE) LEVEL=$$level ci-level || exit 1; done
 
+# the sign-off groups and the flow run side by side, four threads each
 CI_STEPS ?= place equivalence early check-floorplan check-floorplan-case xcheck xcheck-case
+.PHONY: ci-signoff ci-flow
 ci-level:
+	$(MAKE) -j2 ci-signoff ci-flow
+ci-signoff:
 	signoff run -j $(THREADS) $(CONFIG) --only $(CI_GROUPS) --out $(SIGNOFF_DIR)/ci
+ci-flow:
 	for step in $(CI_STEPS); do $(MAKE) $$step || exit 1; done
 
 # protocol models of the context save and restore, outside CI
