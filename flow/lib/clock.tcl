@@ -111,8 +111,9 @@ proc split_slow_leaves {} {
                 >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
             set sorted [lsort -integer -index $axis $places]
             set far [lmap place [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $place 0}]
-            set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$pass]
-            set net [odb::dbNet_create $block [$inst getName]_split${pass}_clock]
+            set name [$inst getName]_split[incr ::split_count]
+            set copy [odb::dbInst_create $block [$inst getMaster] $name]
+            set net [odb::dbNet_create $block ${name}_clock]
             $net setSigType CLOCK
             [$copy findITerm A] connect [[$inst findITerm A] getNet]
             [output_of $copy] connect $net
@@ -249,6 +250,10 @@ proc hang_sinks {name iterms target} {
     set old_net [[lindex $iterms 0] getNet]
     set best_error [expr {abs([mean_arrival $iterms] - $target)}]
     set candidates [lsearch -all -inline -not -exact [branch_nets [branch_root $old_net]] $old_net]
+    # a clock gate's net has no earlier net below the gate
+    if {[llength $candidates] == 0} {
+        return [mean_arrival $iterms]
+    }
     set place [centre $iterms]
     set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $::skew_buffer] $name]
     $buffer setLocation {*}$place
@@ -264,6 +269,7 @@ proc hang_sinks {name iterms target} {
     set best_input ""
     for {set round 0} {$round < 5} {incr round} {
         set input [best_net $candidates $target $place $buffer_delay]
+        if {$input eq ""} break
         feed_buffer $buffer $input
         set achieved [mean_arrival $iterms]
         if {abs($achieved - $target) < $best_error} {
@@ -271,7 +277,8 @@ proc hang_sinks {name iterms target} {
             set best_input $input
         }
         if {abs($achieved - $target) <= $::offset_tolerance} break
-        set buffer_delay [expr {$buffer_delay + $target - $achieved}]
+        # a late group means the buffer took longer than guessed, so the next net is sought earlier
+        set buffer_delay [expr {$buffer_delay + $achieved - $target}]
     }
     # no tree net did better than the sinks' own: they go back, and the buffer goes
     if {$best_input eq ""} {
@@ -286,6 +293,91 @@ proc hang_sinks {name iterms target} {
         feed_buffer $buffer $best_input
     }
     mean_arrival $iterms
+}
+
+# smallest size of each cell's family whose loads see an edge no slower than limit (ns at ss on placed wires);
+# all cells start at the smallest size and only those still too slow move up, one size a round
+set cell_sizes {clkinv {1 2 4 8 16} clkbuf {1 2 4 8 16} sdlclkp {1 2 4}}
+proc size_to_load {cells limit} {
+    set pending {}
+    foreach cell $cells {
+        if {![regexp {^sky130_fd_sc_hd__([a-z]+)_([0-9]+)$} [[$cell getMaster] getName] -> family size]} {
+            error "size_to_load: [$cell getName] is no sized clock cell"
+        }
+        set sizes [dict get $::cell_sizes $family]
+        $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_[lindex $sizes 0]]
+        lappend pending [list $cell $family 0]
+    }
+    while {[llength $pending] > 0} {
+        estimate_parasitics -placement
+        set slow {}
+        foreach entry $pending {
+            lassign $entry cell family index
+            set loads [loads_of [[output_of $cell] getNet]]
+            if {[llength $loads] == 0} continue
+            set worst [tcl::mathfunc::max {*}[lmap iterm $loads {
+                expr {max([get_property [pin_of $iterm] slew_max_rise], [get_property [pin_of $iterm] slew_max_fall])}
+            }]]
+            set sizes [dict get $::cell_sizes $family]
+            if {$worst > $limit && $index < [llength $sizes] - 1} {
+                incr index
+                $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__${family}_[lindex $sizes $index]]
+                lappend slow [list $cell $family $index]
+            }
+        }
+        set pending $slow
+    }
+    set counts [dict create]
+    foreach cell $cells {
+        dict incr counts [string range [[$cell getMaster] getName] 17 end]
+    }
+    return $counts
+}
+
+# a clock gate below the trunk delays its sinks by its own delay, so each gate whose sinks come later than target by
+# more than limit moves to the tree net of its branch that brings them nearest it. A move stays only where it brings
+# the gate's sinks nearer by 0.02 ns; where the proc named by others gives the mean and the spread of the clock's
+# other sinks, it must also move that mean by under 0.01 ns and widen no spread, since a gate's input on an upper
+# net loads that net
+proc hang_gates_earlier {gates target limit {others ""}} {
+    set moved 0
+    foreach gate $gates {
+        set sinks [loads_of [[output_of $gate] getNet]]
+        set input [$gate findITerm CLK]
+        set input_net [$input getNet]
+        set driver [driver_of $input_net]
+        if {[llength $sinks] == 0 || $driver eq ""} continue
+        set mean [mean_arrival $sinks]
+        if {$mean - $target <= $limit} continue
+        set through [expr {$mean - [arrival $driver]}]
+        # the delay cells of single gates stay theirs, so that a balanced gate keeps its delay
+        set candidates [lmap candidate [branch_nets [branch_root $input_net]] {
+            set candidate_driver [driver_of $candidate]
+            if {$candidate_driver ne "" && [regexp {^clock_(entry|pin)_} [[$candidate_driver getInst] getName]]} continue
+            set candidate
+        }]
+        set net [best_net $candidates $target [$gate getLocation] $through]
+        if {$net eq "" || $net eq $input_net} continue
+        set before [expr {$others eq "" ? {0.0 0.0} : [$others]}]
+        $input disconnect
+        $input connect $net
+        estimate_parasitics -placement
+        set after [mean_arrival $sinks]
+        set kept [expr {abs($after - $target) < abs($mean - $target) - 0.02}]
+        if {$kept && $others ne ""} {
+            lassign $before other_mean other_spread
+            lassign [$others] new_mean new_spread
+            set kept [expr {abs($new_mean - $other_mean) < 0.01 && $new_spread <= $other_spread + 0.005}]
+        }
+        if {$kept} {
+            incr moved
+        } else {
+            $input disconnect
+            $input connect $input_net
+            estimate_parasitics -placement
+        }
+    }
+    return $moved
 }
 
 # late arrivals of the flops without an offset

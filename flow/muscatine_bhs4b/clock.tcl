@@ -47,19 +47,62 @@ proc move_loads {iterms net} {
     }
 }
 
-# clk_core sinks as the netlist hangs them: the mux drives the four lane gates, the macros' ungated clock pins and
-# the ungated flops; each gate drives its lane's flops and its lane buffer's write clock
+# SRAM port gates stand beside their macro's clock pin, outside the halo on the pin's side
+proc is_port_gate {inst} {
+    expr {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match *.u_port?_gate.u_gate [$inst getName]]}
+}
+
+proc macro_pin_of {gate} {
+    set loads [loads_of [[output_of $gate] getNet]]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} {
+        error "clock trunk: port gate [$gate getName] drives [llength $loads] pins, one macro clock pin expected"
+    }
+    lindex $loads 0
+}
+
+proc beside_pin {iterm} {
+    lassign [place_of $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set gap [expr {round(($::macro_halo + 1.0) * $::dbu)}]
+    set sides [list \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - round(2.72 * $::dbu)}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
+        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - round(10.0 * $::dbu)}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
+    lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
+}
+
+set port_gates {}
+foreach inst [$block getInsts] {
+    if {[is_port_gate $inst]} {
+        lappend port_gates $inst
+        $inst setLocation {*}[beside_pin [macro_pin_of $inst]]
+        $inst setPlacementStatus PLACED
+    }
+}
+if {[llength $port_gates] != 16} {
+    error "clock trunk: [llength $port_gates] SRAM port gates, 16 expected"
+}
+
+# clk_core sinks as the netlist hangs them: the mux drives the four lane gates, the port gates of the macros'
+# ungated clock pins and the ungated flops; each lane gate drives its lane's flops and the port gate of its lane
+# buffer's write clock
 set mux [$block findInst u_core_clock_mux.u_mux]
 set mux_net [[$mux findITerm X] getNet]
 set gates {}
 set macro_pins {}
 set ungated {}
+set spare_clocks {}
 foreach iterm [loads_of $mux_net] {
     set inst [$iterm getInst]
-    if {[string match *sdlclkp* [[$inst getMaster] getName]]} {
-        lappend gates [list [$inst getName] $inst]
-    } elseif {[[$inst getMaster] isBlock]} {
+    if {[is_port_gate $inst]} {
         lappend macro_pins $iterm
+    } elseif {[string match g_lane*.u_clock_gate.u_gate [$inst getName]]} {
+        lappend gates [list [$inst getName] $inst]
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        lappend spare_clocks $iterm
+    } elseif {[[$inst getMaster] isBlock]} {
+        error "clock trunk: [$inst getName] hangs on [$mux_net getName] without its port gate"
     } else {
         lappend ungated $iterm
     }
@@ -146,8 +189,9 @@ foreach quadrant {0 1 2 3} gate $gates flops $quadrants {
         move_loads [dict get $row_pins $quadrant] $tap_net
     }
 }
-if {[llength [loads_of $mux_net]] != 1} {
-    error "clock trunk: [expr {[llength [loads_of $mux_net]] - 1}] sinks left on [$mux_net getName]"
+# the spare flops wait on the mux net until the leaves stand
+if {[llength [loads_of $mux_net]] != 1 + [llength $spare_clocks]} {
+    error "clock trunk: [expr {[llength [loads_of $mux_net]] - 1 - [llength $spare_clocks]}] sinks left on [$mux_net getName]"
 }
 
 # below each lane gate and quadrant tap the clock step builds three levels of clkinv_16 by script: the flops are
@@ -200,7 +244,7 @@ set trunk_count [llength $trunk_cells]
 foreach net $tap_nets {
     set flops {}
     foreach iterm [loads_of $net] {
-        if {[[[$iterm getInst] getMaster] isBlock]} {
+        if {[is_port_gate [$iterm getInst]]} {
             lappend macro_loads $iterm
         } else {
             lappend flops $iterm
@@ -216,20 +260,53 @@ foreach net $tap_nets {
 }
 set leaf_cells [lrange $trunk_cells $trunk_count end]
 
-# every macro clock pin gets a buffer of its own beside the pin, outside the halo on the pin's side, fed from the
-# net that fed the pin. Port 0 faces the edge channel, and a wire from the middle band runs round the macro to it,
-# which neither placed wires nor global routes foretold; the buffer leaves only a short wire after it
-proc beside_pin {iterm} {
-    lassign [place_of $iterm] x y
-    set box [[$iterm getInst] getBBox]
-    set gap [expr {round(($::macro_halo + 1.0) * $::dbu)}]
-    set sides [list \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - round(2.72 * $::dbu)}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]] \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - round(10.0 * $::dbu)}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y]]
-    lrange [lindex [lsort -integer -index 0 $sides] 0] 1 2
+# spare flops stand on a grid away from the logic, so each hangs on the nearest ungated leaf rather than joining the
+# splits, where one far spare stretched a whole leaf
+proc leaf_is_ungated_or_branch {cell} {
+    if {[string match clock_branch_* [$cell getName]]} {
+        set driver [driver_of [[$cell findITerm A] getNet]]
+        return [expr {$driver ne "" && [string match clock_tap_* [[$driver getInst] getName]]}]
+    }
+    leaf_is_ungated $cell
 }
+
+proc leaf_is_ungated {leaf} {
+    set inst $leaf
+    for {set step 0} {$step < 6} {incr step} {
+        set driver [driver_of [[$inst findITerm A] getNet]]
+        if {$driver eq ""} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match clock_tap_* [$inst getName]]} {
+            return 1
+        }
+        if {[string match clock_lane_root_* [$inst getName]] || [$inst findITerm A] eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
+foreach iterm $spare_clocks {
+    lassign [place_of $iterm] x y
+    set nearest ""
+    set nearest_distance 1e12
+    foreach leaf $leaf_cells {
+        if {![string match clock_leaf_* [$leaf getName]]} continue
+        lassign [$leaf getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$distance < $nearest_distance && [leaf_is_ungated $leaf]} {
+            set nearest_distance $distance
+            set nearest $leaf
+        }
+    }
+    move_loads [list $iterm] [[output_of $nearest] getNet]
+}
+
+# each port gate stands beside its macro clock pin, and is fed from the net that fed it. Port 0 faces the edge
+# channel, and a wire from the middle band runs round the macro to it, which neither placed wires nor global routes
+# foretold; the gate leaves only a short wire after it
 
 # a pin is fed from the nearest branch buffer: behind a lane gate one of that lane's, else one of any quadrant tap.
 # A row tap of its own in the middle band fed the port 0 pins round the macros, and routing brought those pins
@@ -254,13 +331,15 @@ proc nearest_branch {net place} {
 
 set pin_cells {}
 foreach iterm $macro_loads {
-    set name clock_pin_[string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-    set place [beside_pin $iterm]
-    set pin_net [trunk_buffer $name clkbuf_8 [nearest_branch [$iterm getNet] $place] $place]
-    move_loads [list $iterm] $pin_net
-    lappend pin_cells [list [lindex $trunk_cells end] $iterm]
+    set gate [$iterm getInst]
+    set branch [nearest_branch [$iterm getNet] [$gate getLocation]]
+    $iterm disconnect
+    $iterm connect $branch
+    lappend pin_cells [list $gate [macro_pin_of $gate]]
 }
 set trunk_cells [lrange $trunk_cells 0 [expr {$trunk_count - 1}]]
+
+flush $report
 
 # trunk, leaf and pin cells are legalized once with the rest and then stay where they are
 detailed_placement
@@ -288,6 +367,47 @@ report_cts -out_file $reports/4_cts_tree.txt
 # the delay cells ahead of the branches count as tree cells, so that the schedule can hang a group above them
 set tree_cells {sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkdlybuf4s*}
 follow_tree
+
+# leaf and group inverters take the smallest size that keeps the edge at their loads within 0.17 and 0.15 ns at ss on
+# placed wires with the clocks propagated, since every edge of an oversized leaf costs power; 0.17 ns leaves margin under the split of slow
+# leaves at 0.19 ns
+set leaf_level [lmap cell $leaf_cells {expr {[string match clock_leaf_* [$cell getName]] ? $cell : [continue]}}]
+set group_level [lmap cell $leaf_cells {expr {[string match clock_group_* [$cell getName]] ? $cell : [continue]}}]
+puts $report "\nclk_core leaf sizes: [size_to_load $leaf_level 0.17]"
+puts $report "clk_core group sizes: [size_to_load $group_level 0.15]"
+# the smaller groups drive slower edges into the leaves, so the leaves are sized again
+puts $report "clk_core leaf sizes behind the sized groups: [size_to_load $leaf_level 0.17]"
+
+# a spare flop far from its leaf comes late, so each spare moves to the leaf or branch net of the ungated tree, both
+# of the flops' polarity, whose driver's arrival with the wire to the spare comes nearest the flops' mean
+set flop_mean [sink_mean [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set pin
+}]]
+set spare_drivers [lmap cell $leaf_cells {
+    expr {[regexp {^clock_(leaf|branch)_[0-9]+$} [$cell getName]] && [leaf_is_ungated_or_branch $cell] ? $cell : [continue]}
+}]
+set spare_times {}
+foreach iterm $spare_clocks {
+    lassign [place_of $iterm] x y
+    set best ""
+    set best_cost 1e9
+    foreach driver $spare_drivers {
+        lassign [$driver getLocation] dx dy
+        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
+        set cost [expr {abs([arrival [output_of $driver]] + 0.0003 * $distance - $flop_mean)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $driver
+        }
+    }
+    move_loads [list $iterm] [[output_of $best] getNet]
+}
+estimate_parasitics -placement
+set spare_times [lmap iterm $spare_clocks {expr {[arrival $iterm] - $flop_mean}}]
+puts $report [format "spare flops: %d at %+.3f to %+.3f ns from the flops' mean of %.3f ns" [llength $spare_clocks] \
+    [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $flop_mean]
+flush $report
 
 # trunk cells at ss on placed wires, before the leaves are touched again
 # late arrival of the clock's rising edge at a pin; behind an odd number of inverters that edge falls
@@ -381,6 +501,56 @@ proc balance_branch {name inst pins need} {
     list [expr {[sink_mean $pins] - $start}] [llength $cells] [list $own_size $root_size]
 }
 
+# clk_chan: the builder's leaves and the FIFO word gates take the size their loads need, and each gate is hung
+# earlier by its own delay, so that its words keep the mean of the ungated clk_chan flops
+set chan_net [[[$block findInst u_chan_clock_mux.u_mux] findITerm X] getNet]
+set ahb_net [[[$block findInst u_ahb_clock_mux.u_mux] findITerm X] getNet]
+set builder_leaves {}
+foreach net [concat [branch_nets $chan_net] [branch_nets $ahb_net]] {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_tree_buffer [$driver getInst]]} continue
+    set loads [loads_of $net]
+    if {[llength $loads] > 0 && [llength [lmap iterm $loads {expr {[is_tree_buffer [$iterm getInst]] ? 1 : [continue]}}]] == 0} {
+        lappend builder_leaves [$driver getInst]
+    }
+}
+set word_gates {}
+foreach inst [$block getInsts] {
+    if {[string match *sdlclkp* [[$inst getMaster] getName]] && [string match g_beam*.u_word_gate.u_gate [$inst getName]]} {
+        lappend word_gates $inst
+    }
+}
+puts $report "\nclk_chan and hclk leaf sizes: [size_to_load $builder_leaves 0.17]"
+puts $report "FIFO word gate sizes: [size_to_load $word_gates 0.17]"
+
+proc chan_means {} {
+    set free {}
+    set gated {}
+    foreach pin [all_registers -clock clk_chan -clock_pins -edge_triggered] {
+        set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        set behind_gate [expr {$driver ne "" && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]}]
+        lappend [expr {$behind_gate ? "gated" : "free"}] [get_property $pin arrival_max_rise]
+    }
+    list [expr {[tcl::mathop::+ {*}$free] / [llength $free]}] [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}] \
+        [expr {[tcl::mathfunc::max {*}$free {*}$gated] - [tcl::mathfunc::min {*}$free {*}$gated]}] [llength $free] [llength $gated]
+}
+
+proc chan_free_figures {} {
+    lassign [chan_means] free_mean gated_mean spread
+    list $free_mean $spread
+}
+
+# the builder takes a gate's clock pin for a sink, so a gate's words come its own delay after the sinks beside it;
+# gates whose words come over 0.10 ns after the ungated flops' mean are hung earlier, one at a time
+lassign [chan_means] free_mean gated_mean spread free_count gated_count
+puts $report [format "clk_chan: %d ungated flops at %.3f ns, %d behind word gates at %.3f ns, spread %.3f ns" \
+    $free_count $free_mean $gated_count $gated_mean $spread]
+set moved [hang_gates_earlier $word_gates $free_mean 0.10 chan_free_figures]
+lassign [chan_means] free_mean gated_mean spread
+puts $report [format "  %d gates hung earlier: word flops at %.3f ns against %.3f ns, spread %.3f ns" \
+    $moved $gated_mean $free_mean $spread]
+flush $report
+
 # a split copy stands at its sinks' centroid, which can fall inside a macro, so it is legalized before the
 # global route
 split_slow_leaves
@@ -418,31 +588,55 @@ foreach {net_name inst} $branches {
         $cells $sizes]
 }
 
-# each macro pin's buffer is brought to the mean of the flops with delay cells ahead of it, and then its own size;
-# its short wire is judged on placed wires, since global routes had these pins up to 0.7 ns earlier than placed
-# wires, and routing agreed with placed wires to 0.03 ns
+# each port gate is brought to the mean of the flops: hung on an earlier net where it is late, with delay cells
+# ahead of it where it is early, and then its own size; the delay cells of a round before are taken out first. Its
+# short wire is judged on placed wires, since global routes had these pins up to 0.7 ns earlier than placed wires, and
+# routing agreed with placed wires to 0.03 ns
+proc balance_macro_pins {pin_cells target} {
+    set added {}
+    foreach pair $pin_cells {
+        lassign $pair gate iterm
+        set name clock_pin_[string map {. _ \\ {} [ {} ] {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+        while {1} {
+            set ahead [driver_of [[$gate findITerm CLK] getNet]]
+            set behind [driver_of [$iterm getNet]]
+            if {$ahead ne "" && [string match ${name}_delay_* [[$ahead getInst] getName]]} {
+                [$ahead getInst] setDoNotTouch 0
+                remove_delay [$ahead getInst]
+            } elseif {$behind ne "" && [string match ${name}_delay_* [[$behind getInst] getName]]} {
+                [$behind getInst] setDoNotTouch 0
+                remove_delay [$behind getInst]
+            } else {
+                break
+            }
+        }
+        estimate_parasitics -placement
+        set pins [list [pin_of $iterm]]
+        set start [sink_mean $pins]
+        set need [expr {$target - $start}]
+        hang_gates_earlier [list $gate] $target $::offset_tolerance
+        set cells [delay_chain $name $gate $pins $need $start]
+        set best_error 1e9
+        foreach size {sdlclkp_4 sdlclkp_2 sdlclkp_1} {
+            resize [list $gate] $size
+            set error [expr {abs($need - ([sink_mean $pins] - $start))}]
+            if {$error < $best_error} {
+                set best_error $error
+                set best_size $size
+            }
+        }
+        resize [list $gate] $best_size
+        lappend added {*}$cells
+        puts $::report [format "  %-64s %+.3f ns needed, %+.3f ns added by %d cells, size %s" $name $need \
+            [expr {[sink_mean $pins] - $start}] [llength $cells] $best_size]
+    }
+    return $added
+}
+
 set flop_mean [sink_mean [concat {*}[dict values $sinks]]]
 puts $report [format "\nmacro clock pins brought to the flops' mean of %.3f ns on placed wires" $flop_mean]
-foreach pair $pin_cells {
-    lassign $pair buffer iterm
-    set pins [list [pin_of $iterm]]
-    set need [expr {$flop_mean - [sink_mean $pins]}]
-    set start [sink_mean $pins]
-    set cells [delay_chain [$buffer getName] $buffer $pins $need $start]
-    set best_error 1e9
-    foreach size {clkbuf_8 clkbuf_4 clkbuf_2} {
-        resize [list $buffer] $size
-        set error [expr {abs($need - ([sink_mean $pins] - $start))}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best_size $size
-        }
-    }
-    resize [list $buffer] $best_size
-    lappend trunk_cells {*}$cells $buffer
-    puts $report [format "  %-64s %+.3f ns needed, %+.3f ns added by %d cells, size %s" [$buffer getName] $need \
-        [expr {[sink_mean $pins] - $start}] [llength $cells] $best_size]
-}
+set ::offset_tolerance 0.05
+lappend trunk_cells {*}[balance_macro_pins $pin_cells $flop_mean]
 foreach cell $trunk_cells {
     set_dont_touch [get_cells [$cell getName]]
 }
@@ -489,6 +683,55 @@ flush $report
 
 puts $report "hung buffers moved to their flops: [move_slow_hangs clock_late_* $flop_mean]"
 split_slow_leaves
+flush $report
+
+# the descriptor queue entries' gates take their clock from a tap of their own, fed from the nearest quadrant net
+# ahead of its tap, with delay cells ahead of it until their flops come at the flops' mean. On the leaves the gates'
+# flops came 0.8 ns late, and the nets of the right polarity nearer the root lie about 1 ns apart
+set entry_gates [lmap inst [$block getInsts] {
+    expr {[string match u_arbiter.g_queue*.u_entry_gate.u_gate [$inst getName]] ? $inst : [continue]}
+}]
+puts $report "\ndescriptor entry gate sizes: [size_to_load $entry_gates 0.17]"
+set entry_clocks [lmap gate $entry_gates {$gate findITerm CLK}]
+set entry_flops [concat {*}[lmap gate $entry_gates {loads_of [[output_of $gate] getNet]}]]
+set entry_pins [lmap iterm $entry_flops {pin_of $iterm}]
+set before [sink_mean $entry_pins]
+lassign [centre $entry_clocks] x y
+set source ""
+set source_distance 1e12
+foreach inst [$block getInsts] {
+    if {![regexp {^clock_(trunk_[0-3]|tap_[0-3]_delay_[0-9]+)$} [$inst getName]]} continue
+    lassign [$inst getLocation] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$distance < $source_distance} {
+        set source_distance $distance
+        set source $inst
+    }
+}
+set entry_net [trunk_buffer clock_entry_tap clkbuf_16 [[output_of $source] getNet] [list $x $y]]
+set entry_tap [lindex $trunk_cells end]
+move_loads $entry_clocks $entry_net
+estimate_parasitics -placement
+set start [sink_mean $entry_pins]
+set entry_cells [delay_chain clock_entry_tap $entry_tap $entry_pins [expr {$flop_mean - $start}] $start]
+foreach cell [concat [list $entry_tap] $entry_cells] {
+    set_dont_touch [get_cells [$cell getName]]
+}
+set entry_times [lmap pin $entry_pins {expr {[get_property $pin arrival_max_rise] - $flop_mean}}]
+puts $report [format "descriptor entry flops at %+.3f ns from the flops' mean on the leaves, from %s now %+.3f ns (%+.3f to %+.3f) with %d delay cells" \
+    [expr {$before - $flop_mean}] [$source getName] [expr {[tcl::mathop::+ {*}$entry_times] / [llength $entry_times]}] \
+    [tcl::mathfunc::min {*}$entry_times] [tcl::mathfunc::max {*}$entry_times] [llength $entry_cells]]
+flush $report
+
+# the late leaves hung anew bring the flops' mean earlier, so the port gates are brought to it once more
+set flop_mean [sink_mean [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set pin
+}]]
+puts $report [format "\nmacro clock pins brought again to the flops' mean of %.3f ns on placed wires" $flop_mean]
+foreach cell [balance_macro_pins $pin_cells $flop_mean] {
+    set_dont_touch [get_cells [$cell getName]]
+}
 flush $report
 
 # groups are hung anew beyond 0.10 ns on placed wires, since routing moved the macro pins by up to 0.05 ns more

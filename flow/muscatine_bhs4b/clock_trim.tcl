@@ -48,10 +48,21 @@ foreach pin $register_pins {
     dict set placed_arrivals [get_full_name $pin] [late_rise $pin]
 }
 
+# a pin whose functional arrival the report does not give is taken where routing had it, and named in the report
 proc expected {pin} {
     set name [get_full_name $pin]
-    expr {[dict get $::routed_arrivals $name] + [late_rise $pin] - [dict get $::placed_arrivals $name]}
+    set placed [late_rise $pin]
+    if {$placed eq "" || [dict get $::routed_arrivals $name] eq "" || [dict get $::placed_arrivals $name] eq ""} {
+        if {![dict exists $::unread_pins $name]} {
+            dict set ::unread_pins $name 1
+            puts $::trim_report "no functional clk_core arrival reported at $name"
+        }
+        return [expr {[dict get $::routed_arrivals $name] ne "" ? [dict get $::routed_arrivals $name] : $::last_mean}]
+    }
+    expr {[dict get $::routed_arrivals $name] + $placed - [dict get $::placed_arrivals $name]}
 }
+set unread_pins [dict create]
+set last_mean 0.0
 
 proc expected_mean {pins} {
     expr {[tcl::mathop::+ {*}[lmap pin $pins {expected $pin}]] / [llength $pins]}
@@ -83,6 +94,7 @@ foreach pin $register_pins {
 proc free_figures {} {
     set times [lmap pin $::free_pins {expected $pin}]
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set ::last_mean $mean
     list $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
 }
 
@@ -128,6 +140,12 @@ proc feed_rounds {groups at_driver} {
         estimate_parasitics -placement
         foreach {index input} $open {
             set group [lindex $groups $index]
+            # a buffer that no net could feed yet has no clock to time
+            if {[[[$::block findInst [dict get $group name]] findITerm A] getNet] eq "NULL"} {
+                dict set group done 1
+                lset groups $index $group
+                continue
+            }
             set error [expr {[mean_arrival [dict get $group iterms]] - [dict get $group target]}]
             if {$input ne "" && abs($error) < [dict get $group best_error]} {
                 dict set group best_error [expr {abs($error)}]
@@ -163,8 +181,7 @@ proc feed_rounds {groups at_driver} {
 # placed mean less its expected offset. A buffer whose sinks see more than 0.19 ns of slew at ss on placed wires
 # moves halfway to their centre (moved all the way, as in the clock step, such buffers came 0.2 to 0.5 ns late from
 # the long wire ahead of them), and a group goes back to its net where no tree net brings it nearer or its edge
-# stays slow. Only the nets of the tree's clkbuf_16 and
-# clkinv_16 cells feed a hung buffer, since the trunk's nets are kept from new loads and a delay cell or a macro
+# stays slow. Only the nets of the tree's cells of size 8 and 16 feed a hung buffer, since the trunk's nets are kept from new loads and a delay cell or a macro
 # pin's buffer at the head of that wire made its flops up to 1.2 ns late. No net feeds more than three hung
 # buffers: without a limit the late leaves around the banks all went to the nearest branch, and on placement B the
 # bank macro pins behind it came 0.5 ns late
@@ -181,7 +198,7 @@ proc hang_groups {entries mean} {
             done 0 candidates [lmap net [branch_nets [branch_root $old_net]] {
                 if {$net eq $old_net || [$net isDoNotTouch]} continue
                 set driver [[driver_of $net] getInst]
-                if {![string match *_16 [[$driver getMaster] getName]] || [string match clock_pin_* [$driver getName]]} continue
+                if {![regexp {_(8|16)$} [[$driver getMaster] getName]] || [regexp {^clock_(pin|entry)_} [$driver getName]]} continue
                 set net
             }]]
     }
