@@ -30,4 +30,5 @@ include flow/muscatine_bhs4b/spares.mk
 CI_STEPS := place equivalence early check-floorplan check-floorplan-case spares-case xcheck xcheck-case
 
 # the level's own failing cases and the unit benches join the project's checks of make signoff
-checks: spares-case stream-stalls-case units
+checks: spares-case stream-stalls-case gate-checks-case units
+include flow/muscatine_bhs4b/gate_checks.mk

@@ -8,6 +8,7 @@ module bhs_beam_fifo_tb;
   logic rst_core_pin_n = 1'b1;
   logic chan_rst_n;
   logic core_rst_n;
+  logic test_enable = 1'b0;
 
   logic beam_valid = 1'b0;
   logic beam_sob = 1'b0;
@@ -41,6 +42,7 @@ module bhs_beam_fifo_tb;
     .chan_rst_n(chan_rst_n),
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .test_enable(test_enable),
     .beam_valid(beam_valid),
     .beam_sob(beam_sob),
     .beam_tag(beam_tag),
@@ -157,6 +159,57 @@ module bhs_beam_fifo_tb;
       have_last = 1'b1;
     end
     head_pop <= ($urandom % 100) < pop_rate;
+  end
+
+  // Every write lands in its own word and every other word holds, each word being clocked by its own gate.
+  // With test_enable high every word takes the pins.
+  logic [20:0] sample_before [16];
+  logic [8:0] tag_before [4];
+  logic [20:0] sample_written;
+  logic [8:0] tag_written;
+  logic [3:0] sample_address;
+  logic [1:0] tag_address;
+  bit sample_write;
+  bit tag_write;
+  bit scan_edge;
+  int sample_writes_checked = 0;
+  int tag_writes_checked = 0;
+  int scan_edges_checked = 0;
+
+  always @(posedge chan_clk) begin
+    sample_before = dut.sample_memory;
+    tag_before = dut.tag_memory;
+    sample_write = dut.write_enable;
+    tag_write = dut.write_enable && dut.pin_sob;
+    sample_address = dut.write_address;
+    tag_address = dut.tag_write_address;
+    sample_written = {dut.pin_sob, dut.pin_i, dut.pin_q};
+    tag_written = dut.pin_tag;
+    scan_edge = test_enable;
+  end
+
+  always @(negedge chan_clk) begin
+    sample_writes_checked += int'(sample_write);
+    tag_writes_checked += int'(tag_write);
+    scan_edges_checked += int'(scan_edge);
+    for (int w = 0; w < 16; w++) begin
+      logic [20:0] expected;
+      expected = (scan_edge || (sample_write && sample_address == 4'(w))) ? sample_written : sample_before[w];
+      if (dut.sample_memory[w] !== expected) begin
+        $display("ERROR %0t: sample word %0d holds %h, expected %h (write %0b to word %0d, test_enable %0b)", $realtime,
+                 w, dut.sample_memory[w], expected, sample_write, sample_address, scan_edge);
+        errors++;
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      logic [8:0] expected;
+      expected = (scan_edge || (tag_write && tag_address == 2'(w))) ? tag_written : tag_before[w];
+      if (dut.tag_memory[w] !== expected) begin
+        $display("ERROR %0t: tag word %0d holds %h, expected %h (write %0b to word %0d, test_enable %0b)", $realtime, w,
+                 dut.tag_memory[w], expected, tag_write, tag_address, scan_edge);
+        errors++;
+      end
+    end
   end
 
   localparam realtime CHAN_RESET_MIN = 4 * 12.5 + 12 * 12.0;
@@ -374,6 +427,19 @@ module bhs_beam_fifo_tb;
     overflow_total = 0;
     wait_core(400);
     drain_and_check("after resets", 1'b1);
+
+    // test_enable opens every word gate, so every word takes the pins
+    @(posedge chan_clk);
+    #1 test_enable = 1'b1;
+    repeat (4) @(posedge chan_clk);
+    #1 test_enable = 1'b0;
+    repeat (2) @(posedge chan_clk);
+    $display("storage: %0d sample and %0d tag writes checked, %0d edges with test_enable", sample_writes_checked,
+             tag_writes_checked, scan_edges_checked);
+    if (sample_writes_checked == 0 || tag_writes_checked == 0 || scan_edges_checked != 4) begin
+      $display("ERROR: storage writes not seen");
+      errors++;
+    end
 
     if (first_edge_checks != 8) begin
       $display("ERROR: %0d first-edge checks ran", first_edge_checks);

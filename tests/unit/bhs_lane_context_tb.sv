@@ -155,6 +155,7 @@ module bhs_lane_context_tb #(
   bhs_context_engine #(.LANES(LANES)) u_engine (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .restore_request(restore_request),
     .restore_tag(restore_tag),
     .restore_cancel(restore_cancel),

@@ -110,6 +110,8 @@ module bhs_output_side_tb #(
     );
 
     bhs_sram_512x32 u_buffer (
+      .rst_n(core_rst_n),
+      .test_enable(1'b0),
       .clk0(lane_clk[l]),
       .cs0(write_select[l]),
       .we0(write_enable[l]),
@@ -128,6 +130,7 @@ module bhs_output_side_tb #(
   ) u_arbiter (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
+    .test_enable(1'b0),
     .symbol_done(symbol_done),
     .symbol_rate(symbol_rate),
     .symbol_tag(symbol_tag),

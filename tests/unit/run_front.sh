@@ -5,6 +5,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=${BUILD_DIR:-$root/build/front_unit}
 seed=${SEED:-1}
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
 run() {
   name=$1
@@ -17,7 +18,8 @@ run() {
   grep -q "^PASS $name" run.log
 }
 
-run bhs_beam_fifo_tb "$root/rtl/bhs_sync.sv" "$root/rtl/bhs_reset_sync.sv" "$root/rtl/bhs_beam_fifo.sv"
+run bhs_beam_fifo_tb "$root/rtl/bhs_sync.sv" "$root/rtl/bhs_reset_sync.sv" "$root/rtl/bhs_clock_gate.sv" \
+  "$root/rtl/bhs_beam_fifo.sv" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"
 
 for lanes in ${LANES_LIST:-4 3 5}; do
   run bhs_sample_switch_tb -GLANES=$lanes "$root/rtl/bhs_sample_switch.sv"
