@@ -339,10 +339,38 @@ proc size_to_load {cells limit} {
 # the gate's sinks nearer by 0.02 ns; where the proc named by others gives the mean and the spread of the clock's
 # other sinks, it must also move that mean by under 0.01 ns and widen no spread, since a gate's input on an upper
 # net loads that net
+# each gate drives its flops through a clkbuf_16 at their centre, which the caller then sizes to the load; returns
+# the buffers
+proc buffer_gates {gates prefix} {
+    set buffers {}
+    foreach gate $gates {
+        set loads [loads_of [[output_of $gate] getNet]]
+        if {[llength $loads] == 0} continue
+        set buffer [insert_delay ${prefix}_[incr ::gate_buffer_count] [output_of $gate] clkbuf_16]
+        $buffer setLocation {*}[centre $loads]
+        lappend buffers $buffer
+    }
+    estimate_parasitics -placement
+    return $buffers
+}
+
+# the clock pins below a gate, through the tree that the builder may have put below it
+proc gate_sinks {gate} {
+    set sinks {}
+    foreach net [branch_nets [[output_of $gate] getNet]] {
+        foreach iterm [loads_of $net] {
+            if {![is_tree_buffer [$iterm getInst]]} {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
 proc hang_gates_earlier {gates target limit {others ""}} {
     set moved 0
     foreach gate $gates {
-        set sinks [loads_of [[output_of $gate] getNet]]
+        set sinks [gate_sinks $gate]
         set input [$gate findITerm CLK]
         set input_net [$input getNet]
         set driver [driver_of $input_net]

@@ -521,13 +521,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts $report "\nclk_chan and hclk leaf sizes: [size_to_load $builder_leaves 0.17]"
+# the flops of a FIFO word share no logic but their gate, so placement spreads them up to 500 um apart, and a gate
+# driving them alone gave 0.72 ns of clock slew at tt; each gate drives them through a buffer at their centre
+set word_buffers [buffer_gates $word_gates clock_word]
+puts $report "FIFO word buffers: [size_to_load $word_buffers 0.17]"
 puts $report "FIFO word gate sizes: [size_to_load $word_gates 0.17]"
 
 proc chan_means {} {
     set free {}
     set gated {}
     foreach pin [all_registers -clock clk_chan -clock_pins -edge_triggered] {
-        set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        set driver [driver_of [branch_root [[sta::sta_to_db_pin $pin] getNet]]]
         set behind_gate [expr {$driver ne "" && [string match *sdlclkp* [[[$driver getInst] getMaster] getName]]}]
         lappend [expr {$behind_gate ? "gated" : "free"}] [get_property $pin arrival_max_rise]
     }
@@ -691,9 +695,11 @@ flush $report
 set entry_gates [lmap inst [$block getInsts] {
     expr {[string match u_arbiter.g_queue*.u_entry_gate.u_gate [$inst getName]] ? $inst : [continue]}
 }]
-puts $report "\ndescriptor entry gate sizes: [size_to_load $entry_gates 0.17]"
+set entry_buffers [buffer_gates $entry_gates clock_entry_buffer]
+puts $report "\ndescriptor entry buffers: [size_to_load $entry_buffers 0.17]"
+puts $report "descriptor entry gate sizes: [size_to_load $entry_gates 0.17]"
 set entry_clocks [lmap gate $entry_gates {$gate findITerm CLK}]
-set entry_flops [concat {*}[lmap gate $entry_gates {loads_of [[output_of $gate] getNet]}]]
+set entry_flops [concat {*}[lmap gate $entry_gates {gate_sinks $gate}]]
 set entry_pins [lmap iterm $entry_flops {pin_of $iterm}]
 set before [sink_mean $entry_pins]
 lassign [centre $entry_clocks] x y
@@ -714,9 +720,8 @@ move_loads $entry_clocks $entry_net
 estimate_parasitics -placement
 set start [sink_mean $entry_pins]
 set entry_cells [delay_chain clock_entry_tap $entry_tap $entry_pins [expr {$flop_mean - $start}] $start]
-foreach cell [concat [list $entry_tap] $entry_cells] {
-    set_dont_touch [get_cells [$cell getName]]
-}
+# the tap and its delay cells are left free of dont_touch, since the routed trim may move the delay cells of the
+# quadrant tap that feeds it
 set entry_times [lmap pin $entry_pins {expr {[get_property $pin arrival_max_rise] - $flop_mean}}]
 puts $report [format "descriptor entry flops at %+.3f ns from the flops' mean on the leaves, from %s now %+.3f ns (%+.3f to %+.3f) with %d delay cells" \
     [expr {$before - $flop_mean}] [$source getName] [expr {[tcl::mathop::+ {*}$entry_times] / [llength $entry_times]}] \
@@ -729,6 +734,10 @@ set flop_mean [sink_mean [lmap pin [all_registers -clock clk_core -clock_pins -e
     set pin
 }]]
 puts $report [format "\nmacro clock pins brought again to the flops' mean of %.3f ns on placed wires" $flop_mean]
+# a gate that changes size is legalized again by the stage's last placement
+foreach pair $pin_cells {
+    [lindex $pair 0] setPlacementStatus PLACED
+}
 foreach cell [balance_macro_pins $pin_cells $flop_mean] {
     set_dont_touch [get_cells [$cell getName]]
 }
