@@ -244,6 +244,17 @@ proc delay_sinks {name iterms target} {
     return $achieved
 }
 
+# nets that may feed a hung buffer or a gate: not a leaf, a hung buffer, a split copy or a single gate's delay
+# cells, since a buffer hung on a leaf comes as late as the leaf's own flops and later, which spread the flops of the
+# first layouts of revision B over 1 ns
+proc feed_candidates {nets} {
+    lmap net $nets {
+        set driver [driver_of $net]
+        if {$driver ne "" && [regexp {^clock_(leaf|late|entry|pin)_|_split[0-9]+$} [[$driver getInst] getName]]} continue
+        set net
+    }
+}
+
 # a group that is to be earlier gets its own buffer, placed beside the tree buffer that brings it nearest the
 # target, so that the tree net above carries only a short stub
 proc hang_sinks {name iterms target} {
@@ -378,12 +389,7 @@ proc hang_gates_earlier {gates target limit {others ""}} {
         set mean [mean_arrival $sinks]
         if {$mean - $target <= $limit} continue
         set through [expr {$mean - [arrival $driver]}]
-        # the delay cells of single gates stay theirs, so that a balanced gate keeps its delay
-        set candidates [lmap candidate [branch_nets [branch_root $input_net]] {
-            set candidate_driver [driver_of $candidate]
-            if {$candidate_driver ne "" && [regexp {^clock_(entry|pin)_} [[$candidate_driver getInst] getName]]} continue
-            set candidate
-        }]
+        set candidates [feed_candidates [branch_nets [branch_root $input_net]]]
         set net [best_net $candidates $target [$gate getLocation] $through]
         if {$net eq "" || $net eq $input_net} continue
         set before [expr {$others eq "" ? {0.0 0.0} : [$others]}]

@@ -378,37 +378,6 @@ puts $report "clk_core group sizes: [size_to_load $group_level 0.15]"
 # the smaller groups drive slower edges into the leaves, so the leaves are sized again
 puts $report "clk_core leaf sizes behind the sized groups: [size_to_load $leaf_level 0.17]"
 
-# a spare flop far from its leaf comes late, so each spare moves to the leaf or branch net of the ungated tree, both
-# of the flops' polarity, whose driver's arrival with the wire to the spare comes nearest the flops' mean
-set flop_mean [sink_mean [lmap pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
-    set pin
-}]]
-set spare_drivers [lmap cell $leaf_cells {
-    expr {[regexp {^clock_(leaf|branch)_[0-9]+$} [$cell getName]] && [leaf_is_ungated_or_branch $cell] ? $cell : [continue]}
-}]
-set spare_times {}
-foreach iterm $spare_clocks {
-    lassign [place_of $iterm] x y
-    set best ""
-    set best_cost 1e9
-    foreach driver $spare_drivers {
-        lassign [$driver getLocation] dx dy
-        set distance [expr {(abs($dx - $x) + abs($dy - $y)) / double($dbu)}]
-        set cost [expr {abs([arrival [output_of $driver]] + 0.0003 * $distance - $flop_mean)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $driver
-        }
-    }
-    move_loads [list $iterm] [[output_of $best] getNet]
-}
-estimate_parasitics -placement
-set spare_times [lmap iterm $spare_clocks {expr {[arrival $iterm] - $flop_mean}}]
-puts $report [format "spare flops: %d at %+.3f to %+.3f ns from the flops' mean of %.3f ns" [llength $spare_clocks] \
-    [tcl::mathfunc::min {*}$spare_times] [tcl::mathfunc::max {*}$spare_times] $flop_mean]
-flush $report
-
 # trunk cells at ss on placed wires, before the leaves are touched again
 # late arrival of the clock's rising edge at a pin; behind an odd number of inverters that edge falls
 proc late {iterm {edge rise}} {

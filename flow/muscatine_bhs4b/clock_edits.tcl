@@ -60,8 +60,7 @@ proc delay_chain {name inst pins need start} {
     set left [expr {$need - ([sink_mean $pins] - $start)}]
     while {$left > $tolerance} {
         set best ""
-        foreach {side master} {input clkdlybuf4s50_2 input clkdlybuf4s25_2 input clkbuf_2 input clkbuf_16 output clkbuf_16
-                output clkbuf_4 output clkbuf_2} {
+        foreach {side master} {input clkdlybuf4s50_2 input clkdlybuf4s25_2 input clkbuf_2 input clkbuf_16 output clkbuf_16} {
             set cell [insert_delay ${name}_delay_[expr {[llength $cells] + 1}] [set $side] $master]
             estimate_parasitics -placement
             set trial [expr {$need - ([sink_mean $pins] - $start)}]
