@@ -1,23 +1,73 @@
 Integration notes
 =================
 
-``muscatine_bhs`` is delivered as a hard block for the payload die. These notes give what chip integration
-needs to place, supply, clock, route over and test the block. The ports, registers, protocols and reset rules
-are specified in the interface specification. Every figure below names the run that measured it. Run
-``closure`` is the whole sign-off run of the released layout, and ``make handoff`` is the hand-off read-back
-of the same layout.
+Release 2.0 of Muscatine-BHS is revision B of the four-lane block, delivered as the hard block ``muscatine_bhs4``
+for the payload die. These notes give what chip integration needs to place, supply, clock, route over and test the
+block. The ports, registers, protocols and reset rules are specified in the interface specification. The figures of
+release 2.0 come from its whole sign-off run ``record`` (``runs/release_2_0.rst``) and from ``make handoff`` on the
+same layout, built from commit 98f2b7e. Figures of release 1.2 come from its release run ``eco1_release`` and are
+named as release 1.2's.
+
+In place of release 1.2
+-----------------------
+
+Release 2.0 replaces release 1.2 at integration. It keeps release 1.2's function, register map, ports, outline, pin
+shapes, sides and positions, supply straps and macro placement, and its abstract has the same outline and pins. A
+chip that took release 1.2 therefore takes release 2.0 without a change to its floorplan or routing, and nothing
+changes at the pins. The views are built again from the revision B layout and keep the cell name
+``muscatine_bhs4``, so a library or GDS holds one of the two releases and not both.
+
+Software sees release 1.2's register map. ``STATUS[31:24]`` reads 1 on both releases and ``ID`` is unchanged, so
+software written for release 1.2 runs unchanged. A chip that still holds release 1.1 gains ``STREAM_STALLS`` at
+0x001C, which counts the clk_core cycles in which the block offered a beat (``sym_valid`` high) and the sink held
+it (``sym_ready`` low). On release 1.1 a read of 0x001C gets ERROR and ``STATUS[31:24]`` reads 0, so software tests
+the revision field before it reads the counter. The counter's rule in pin cycles is given in the specification's
+status chapter.
+
+The constraints are those of release 1.2, with the same clocks, modes, port budgets and case analysis. Each mode's
+stand-alone SDC is written again from the revision B layout, and its reference pins (below) may name other
+registers than release 1.2's. The skew schedule keeps both offsets at zero, and its table for release 2.0 stands in
+the skew schedule document.
+
+What changes for the chip team is inside the block. Revision B gates the clocks of the beam FIFO words, of every
+SRAM port and of the output arbiter's descriptor queue entries, sizes the clock tree's leaves to their load, and
+carries spare cells for later metal-only ECOs. Its power therefore depends more on the traffic than release 1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 32 32
+
+   * - Item
+     - Release 1.2
+     - Release 2.0
+   * - Power in the workload run, typical corner (estimate)
+     - 168.8 mW, 69.9 mW of it in the SRAMs
+     - 129.6 mW, 51.2 mW of it in the SRAMs
+   * - Static IR drop, fed only at both ends of each met5 strap (estimate)
+     - 0.247% (4.45 mV)
+     - 0.212% (3.81 mV)
+   * - Worst setup and hold slack (func)
+     - +1.148 ns at ss, +0.116 ns at ff
+     - +0.857 ns at ss, +0.112 ns at ff
+   * - Clock gates
+     - 4, one a lane
+     - 244: 4 lane gates, 160 FIFO word gates, 16 SRAM port gates, 64 descriptor queue entry gates
+   * - Spare cells
+     - none
+     - 684 in 76 groups, 1.06% of the placed cells, with their inputs tied inactive
+
+The power limit of revision B is 140 mW. Its figure is that of the locked testbench's workload run, which keeps
+four lanes busy and puts every packet in context bank 0.
 
 Hand-off views
 --------------
 
-``make handoff`` writes every view from the routed database into ``build/LEVEL/handoff`` and then reads each
-one back in fresh sessions. Every view and its file carry the level's name as the cell name, ``muscatine_bhs``
-for release 1.0 and ``muscatine_bhs4`` for the four-lane derivative, so that a library or GDS that holds both
-blocks keeps them apart. The routed database keeps the RTL top's name, ``muscatine_bhs``, at both levels. The
-read-back fails on a view under another cell name, a GDS or abstract whose size differs from the layout's, a
-name that the SDC or SPEF reader does not find, an unconstrained endpoint, a loaded net without parasitics, a
-command that is not plain SDC, an abstract that breaks the rules given under the outline below, or a view that
-does not load.
+``make handoff`` writes every view from the routed database into ``build/muscatine_bhs4b/handoff`` and then reads
+each one back in fresh sessions. Every view and its file carry the cell name ``muscatine_bhs4``, while the routed
+database keeps the RTL top's name, ``muscatine_bhs``. The read-back fails on a view under another cell name, a GDS
+or abstract whose size differs from the layout's, a name that the SDC or SPEF reader does not find, an
+unconstrained endpoint, a loaded net without parasitics, a command that is not plain SDC, an abstract that breaks
+the rules given under the outline below, or a view that does not load.
 
 .. list-table::
    :header-rows: 1
@@ -26,28 +76,29 @@ does not load.
    * - View
      - Corners and modes
      - Rests on
-   * - ``LEVEL.gds``
+   * - ``muscatine_bhs4.gds``
      - all
-     - The routed block, merged with the kit's cell and SRAM layouts. Its top cell is named ``LEVEL``.
-   * - ``LEVEL.lef``
+     - The routed block, merged with the kit's cell and SRAM layouts. Its top cell is named ``muscatine_bhs4``.
+   * - ``muscatine_bhs4.lef``
      - all
-     - A place-and-route abstract of the routed database (macro ``LEVEL``), written with the ss session.
-   * - ``LEVEL_<corner>.lib``
+     - A place-and-route abstract of the routed database (macro ``muscatine_bhs4``), written with the ss session.
+   * - ``muscatine_bhs4_<corner>.lib``
      - ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95, func mode only
      - Each corner's own timing with the functional constraints without the port drivers, written in a session
-       that has only that corner loaded (library ``LEVEL_<corner>``, cell ``LEVEL``). The SRAM arcs inside rest
-       on the macros' typical view.
-   * - ``LEVEL.v``
+       that has only that corner loaded (library ``muscatine_bhs4_<corner>``, cell ``muscatine_bhs4``). The SRAM
+       arcs inside rest on the macros' typical view.
+   * - ``muscatine_bhs4.v``
      - all
-     - The routed netlist with the eight scan chains, physical cells included, as module ``LEVEL``.
-   * - ``LEVEL_<corner>.spef``
+     - The routed netlist with the eight scan chains, physical and spare cells included, as module
+       ``muscatine_bhs4``.
+   * - ``muscatine_bhs4_<corner>.spef``
      - ss (max RC), tt (nominal RC), ff (min RC)
-     - The kit's extraction rules for each corner. The header names the design ``LEVEL``.
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - The kit's extraction rules for each corner. The header names the design ``muscatine_bhs4``.
+   * - ``muscatine_bhs4_func.sdc``, ``muscatine_bhs4_shift.sdc``
      - one file a mode, valid at every corner with propagated clocks
-     - Plain SDC written by the timer from the routed database, with ``current_design LEVEL``. Each port delay
-       counts from the clock arrival at a named register (``-reference_pin``), the one nearest the mean arrival
-       of its clock. Every timing exception carries its written reason as a comment.
+     - Plain SDC written by the timer from the routed database, with ``current_design muscatine_bhs4``. Each port
+       delay counts from the clock arrival at a named register (``-reference_pin``), the one nearest the mean
+       arrival of its clock. Every timing exception carries its written reason as a comment.
 
 The SRAM macros have a typical view only, which stands in at the slow and fast corners with twice the cells'
 derate (10%), so every timing view of the block and every timing figure below is an estimate.
@@ -55,7 +106,7 @@ derate (10%), so every timing view of the block and every timing figure below is
 Outline and pins
 ----------------
 
-The block is 2,738.84 x 1,740.80 um, with a core of 2,718.60 x 1,719.04 um 10.12 um and 10.88 um inside the die
+The block is 2,893.86 x 1,939.36 um, with a core of 2,873.62 x 1,917.60 um 10.12 um and 10.88 um inside the die
 edges. The outline is fixed. The macros stand in two rows along the south and north core edges (the
 specification's floorplan chapter).
 
@@ -74,8 +125,9 @@ specification's floorplan chapter).
      - ``sym_*``, along the band between the macro rows
    * - south
      - met2
-     - ``ahb_*``, ``hop_strobe``, ``scan_*``, ``clk_scan``, ``hclk``, ``hresetn``, ``clk_core``,
-       ``rst_core_n``, in the gap between the south context bank and its lane buffers
+     - ``ahb_*``, ``hop_strobe``, ``scan_*``, ``clk_scan``, ``hclk``, ``hresetn``, ``rst_core_n``, in the gap
+       between the south context bank and its lane buffers, and ``clk_core`` alone at x = 1,572 um, below lane
+       buffer 0
 
 The abstract holds each signal pin as its pin shape alone, with the antenna figures that the layout tool gives
 for it, and ``VPWR`` and ``VGND`` as pins whose ports are the met5 straps (``USE POWER`` and ``USE GROUND``).
@@ -93,35 +145,15 @@ strap's opening to meet it.
 Power
 -----
 
-The supply pins are the met5 straps ``VPWR`` and ``VGND``, 1.6 um wide at a pitch of 27.2 um, which run east
-to west across the core. They join met4 straps (1.6 um at a pitch of 27.6 um) and the met1 rails below, and
-run on over the SRAMs to the macros' met4 ``vccd1`` and ``vssd1`` pins.
+The supply pins are the met5 straps ``VPWR`` and ``VGND``, 3.2 um wide at a pitch of 27.2 um (70 and 71 straps),
+which run east to west across the core. They join met4 straps (1.6 um at a pitch of 55.2 um) and the met1 rails
+below, and run on over the SRAMs to the macros' met4 ``vccd1`` and ``vssd1`` pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Figure
-     - Value
-     - Run
-   * - Power in the workload run, typical corner
-     - 143.0 mW
-     - ``closure``
-   * - of which in the SRAMs
-     - 60.6 mW
-     - ``closure``
-   * - Static IR drop of the block's own grid, VPWR and VGND, fed over every met5 strap
-     - 0.046% (0.82 mV) on VPWR, 0.041% (0.75 mV) on VGND
-     - ``closure``
-   * - Static IR drop, fed only at both ends of each met5 strap on the west and east edges
-     - 0.342% (6.15 mV) on VPWR, 0.340% (6.13 mV) on VGND
-     - ``signoff run --only power,ir`` on the same layout, 126 feed points a net
-
-The requirements allow 3% of static IR drop in all, and the block's own grid takes at most 1% of it. The chip can
-feed the straps only at their ends on the block's west and east edges, so the second figure is the block's share:
-0.34%, with the drop along the straps. The first, with every strap held over its whole length, is not reachable
-on sky130 and only bounds the drop from below. Both rest on the workload's activity and on 5 mW for each SRAM
-macro where the macro view gives nothing, so they are estimates.
+The power and the static IR drop of release 2.0 are given beside release 1.2's at the top of these notes. The
+requirements allow 3% of static IR drop in all, and the block's own grid takes at most 1% of it. The chip can feed
+the straps only at their ends on the block's west and east edges, so the IR drop is measured with sources there
+alone, and it is the block's share, with the drop along the straps. Both figures rest on the workload's activity
+and on 5 mW for each SRAM macro where the macro view gives nothing, so they are estimates.
 
 Clocks
 ------
@@ -159,31 +191,32 @@ derates, from the hand-off read-back:
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 3.497 (3.374 to 3.633)
-     - 1.917 (1.854 to 1.989)
-     - 1.289 (1.241 to 1.329)
+     - 3.728 (3.462 to 3.979)
+     - 2.081 (1.915 to 2.236)
+     - 1.398 (1.279 to 1.511)
    * - ``clk_chan``
-     - 2.409 (2.384 to 2.437)
-     - 1.367 (1.352 to 1.385)
-     - 0.943 (0.933 to 0.956)
+     - 3.914 (3.426 to 4.299)
+     - 2.112 (1.823 to 2.316)
+     - 1.383 (1.178 to 1.512)
    * - ``hclk``
-     - 1.379 (1.374 to 1.387)
-     - 0.771 (0.767 to 0.776)
-     - 0.524 (0.520 to 0.528)
+     - 1.268 (1.261 to 1.276)
+     - 0.687 (0.683 to 0.693)
+     - 0.460 (0.457 to 0.464)
    * - ``clk_scan`` (shift)
-     - 4.552 (4.282 to 4.749)
-     - 2.495 (2.350 to 2.643)
-     - 1.664 (1.558 to 1.779)
+     - 4.766 (4.336 to 5.209)
+     - 2.619 (2.318 to 2.811)
+     - 1.744 (1.513 to 1.865)
 
-Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them on the released
-layout. The chip's tree balances to the mean. The clk_core figures include the SRAM clock pins, and clk_scan
-reaches every register through the clock muxes.
+Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them. The chip's tree
+balances to the mean. The clk_core figures include the SRAM clock pins behind their port gates, and clk_scan
+reaches every register through the clock muxes. A chip tree balanced to release 1.2's insertion delays (clk_core
+3.414 ns at ss, 1.898 ns at tt and 1.286 ns at ff) is checked against these figures.
 
-The SRAMs give their read data after the falling edge of clk_core, so the restore path and the lane-buffer
-read path take half a period and are timed with a 50% duty cycle. No path is captured at the falling edge. The
-worst path launched at it (context-bank read data into the engine's read register) keeps 1.65 ns of setup slack
-at ss in run ``closure``, so the low phase of clk_core at the block pin must be at least 4.4 ns, a high phase of
-at most 7.6 ns (63%). The chip must hold clk_core's duty-cycle error within that.
+The SRAMs give their read data after the falling edge of clk_core, so the restore path and the lane-buffer read
+path take half a period and are timed with a 50% duty cycle. No path is captured at the falling edge. In release
+1.0 the worst path launched at it (context-bank read data into the engine's read register) kept 1.65 ns of setup
+slack at ss in run ``closure``, which allowed a high phase of at most 7.6 ns (63%). The bound has not been
+measured on the four-lane block.
 
 Port timing
 -----------
@@ -216,8 +249,9 @@ Port timing
 
 Delays count from the mean clock arrival at the block's registers. The block is constrained with a
 ``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe and the beams
-that change at a hop must keep the guard times of the interface specification, and the sink must take at least
-73% of the stream's cycles when the three lanes run at full rate.
+that change at a hop must keep the guard times of the interface specification. At four lanes the stream is loaded
+to 97%, so the sink must take at least 97% of the stream's cycles when the four lanes run at full rate, or symbols
+are dropped and counted as the interface specification gives.
 
 Resets
 ------
@@ -235,7 +269,7 @@ symbol whose last beat it has not received.
 Scan
 ----
 
-Every flop of the block is a scan flop, in eight chains.
+Every flop of the block but the 76 spare flops stands on one of eight scan chains.
 
 .. list-table::
    :header-rows: 1
@@ -246,10 +280,10 @@ Every flop of the block is a scan flop, in eight chains.
      - Flops
    * - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
      - clk_core
-     - 1,587 each
+     - 1,985 each
    * - ``scan_in[4]``, ``scan_out[4]``
      - clk_core
-     - 1,584
+     - 1,981
    * - ``scan_in[5]``, ``scan_in[6]``, ``scan_out[5]``, ``scan_out[6]``
      - clk_chan
      - 1,753 each
@@ -258,7 +292,9 @@ Every flop of the block is a scan flop, in eight chains.
      - 182
 
 ``make scan-shift`` shifts a pattern through every chain of the routed netlist and measures these lengths. A
-pattern load takes 1,753 clk_scan cycles, set by the clk_chan chains.
+pattern load takes 1,985 clk_scan cycles, set by the longest chain. The chains hold the 32 flops of the SRAM
+wrappers, which release 1.2 did not have, and its longest chain held 1,989 flops. The netlist differs from release
+1.2's, so the test program's patterns are generated again from release 2.0's.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and run clk_scan at up to 20 MHz (50 ns). ``scan_mode``
 selects clk_scan on every clock mux and holds every reset released, and ``scan_en`` selects the scan input of
@@ -267,139 +303,7 @@ of clk_scan, with the budgets of the shift constraints. For a capture cycle drop
 still high. Capture is not timed by either mode's constraints, so the test program runs it no faster than
 clk_scan. ``scan_mode`` must be low in functional use.
 
-Scan does not test the SRAM arrays. The seven macros are black boxes to the chains, their contents are
+Scan does not test the SRAM arrays. The eight macros are black boxes to the chains, their contents are
 undefined after a scan test, and they need a memory test of their own. The clock muxes' functional inputs and
-the reset synchronizers' raw reset inputs are bypassed in scan mode and are not covered by it either.
-
-Four-lane derivative, muscatine_bhs4
-------------------------------------
-
-The derivative is the same block at four lanes, with eight SRAM macros and 323 Msample/s. Its views carry the
-cell name ``muscatine_bhs4`` and are read back under it, while its routed database keeps the RTL top's name. Its
-ports, modes, clocks, port budgets and reset rules are those above. Where it differs, the figures below come from
-its whole sign-off run ``release11_record`` (layout of commit 83ffe2b, release 1.1) and from ``make
-LEVEL=muscatine_bhs4 handoff`` on the same layout. The layout that the head of the repository builds adds a routed trim of the clock tree
-and is not released. Its views read back with clk_core at 3.390 ns (3.120 to 3.621 ns) at ss, 1.886 ns at tt and
-1.280 ns at ff, worst setup slack +1.255 ns at ss and hold slack +0.116 ns at ff (run ``trim_record``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - muscatine_bhs4
-   * - Die, core
-     - 2,893.86 x 1,939.36 um, core 2,873.62 x 1,917.60 um 10.12 um and 10.88 um inside the die edges, fixed
-   * - Pins
-     - the sides and order of release 1.0, except ``clk_core``, which enters the south edge alone at
-       x = 1,572 um, below lane buffer 0
-   * - Supply straps
-     - met5 ``VPWR`` and ``VGND``, 3.2 um wide at a pitch of 27.2 um (70 and 71 straps), over met4 straps of
-       1.6 um at 55.2 um
-   * - Power in the workload run, typical corner
-     - 167.8 mW, 69.9 mW of it in the SRAMs (estimate)
-   * - Static IR drop, fed only at both ends of each met5 strap
-     - 0.241% (4.33 mV) on VPWR, 0.240% (4.33 mV) on VGND, within the block's 1% share (estimate)
-   * - Scan chains
-     - ``scan_in[0]`` to ``[3]`` 1,975 clk_core flops each, ``[4]`` 1,972, ``[5]`` and ``[6]`` 1,753 clk_chan
-       flops each, ``[7]`` 182 hclk flops; a pattern load takes 1,975 clk_scan cycles
-   * - Worst setup and hold slack (func)
-     - +1.359 ns at ss, +0.142 ns at ff
-
-The insertion delay of each clock, late arrival with the constraints' derates, as the mean with the earliest
-and latest sink:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Clock
-     - ss_100C_1v60 (ns)
-     - tt_025C_1v80 (ns)
-     - ff_n40C_1v95 (ns)
-   * - ``clk_core``
-     - 3.362 (3.112 to 3.631)
-     - 1.870 (1.744 to 2.041)
-     - 1.270 (1.187 to 1.390)
-   * - ``clk_chan``
-     - 3.301 (3.274 to 3.329)
-     - 1.804 (1.787 to 1.821)
-     - 1.203 (1.191 to 1.214)
-   * - ``hclk``
-     - 1.309 (1.304 to 1.320)
-     - 0.719 (0.715 to 0.726)
-     - 0.486 (0.483 to 0.491)
-   * - ``clk_scan`` (shift)
-     - 4.504 (4.151 to 5.047)
-     - 2.479 (2.297 to 2.774)
-     - 1.666 (1.548 to 1.847)
-
-At four lanes the stream is loaded to 97%, so the sink must take at least 97% of the stream's cycles when the
-four lanes run at full rate, or symbols are dropped and counted as the interface specification gives. The
-duty-cycle bound on clk_core has not been measured on the derivative.
-
-Release 1.2 of muscatine_bhs4
------------------------------
-
-Release 1.2 replaces release 1.1 at integration. It keeps the cell name ``muscatine_bhs4``, the pins with their
-shapes, sides and order, the outline, the supply straps and the macro placement, so a chip that took release 1.1
-takes release 1.2 without a change to its floorplan or routing. The hand-off views are built again from the
-release 1.2 layout and read back under ``muscatine_bhs4``.
-
-The register map gains ``STREAM_STALLS`` at 0x001C, which counts the clk_core cycles in which the block offered a
-beat (``sym_valid`` high) and the sink held it (``sym_ready`` low). At four lanes the sink must take at least 97%
-of the stream's cycles, and the counter shows how close it came to that share before any symbol was dropped.
-The counter's rule in pin cycles is given in the specification's status chapter. Software tells the releases
-apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and 0 on releases 1.0 and 1.1, always with OKAY. ``ID``
-is unchanged, and on the older releases a read of 0x001C gets ERROR, so software must test the revision field
-before it reads the counter.
-
-The figures of release 1.2 come from its release run ``eco1_release`` (``signoff run --release``, SIGNOFF PASS),
-whose figures all equal those of the record run ``eco1_record``, and from ``make LEVEL=muscatine_bhs4_eco1
-handoff`` on the same layout. Where the table of the derivative above is silent,
-release 1.2 keeps its figures.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 60
-
-   * - Item
-     - Release 1.2
-   * - Worst setup and hold slack (func)
-     - +1.148 ns at ss, +0.116 ns at ff
-   * - Power in the workload run, typical corner
-     - 168.8 mW, 69.9 mW of it in the SRAMs (estimate)
-   * - Static IR drop, fed only at both ends of each met5 strap
-     - 0.247% (4.45 mV), within the block's 1% share (estimate)
-   * - Scan chains
-     - ``scan_in[0]`` to ``[3]`` 1,975 clk_core flops each, ``[4]`` 1,989, ``[5]`` and ``[6]`` 1,753 clk_chan
-       flops each, ``[7]`` 182 hclk flops; a pattern load takes 1,989 clk_scan cycles
-
-The insertion delay of each clock, late arrival with the constraints' derates, as the mean with the earliest
-and latest sink:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 16 28 28 28
-
-   * - Clock
-     - ss_100C_1v60 (ns)
-     - tt_025C_1v80 (ns)
-     - ff_n40C_1v95 (ns)
-   * - ``clk_core``
-     - 3.414 (3.139 to 3.659)
-     - 1.898 (1.758 to 2.046)
-     - 1.286 (1.195 to 1.391)
-   * - ``clk_chan``
-     - 3.296 (3.269 to 3.324)
-     - 1.801 (1.784 to 1.817)
-     - 1.202 (1.190 to 1.212)
-   * - ``hclk``
-     - 1.310 (1.304 to 1.320)
-     - 0.719 (0.715 to 0.726)
-     - 0.486 (0.483 to 0.491)
-   * - ``clk_scan`` (shift)
-     - 4.541 (4.176 to 5.046)
-     - 2.500 (2.311 to 2.774)
-     - 1.677 (1.555 to 1.847)
-
+the reset synchronizers' raw reset inputs are bypassed in scan mode and are not covered by it either, and neither
+are the spare cells.

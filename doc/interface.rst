@@ -1,12 +1,13 @@
 Muscatine-BHS interface
 =======================
 
-This document gives what is seen at the ports and registers of ``muscatine_bhs``.
-It is complete enough to verify the block from. The design behind it is described in the
-specification, which also derives the figures used here.
+This document gives what is seen at the ports and registers of ``muscatine_bhs``, the RTL top of
+revision B of the four-lane block (release 2.0). It is complete enough to verify the block from. The
+design behind it is described in the specification, which also derives the figures used here.
 
-``LANES`` is the top-level parameter (3 to 5, default 4). Widths and addresses that depend on
-it are given for a general ``LANES``, and the examples use 4.
+``LANES`` is the top-level parameter (3 to 5). Revision B sets it to 4 with the define ``BHS_LANES``
+of its design description, and without the define it is 3. Widths and addresses that depend on it are
+given for a general ``LANES``, and the examples use 4.
 
 Ports
 -----
@@ -389,10 +390,10 @@ Control and status
    * - 0x0008
      - ``STATUS``
      - RO
-     - 0x00000000, 0x01000000 from release 1.2
+     - 0x01000000
      - [0] commit pending. [1] active plan bank. [12:8] dwell index. [23:16] lit beam mask of
-       the current dwell. [31:24] register map revision: 1 at ``muscatine_bhs4`` from release
-       1.2, and 0 on releases 1.0 and 1.1.
+       the current dwell. [31:24] register map revision: 1 on release 1.2 and revision B, whose
+       maps are the same, and 0 on releases 1.0 and 1.1.
    * - 0x000C
      - ``PLAN_LENGTH``
      - RW
@@ -420,7 +421,7 @@ Control and status
      - RO, clear
      - 0x00000000
      - [15:0] clk_core cycles in which ``sym_valid`` was high and ``sym_ready`` low at the pins.
-       Present at ``muscatine_bhs4`` from release 1.2 only.
+       Present from release 1.2 on.
 
 Counters by beam and lane
 ^^^^^^^^^^^^^^^^^^^^^^^^^

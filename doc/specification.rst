@@ -2,9 +2,11 @@ Muscatine-BHS specification
 ===========================
 
 Muscatine-BHS is the uplink beam-hopping scheduler, sample switch and dechirp bank of the
-multibeam satellite IoT payload ASIC. It is built in sky130hd as one flat block,
-``muscatine_bhs``, with eight SRAM macros, and runs its main logic on clk_core at 83.3 MHz
-(12.0 ns).
+multibeam satellite IoT payload ASIC. It is built in sky130hd as one flat block with four lanes and
+eight SRAM macros, and runs its main logic on clk_core at 83.3 MHz (12.0 ns). This specification
+describes revision B of the four-lane block (level ``muscatine_bhs4b``, release 2.0), which keeps the
+function, registers, ports, outline and pin positions of release 1.2 and draws less power through
+clock gating.
 
 The payload forms eight uplink beams. A hop plan, written over a 32-bit AHB-Lite port, lights at
 most ``LANES`` of them in each dwell, and the block steers every lit beam through a sample switch
@@ -19,9 +21,13 @@ the four planned lanes.
 The ports and registers are given in the interface specification, and the chip team's notes in
 the integration notes. The review of the plan is kept in the design review.
 
-The RTL is frozen at commit 2c322c4. A later change to it needs a reason from a sign-off report, a review or a
-failing test, and its commit names that reason. At 48% utilization the frozen design gives a core of
-2,718.6 x 1,719.0 um (4.673 mm2) and a die of 2,738.8 x 1,740.8 um (4.768 mm2).
+The RTL was frozen at commit 2c322c4 for release 1.0. Since then the four-lane block has taken its
+lane count from a define (``BHS_LANES``), release 1.2's ``STREAM_STALLS`` counter and register map
+revision have been merged in, and revision B adds the clock gates listed in the power chapter. Any
+further change needs a reason from a sign-off report, a review or a failing test, and its commit
+names that reason. The outline is that of releases 1.1 and 1.2, a core of 2,873.62 x 1,917.60 um
+(5.510 mm2) and a die of 2,893.86 x 1,939.36 um (5.612 mm2), derived in the floorplan chapter and
+fixed.
 
 .. toctree::
    :maxdepth: 2

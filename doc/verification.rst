@@ -9,13 +9,14 @@ measure. This chapter says what each covers, what it leaves out, and which weakn
 Testbench
 ---------
 
-``tb/muscatine_bhs_tb.sv`` drives every port of ``muscatine_bhs``: eight beam sources on clk_chan, the hop
-strobe, an AHB-Lite master on hclk, and a stream sink whose ready follows a pattern per run. It reads the lane
-count from ``ID``, so it needs no parameter. The reference model (``model/bhs_model_pkg.sv``) computes the
-quarter-wave table, the NCO phase and frequency, the mixer and the requantizer of Arithmetic, section 6.1.4,
-bit for bit, keeps each lane's active context with the save and restore rules, and allocates lanes as the
-scheduler does. Every beat on the stream is compared with the model's symbols, and every counter, status word
-and response is compared at the port. Each run has its own watchdog.
+``tb/muscatine_bhs_tb.sv`` drives every port of ``muscatine_bhs``: eight beam sources on clk_chan, the hop strobe,
+an AHB-Lite master on hclk, and a stream sink whose ready follows a pattern per run. It reads the lane count from
+``ID``, so it needs no parameter. The bench is locked, and it is release 1.2's, which checks ``STREAM_STALLS`` and
+expects ``STATUS[31:24]`` to read 1. The reference model (``model/bhs_model_pkg.sv``) computes the quarter-wave
+table, the NCO phase and frequency, the mixer and the requantizer of Arithmetic, section 6.1.4, bit for bit, keeps
+each lane's active context with the save and restore rules, and allocates lanes as the scheduler does. Every beat
+on the stream is compared with the model's symbols, and every counter, status word and response is compared at the
+port. Each run has its own watchdog.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +30,7 @@ and response is compared at the port. Each run has its own watchdog.
    * - ``capacity``
      - clk_chan at the clk_core period, every beam sending 64-sample blocks two idle cycles apart, contexts
        changing packet to packet. It measures ``FIGURE block_cycles`` (66) and ``FIGURE throughput_msps``
-       (242 at three lanes) over a window with no sample lost, and every lane reading a start of block of
+       (323 at four lanes) over a window with no sample lost, and every lane reading a start of block of
        one bank in the same cycle with no drop.
    * - ``hops``
      - Beams lit across many hops (phase and symbol continuity), beams going dark mid-block, beams relit on
@@ -49,7 +50,8 @@ and response is compared at the port. Each run has its own watchdog.
        contexts, a hop around a dropped request while another lane holds the tag.
    * - ``stream``
      - Every lane at SF 9 with sym_ready held high, toggling and low in long bursts, then an overflow from
-       empty lane buffers in which every symbol sent or dropped is predicted, and traffic after it.
+       empty lane buffers in which every symbol sent or dropped is predicted, and traffic after it. Reads of
+       ``STREAM_STALLS`` at random times under each ready pattern, and a clear in a cycle with a held beat.
    * - ``packets``
      - Packet successions back to back at each SF, an interleaved case with its partial-symbol count, restores
        with a timing offset inside the symbol, tag-queue overflow on every beam.
@@ -57,7 +59,8 @@ and response is compared at the port. Each run has its own watchdog.
      - SCALE 0, 1, 0x0FFF, 0x1000 and 0xFFFF at every SHIFT, and the clamp limits, through the whole path.
    * - ``resets``
      - Each reset alone in mid-traffic, at its minimum length, alone and together, and a transfer at the first
-       accepted edge and the edge before it.
+       accepted edge and the edge before it. A read of ``STREAM_STALLS`` is the first access after
+       ``rst_core_n`` alone.
    * - ``reset_sweep``
      - ``hresetn`` at each cycle of a bridge handshake and ``rst_chan_n`` at each clk_chan cycle of a block's
        first samples, with the FIFO contents checked afterwards.
@@ -84,9 +87,8 @@ Two weaknesses of the corrected run are known. At three lanes the long-burst pha
 longer raises ``sym_ready`` in the middle of a symbol while traffic runs into a full buffer, because the
 specification does not fix which symbol is then dropped.
 
-All twelve runs pass in Verilator, as the sign-off command runs them (run ``closure``), in about 20 s of
-simulation. The sign-off command also runs them on the synthesized and
-the final netlist from three random starts and from all ones (gatesim).
+The sign-off command runs the twelve runs in Verilator, in about 20 s of simulation, and runs them again on the
+synthesized and the final netlist from three random starts and from all ones (gatesim).
 
 Coverage and mutants
 --------------------
@@ -140,6 +142,7 @@ Two checks now test the lane clocks of the hop chapter at every lane:
   this check into every instance of the gate cell and takes the reset at the ``rst_core_n`` port, because the
   mutant runs simulate the design flattened, where only the ports and the cells keep their names. A reset is
   judged from the first clk_core edge after it is asserted, or from the third edge where a run starts in reset.
+  Revision B keeps this check for the lane gates and judges its other gates by kind (below).
 - A lane that has been dark for DELAY + 9 cycles has its gate enable low, except in the one cycle before
   ``lane_lit`` rises, in which a lane becoming lit is enabled ahead of it. This check needs ``lane_lit`` and the
   enable by name, so it is bound into the top by ``tb/bhs_lane_checks.sv`` and runs in ``make lane-checks``
@@ -155,7 +158,7 @@ benches without assertions. The first version used assertions, and the mutant dr
 standing (run ``mut3a`` below).
 
 The draws were repeated with ``signoff run --only`` on each level. Each draw is the same as in the whole
-sign-off runs, because the RTL has not changed.
+sign-off runs, because the RTL had not changed between them.
 
 .. list-table::
    :header-rows: 1
@@ -201,24 +204,32 @@ Unit benches
 ------------
 
 ``make units`` runs the benches of the beam FIFO (two asynchronous clocks, each reset alone at several offsets,
-the flush), the sample switch, the AHB slave with the bridge and registers (the first transfer after
-``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan writes while a commit is
+the flush, and every write landing in its own word while the other words hold, with ``test_enable`` low and high),
+the SRAM wrappers (below), the sample switch, the AHB slave with the bridge and registers (the first transfer
+after ``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan writes while a commit is
 pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns, overflow, throughput) at
 three, four and five lanes.
 
-The registers' unit bench drives the event inputs of every counter (``HOP_COUNT``, ``HOPS_IGNORED``, the eight
-``BEAM_OVERFLOW`` counters and the four counters of each lane) past 65,535 events. Beam counters take one to three
-samples a cycle, so the last step lands exactly on 0xFFFF or overshoots it by one or two. Each counter must read
-0xFFFF and hold it through further events and reads while its neighbours keep their own counts, and a write with
-any data must clear it, losing an event in the clear's own cycle. Every read is also compared with a cycle-exact
-model of the counters. The bench fails on a copy of the registers whose saturation value is 0xFFFE, on one
-without saturation, on one where an event wins over the clear, and on one where a clear reaches the next counter.
-The two hop counters are driven from the bench at saturation; the scheduler's own hop events reach them only at
-low counts.
+The registers' unit bench drives the event inputs of every counter (``HOP_COUNT``, ``HOPS_IGNORED``,
+``STREAM_STALLS``, the eight ``BEAM_OVERFLOW`` counters and the four counters of each lane) past 65,535 events.
+Beam counters take one to three samples a cycle, so the last step lands exactly on 0xFFFF or overshoots it by one
+or two. Each counter must read 0xFFFF and hold it through further events and reads while its neighbours keep their
+own counts, and a write with any data must clear it, losing an event in the clear's own cycle. Every read is also
+compared with a cycle-exact model of the counters. The bench fails on a copy of the registers whose saturation
+value is 0xFFFE, on one without saturation, on one where an event wins over the clear, on one where a clear
+reaches the next counter, and on one whose ``STREAM_STALLS`` wraps at 0xFFFF (``stream_stalls_wrap.sed``). The two
+hop counters are driven from the bench at saturation; the scheduler's own hop events reach them only at low
+counts.
 
 The datapath benches check every operand pair of the mixer's multipliers, the
 requantizer's boundaries at every shift, and the table against the sine. The lane bench checks every sample,
 save and restore of four lanes and the context engine against a model.
+
+The SRAM wrapper bench runs each wrapper (256 and 512 words) with its macro model, port 1 on a free clock and
+port 0 on a clock that the bench stops at random, as a lane clock stops. It checks every read against a reference
+of the contents, and each port's gate edge by edge: open on every access edge and on the edge after it, open on
+the first edge after reset, and shut otherwise. It resets the wrapper in mid-traffic at several lengths, and
+``test_enable`` must open both gates on every edge.
 
 Own checks
 ----------
@@ -231,18 +242,23 @@ Own checks
   against its plan, the hold-buffer share of cell area and utilization. It fails on a layout with a delay cell
   in front of one leaf net.
 - ``make lane-checks``: every run of the testbench with ``tb/bhs_lane_checks.sv`` bound into each lane and
-  its dark-lane check bound into the top, and with the clock gate checks bound into the gate cells, since the
-  sign-off bench may not reach inside the design. It
+  its dark-lane check bound into the top, and with the clock gate checks bound into the gate cells and the macro
+  models, since the sign-off bench may not reach inside the design. It
   asserts that ``hop_save_pending`` is never set and that a start of block read with no block open is a
   restore that meets no active context, and it reports how close a hop's marker came to a save and each lane's
   longest drain. It fails on RTL copies whose saves are acknowledged 8 cycles late, whose hop keeps the
   expected tag, or whose start of block leaves no block open. The clock gate checks fail on copies in which
   one delay stage always counts as busy, in which the delay line's epoch bits count as busy, and in which the
-  frame pipeline has no reset.
+  frame pipeline has no reset, and ``make gate-checks-case`` runs the damaged copies of revision B's gates
+  (below).
 - ``make check-floorplan``: the fixed outline, utilization, keep-outs, pin sides, macro orientation, chains and
   routing layers of the placed design, and the IR feed points of the configuration against a list generated
-  anew from the floorplan. It fails on a floorplan with a flipped macro row, and on feed points from a floorplan
-  whose core and straps lie 2.30 um east and 2.72 um north of the derivative's.
+  anew from the floorplan. It names the spare flops apart, off the chains, and requires each to hang on the
+  ungated clk_core net with its data, scan enable and reset tied inactive, and the spare cells to be about 1% of
+  the placed cells. It fails on a floorplan with a flipped macro row, and on feed points from a floorplan whose
+  core and straps lie 2.30 um east and 2.72 um north of the derivative's. ``make spares-case``, which CI runs on
+  the placed design, feeds it a spare flop whose clock is tied low (``spare_clock_tied.tcl``) and one whose scan
+  enable is tied high (``spare_scan_enable_high.tcl``).
 - ``make skew-schedule``: the skew schedule's table from the routed layout, with each group's clock latency at
   ss and ff and the slack of the paths that each offset would move. It fails on a group without a sink, a
   missing SPEF or a missing slack, and on a schedule whose bank pattern matches nothing.
@@ -254,31 +270,21 @@ Own checks
   below met1 or on a cut layer. ``make handoff-case`` feeds it a functional SDC with a misspelled port, an
   abstract with its met4 obstruction drawn on li1, and a netlist under the other level's name.
 
-Release 1.2
------------
+Stream stalls
+-------------
 
-The ECO level ``muscatine_bhs4_eco1`` is simulated from its patched copy of the sources. The locked testbench
-run on the patched RTL fails every run that reads ``STATUS`` (it expects ``STATUS[31:24]`` to read 0) and the
-``ahb`` run's read of 0x001C, which it still counts as unlisted, so the level's bench is the locked one with
-``eco/muscatine_bhs4_eco1/tb.patch``. The patch keeps every run and check and adds no run. Every ``STATUS``
-check expects the revision 1, and 0x001C leaves the list of unlisted addresses at this level only.
+Release 1.2 added ``STREAM_STALLS`` as an ECO and simulated it from a patched copy of the sources. Revision B
+merges those patches into the RTL, the testbench and the registers' unit bench, which gave the locked bench above.
 
 The testbench counts, at every falling edge of clk_core, the pin cycles in which ``sym_valid`` is high and
 ``sym_ready`` low, and it predicts ``STREAM_STALLS`` from that count with the rule of the specification's status
-chapter: a read executed in cycle w returns the held cycles up to w-2, counted from the last clear or reset.
-Where a read's execution cycle is known only within a window, the prediction is the range of counts over that
-window. The ``stream`` run reads the counter at random times under each ready pattern and compares every read
-exactly, and it forces ``sym_ready`` low over a chosen window so that a clear lands in a cycle with a held beat,
-which must then read 1 as the specification predicts. The ``resets`` run asserts ``rst_core_n`` alone in
-mid-traffic and makes a read of ``STREAM_STALLS`` the first access after it.
+chapter. Where a read's execution cycle is known only within a window, the prediction is the range of counts over
+that window. The ``stream`` run compares every read exactly, and it forces ``sym_ready`` low over a chosen window
+so that a clear lands in a cycle with a held beat, which must then read 1. Saturation needs 65,535 held cycles,
+longer than any run, so it is tested in the registers' unit bench.
 
-Saturation needs 65,535 held cycles, longer than any run, so the registers' unit bench (patched by
-``units.patch``) takes ``STREAM_STALLS`` as one more counter and drives its stall input directly past 0xFFFF,
-with the same checks as the other counters. ``make LEVEL=muscatine_bhs4_eco1 units`` runs the patched unit
-benches.
-
-``make LEVEL=muscatine_bhs4_eco1 stream-stalls-case`` runs the bench on damaged copies of the patched RTL, each of
-which must fail for the reason that its case names:
+``make stream-stalls-case`` runs the bench on damaged copies of the RTL, each of which must fail for the reason
+that its case names:
 
 .. list-table::
    :header-rows: 1
@@ -299,11 +305,8 @@ which must fail for the reason that its case names:
    * - ``stream_stalls_wrap.sed``
      - a count that wraps at 0xFFFF, caught by the registers' unit bench
 
-The whole sign-off run ``eco1_record`` of release 1.2 measured 99.7% of the patched RTL's lines and 99.3% of its
-branches, and caught 29 of 30 mutants over all modules and 20 of 20 in control logic with both benches (93.3% and
-95% by the design's own bench, which binds at a release). The survivor is mutant 29, the arbiter's
-``queue_tag`` bit 1, whose equivalence proof ran out of time as in run ``closure``. No mutant of that draw
-touched the new stall logic, so the damaged copies above are its only mutation evidence.
+No mutant of release 1.2's draw (run ``eco1_record``) touched the stall logic, so these copies were its only
+mutation evidence.
 
 The bench's reads against hops, issued at fixed hclk edges, also located the clk_core cycle in which an access
 executes. Taken from ``STATUS`` and ``LANE_MAP``, which change at edges H+1 and H+2, that cycle makes every
@@ -311,7 +314,85 @@ executes. Taken from ``STATUS`` and ``LANE_MAP``, which change at edges H+1 and 
 so ``HOP_COUNT`` shows hops up to w-3 rather than w-1, and ``SYMBOLS_SENT`` counted last beats up to w-2 in
 directed probes. The shared counter rule of the status chapter is therefore not exact at the pins for those two
 counters. The locked testbench checks ``HOP_COUNT``'s read and clear only against each other, so it does not see
-this, and the frozen RTL was not changed for it.
+this, and the RTL was not changed for it.
+
+Clock gates of revision B
+-------------------------
+
+Revision B adds 240 clock gates (the specification's power chapter). The locked testbench sees them only through
+the function at the ports, so the second bench binds a check into every gate cell (``sky130_fd_sc_hd__sdlclkp_4``)
+that tells the kind of gate from its instance path and judges it against its own clock and reset. A port's chip
+select is taken at its macro model, and each reset at its port, because the mutant runs simulate the design
+flattened. In shift mode (``test_enable`` high) no gate is judged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Gate
+     - Clock and reset
+     - Check
+   * - Lane gate
+     - clk_core, ``rst_core_n``
+     - Enable low while the core domain is in reset, as before.
+   * - SRAM port gate
+     - the port's clock (clk_core, or the lane clock for a lane buffer's port 0), ``rst_core_n``
+     - Open on every access edge, on the edge after each access and on the first edge after the core reset, and
+       shut on every other edge.
+   * - FIFO sample and tag word gates
+     - clk_chan, ``rst_chan_n``
+     - Shut in the clk_chan reset and up to the third clk_chan edge after it. The words of a FIFO open one an
+       edge and in ring order, because the write pointer steps by one, so a word that is skipped was shut on its
+       write. A word opens only after a valid sample at the beam port, and a tag word only after a start of
+       block and with its sample word.
+   * - Descriptor queue entry gate
+     - clk_core, ``rst_core_n``
+     - Shut in the core reset. The entries of a queue open one an edge and in ring order.
+
+A core reset alone in mid-traffic leaves the FIFO word gates to ``rst_chan_n``, so they are not judged against the
+core reset. ``make gate-checks-case`` runs ``make lane-checks`` on damaged copies, each of which must fail for the
+reason that its case names:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Damage
+   * - ``gate_port_no_extra_edge.sed``
+     - port 0 of a context bank macro gated by its chip select alone, so the port gets no edge after an access
+   * - ``gate_word_shut_on_write.sed``
+     - the sample word gates decoded from the Gray write pointer instead of the write address, so a write opens
+       the gate of another word
+   * - ``gate_chan_judged_by_core.sed``
+     - the checks themselves, with the FIFO word gates judged against the core reset, which fails in the reset
+       runs
+
+The spare flops are checked on the placed design by the floorplan and scan check (above).
+
+The runs on revision B and their results:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Run
+     - Result
+   * - Design and bench check of the sign-off command (twelve runs)
+     - 18 of 18 items passed in whole sign-off run ``record`` of revision B, 66 cycles, 323 Msample/s
+   * - ``make lane-checks`` (second bench with the lane and clock gate checks)
+     - 12 of 12 runs passed (working tree of commit bcf799c)
+   * - ``make gate-checks-case``, ``make stream-stalls-case``, ``make spares-case``
+     - each case failed for its own reason: ``gate-checks-case`` on commit bcf799c, ``spares-case`` on the
+       placed design; ``stream-stalls-case`` in the clean ``make signoff`` (``runs/release_2_0.rst``)
+   * - ``make units``
+     - passed (working tree of commit bcf799c)
+   * - Coverage, lines and branches
+     - 99.7% and 99.3% (run ``record``)
+   * - Mutants, all modules and control logic, by both benches and by the design's own bench
+     - 100% and 95% with both benches, 90% and 90% by the design's own bench; survivor 104 (``context_space``
+       with the address's low bits forced to 0) cannot reach the registers, because the AHB slave answers every
+       unaligned access with ERROR before the bridge starts
 
 Known gaps
 ----------
@@ -320,6 +401,11 @@ Known gaps
 - The shared counter rule of the specification is not exact at the pins for ``HOP_COUNT`` (two cycles) and
   ``SYMBOLS_SENT`` (one cycle), as the release 1.2 bench found. The specification and the locked testbench
   keep it as released.
+- The clock gate checks run on the RTL only, since gatesim runs the design's own bench.
+- The SRAM model does not flag a port 0 write to a row that port 1 is still reading. The edge after each access
+  avoids that case, so it rests on the port gate checks and the SRAM wrapper bench, which require that edge.
+- The workload run puts every packet in context bank 0, so bank 1's port gates are exercised only by the other
+  runs.
 - Metastability is not modelled in simulation; the crossings rest on the sign-off command's structural check
   and on the testbench's sweeps of resets over handshake cycles.
 - The guard edge is measured without a late synchronizer resolution, which the simulator does not model. The

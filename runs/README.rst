@@ -41,6 +41,9 @@ Records
   derivative.
 - ``release_1_2.rst``: the functional ECO of release 1.2 on the derivative's routed layout, the placements of its
   cones, its sign-off runs, the figures before and after it, and the clean build of all three levels.
+- ``revision_b.rst``: the clock step of revision B tried seven ways on one placement, the layout taken for sign-off,
+  and the antenna rounds.
+- ``release_2_0.rst``: the whole sign-off runs, the power before and after, and the clean build of release 2.0.
 
 Run times
 ---------

@@ -190,7 +190,7 @@ fF or 2.4 fF a flop).
      - 6.12
      - 5.84
      - 0.28
-   * - Spare cells, NN groups
+   * - Spare cells, 76 groups
      -
      - -0.50
      - 0.50
@@ -400,11 +400,11 @@ layout.
 Spare cells
 -----------
 
-Spare cells are placed for later metal-only ECOs, which can use only cells already on the die. They are about 1%
-of the placed cells, in NN groups. NN groups stand at the points of a regular grid over the standard-cell area
-that are clear of the macros and keep-outs, and one more stands beside each lane, the context engine, the
-scheduler, the arbiter and the registers (``spare_share``, ``spare_grid`` and ``spare_units`` in the level's flow
-setup). Their names begin with ``spare_``, and the cell figures give them apart.
+Spare cells are placed for later metal-only ECOs, which can use only cells already on the die. They are about 1% of
+the placed cells, in 76 groups of 9 cells (684 cells, 1.06% of the placed cells). 68 groups stand at the points of a
+12 x 9 grid over the core that are clear of the macros and keep-outs, and one more stands at the centre of the cells
+of each lane, the context engine, the scheduler, the arbiter and the registers (``spare_share``, ``spare_grid`` and
+``spare_units`` in the level's flow setup). Their names begin with ``spare_``, and the cell figures give them apart.
 
 .. list-table::
    :header-rows: 1
@@ -415,12 +415,12 @@ setup). Their names begin with ``spare_``, and the cell figures give them apart.
    * - ``nand2_1``, ``nor2_1``, two ``inv_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
      - Inputs tied, outputs open, dont_touch.
    * - ``sdfrtp_1``
-     - Clock on an ungated clk_core leaf, data, scan enable and reset tied inactive, no dont_touch.
+     - Clock on an ungated clk_core leaf or branch net, data, scan enable and reset tied inactive, no dont_touch.
 
-The spare flop is connected to the ungated clk_core net before the clock step, which then gives it a leaf like
-every other flop, so that no register pin is left unclocked. It counts in the skew, the clock slew and the power.
-It stands on no scan chain, so that an ECO that takes it changes no chain, and the floorplan and scan check names
-it as a spare.
+The spare flop is connected to the ungated clk_core net before placement, and the clock step hangs it on the ungated
+leaf or branch net whose arrival, with the wire to the spare, comes nearest the flops' mean, so that no register pin
+is left unclocked. It counts in the skew, the clock slew and the power. It stands on no scan chain, so that an ECO
+that takes it changes no chain, and the floorplan and scan check names it as a spare.
 
 Context bank 0 in the workload run
 ----------------------------------

@@ -35,7 +35,7 @@ of its own cycle.
      - The transfer of the last beat of a symbol of lane l.
    * - ``STREAM_STALLS``
      - A clk_core cycle in which ``sym_valid`` is high and ``sym_ready`` low at the pins
-       (``muscatine_bhs4`` from release 1.2).
+       (from release 1.2).
 
 ``STATUS`` gives the commit pending bit, the active plan bank, the dwell index and the lit beam
 mask. The last three change at edge H+1 of an accepted hop. ``LANE_MAP`` gives the beam and the
@@ -45,10 +45,10 @@ reads the active bank, and ``PLAN`` and ``PLAN_LENGTH`` the inactive one.
 Stream stalls
 -------------
 
-``STREAM_STALLS`` exists at ``muscatine_bhs4`` from release 1.2. At ``muscatine_bhs`` and on
-releases 1.0 and 1.1 its address 0x001C is unlisted and gets ERROR. Software tells the register
-maps apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and 0 before, always with OKAY.
-``ID`` is the same on every release.
+``STREAM_STALLS`` was added in release 1.2, and revision B keeps it with the rest of release 1.2's
+register map. On releases 1.0 and 1.1 its address 0x001C is unlisted and gets ERROR. Software tells
+the register maps apart by ``STATUS[31:24]``, which reads 1 on release 1.2 and revision B and 0 on
+the earlier releases, always with OKAY. ``ID`` does not tell the releases apart.
 
 ``sym_ready`` already ends the block's worst setup path, so the stall event is taken into a
 flop beside the output arbiter (the stall flop), and the pin drives nothing else new. The count

@@ -1,0 +1,93 @@
+Revision B layouts
+==================
+
+Revision B (``muscatine_bhs4b``) was placed once from the RTL of commit e5a5e1a, whose clock gates are those of the
+power chapter, and its clock step was then run seven times on that placement before one layout was taken for
+sign-off. Placement gave a worst setup slack of +0.83 ns at ss on ideal clocks, the same with and without the 684
+spare cells. Every figure below is read at the clock stage on placed wires (``4_cts_skew.txt``, skew over the
+clk_core flops without an offset), or on the routed database before and after the routed trim
+(``7_1_eco_clock_trim.txt``).
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Run
+     - Clock step
+     - Skew at the clock stage
+     - Outcome
+   * - A
+     - Each FIFO word gate and descriptor entry gate drives its flops alone; leaves and groups sized to their load;
+       spares on their nearest ungated leaf
+     - 0.766 ns
+     - Routed 0.931 ns, 0.645 ns expected after the trim. Power 129.85 mW. The sign-off command's clock check
+       failed the clock slew at tt (722 ps at ``g_beam[0].u_fifo.sample_memory[9][7]``, 3,944 of 13,685 clock
+       pins over 150 ps), and its electrical check 51 clock pins over 0.75 ns at ss (up to 1.21 ns)
+   * - B
+     - As A, with the tree builder also building the nets below the word and entry gates
+     - \-
+     - The builder put up to three levels below each gate, and the word flops came 1.03 ns after the ungated
+       clk_chan flops (spread 1.89 ns). The ECO round stopped on the dont_touch entry tap (ODB-0370)
+   * - C
+     - As A, a gate with a slow edge handing the far half of its flops to a copy of itself
+     - 2.303 ns
+     - 432 word gate copies and 192 entry gate copies, which loaded the entry tap: entry flops 1.61 ns late
+   * - D
+     - A clock buffer at the centre of each gate's flops; spares hung on the leaf or branch net nearest the
+       flops' mean; two small buffers allowed behind a port gate
+     - 1.486 ns
+     - Routed 1.675 ns, 1.061 ns expected after the trim. Late leaves were hung on other leaves' nets and split
+       again, up to +1.1 ns
+   * - E
+     - As D, leaves sized for 0.13 ns and groups left at clkinv_16, the entry tap fed from the quadrant inverter
+     - 2.913 ns
+     - Not routed
+   * - F
+     - As D, leaves, hung buffers and split copies kept out of the nets that feed a hung buffer
+     - 1.622 ns
+     - Not routed
+   * - G
+     - The buffers of D, and otherwise as A
+     - 0.583 ns
+     - Routed 0.536 ns, 0.498 ns expected after the trim. Taken for sign-off
+
+Run G is commit 98f2b7e's clock step. The buffers behind the gates end the slow clock edges of run A, and the
+spares' own placement on their nearest leaf keeps the skew of run A. Runs D to F show that the late leaves of the
+clock step must not be hung anew on leaf nets, but they changed more than one thing at a time, so the spares'
+branch nets and the two small buffers behind a port gate are not told apart as the cause.
+
+Run G
+-----
+
+The flow's own timing of the final database (``7_eco_corners.txt``): setup +0.791 ns at ss, hold +0.534 ns at ss
+and +0.127 ns at ff, in the functional mode. The final DEF's MD5 is 72b2de2273390113b35ebc376247b75d. The sign-off
+run on it is recorded in ``release_2_0.rst``.
+
+The clk_chan word flops come 0.19 ns after the ungated clk_chan flops at the clock stage: 74 of the 160 word gates
+were hung on earlier nets one at a time, where that brought their words nearer and widened no spread, and the
+words' mean stayed at 3.745 ns against 3.552 ns. The descriptor entry flops, on their own tap, came +0.105 ns from
+the flops' mean (+0.034 to +0.207 ns).
+
+Antenna rounds
+--------------
+
+The level runs four antenna rounds after the repair round, as the derivative did. In run G the repair round left
+seven pins over their ratio as sign-off reads them, and the first antenna round one:
+
+.. code-block:: text
+
+   clk_chan u_chan_clock_mux.u_mux/A0 6508.43 2773.88
+   net11772 u_context_engine._4665_/A1 3540.93 3486.68
+   ...
+   antenna_check: 7 pins over their ratio, listed in build/muscatine_bhs4b/pnr/7_1_eco_antenna.txt
+   antenna_check: 1 pins over their ratio, listed in build/muscatine_bhs4b/pnr/7_2_eco_antenna.txt
+   antenna_check: 0 pins over their ratio, listed in build/muscatine_bhs4b/pnr/7_3_eco_antenna.txt
+
+The worst is the clk_chan port's net to its clock mux, which the tree builder moves to the middle of the clk_chan
+tree, far from the west edge. The round puts a buffer beside the port, and the next round cures the wire that is
+left between that buffer and the mux. The other pins are nets into the context engine that the repair lengthened,
+cured by diodes. The rounds after the third find nothing on this layout. They stay, since each costs about three
+minutes and an earlier placement of the derivative needed the fourth.
