@@ -247,7 +247,7 @@ signoff-after-gds:
 	$(MAKE) handoff
 	signoff run -j $(THREADS) $(CONFIG) --out $(SIGNOFF_DIR)/full
 	$(MAKE) checks
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan CHECK_PLACED=$(PNR_DIR)/final.def
 	$(MAKE) skew-schedule
 
 clean:

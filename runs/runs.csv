@@ -36,3 +36,6 @@ eco1_try,1454d2d (patched copy),4,sign-off,54190,13577,,2873.6 x 1917.6,50.5,0.1
 eco1_record,b571779 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
 eco1_release,1735e76 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
 clean_1_2,1735e76 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,50.5,1.148,0.00,0.116,0,0,release_1_2.rst
+revision_b_a,e5a5e1a with the first clock step of revision B,4,sign-off (power slack clocks electrical),,,,2873.6 x 1917.6,,1.122,0.00,0.099,0,,revision_b.rst
+record,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
+clean_2_0,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst

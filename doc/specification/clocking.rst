@@ -149,8 +149,9 @@ The 64 descriptor queue entry gates take their clock from a tap of their own (``
 the gates' centre). It is fed from the nearest quadrant net ahead of its tap, with delay cells ahead of it until
 the entries' flops come at the flops' mean.
 
-The 76 spare flops (names beginning ``spare_``) stand on a grid away from the logic. Each hangs on the ungated leaf
-or branch net of clk_core that brings it nearest the flops' mean.
+The 76 spare flops (names beginning ``spare_``) stand on a grid away from the logic. Each hangs on the nearest
+ungated clk_core leaf once the leaves stand. Hung instead on the leaf or branch net that brought it nearest the
+flops' mean, in a run that changed two things at once, the routed flops spread over 1.7 ns (``runs/revision_b.rst``).
 
 The skew schedule then hangs anew every group more than 0.10 ns from its plan on placed wires, because routing
 moves the macro pins by up to 0.05 ns more. To hang a late group the library's ``hang_sinks`` seeks an earlier

@@ -415,12 +415,12 @@ of each lane, the context engine, the scheduler, the arbiter and the registers (
    * - ``nand2_1``, ``nor2_1``, two ``inv_1``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``
      - Inputs tied, outputs open, dont_touch.
    * - ``sdfrtp_1``
-     - Clock on an ungated clk_core leaf or branch net, data, scan enable and reset tied inactive, no dont_touch.
+     - Clock on an ungated clk_core leaf, data, scan enable and reset tied inactive, no dont_touch.
 
-The spare flop is connected to the ungated clk_core net before placement, and the clock step hangs it on the ungated
-leaf or branch net whose arrival, with the wire to the spare, comes nearest the flops' mean, so that no register pin
-is left unclocked. It counts in the skew, the clock slew and the power. It stands on no scan chain, so that an ECO
-that takes it changes no chain, and the floorplan and scan check names it as a spare.
+The spare flop is connected to the ungated clk_core net before placement, and the clock step hangs it on the nearest
+ungated leaf, so that no register pin is left unclocked. It counts in the skew, the clock slew and the power. It
+stands on no scan chain, so that an ECO that takes it changes no chain, and the floorplan and scan check names it as
+a spare.
 
 Context bank 0 in the workload run
 ----------------------------------
