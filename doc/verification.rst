@@ -383,8 +383,9 @@ The runs on revision B and their results:
    * - ``make lane-checks`` (second bench with the lane and clock gate checks)
      - 12 of 12 runs passed (working tree of commit bcf799c)
    * - ``make gate-checks-case``, ``make stream-stalls-case``, ``make spares-case``
-     - each case failed for its own reason: ``gate-checks-case`` on commit bcf799c, ``spares-case`` on the
-       placed design; ``stream-stalls-case`` in the clean ``make signoff`` (``runs/release_2_0.rst``)
+     - each case run failed for its own reason: ``gate-checks-case`` on commit bcf799c, ``spares-case`` on the
+       placed design, and three of the five RTL copies of ``stream-stalls-case`` (no lag, valid only, clear keeps
+       event) on commit ed6c316; its last two RTL copies and its unit-bench copy were not run for revision B
    * - ``make units``
      - passed (working tree of commit bcf799c)
    * - Coverage, lines and branches

@@ -119,6 +119,7 @@ hour 32 minutes to the sign-off verdict, and make stopped there, so the project'
 and the skew schedule of ``make signoff`` did not run in that build. The working tree ran these on the same layout: the
 clock targets check above, the floorplan and scan check on the final DEF (passed, the 684 spare cells 1.00% of
 68,103 placed cells), the scan shift through all eight chains of the final netlist (passed), the four-state check
-(passed), ``make skew-schedule``, ``make handoff`` with its read-back (every view ok) and
-``make stream-stalls-case``. The lane checks, the gate and spare cases and the unit benches ran on the same RTL
+(passed), ``make skew-schedule``, ``make handoff`` with its read-back (every view ok), and three of the five RTL
+copies of ``make stream-stalls-case``, each failing for its reason, before that run was stopped to time CI on an
+idle machine. The lane checks, the gate and spare cases and the unit benches ran on the same RTL
 while it was written (``doc/verification.rst``).
