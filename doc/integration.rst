@@ -11,11 +11,14 @@ named as release 1.2's.
 In place of release 1.2
 -----------------------
 
-Release 2.0 replaces release 1.2 at integration. It keeps release 1.2's function, register map, ports, outline, pin
-shapes, sides and positions, supply straps and macro placement, and its abstract has the same outline and pins. A
-chip that took release 1.2 therefore takes release 2.0 without a change to its floorplan or routing, and nothing
-changes at the pins. The views are built again from the revision B layout and keep the cell name
-``muscatine_bhs4``, so a library or GDS holds one of the two releases and not both.
+Release 2.0 is to replace release 1.2 at integration. It keeps release 1.2's function, register map, ports, outline,
+pin sides, pin layers and shapes, supply straps and macro placement. Its pin positions are not yet release 1.2's: a
+diff of the two abstracts (``runs/release_2_0.rst``) finds the same outline and the same supply pins, and every
+signal pin on the same edge and layer, but 432 of the 459 signal pins moved along their edge, by up to 460 um,
+because the floorplan places the pins again from each placement. Until the pins are fixed at release 1.2's
+positions, a chip that took release 1.2 must route again to the moved pins. The views are built again from the
+revision B layout and keep the cell name ``muscatine_bhs4``, so a library or GDS holds one of the two releases and
+not both.
 
 Software sees release 1.2's register map. ``STATUS[31:24]`` reads 1 on both releases and ``ID`` is unchanged, so
 software written for release 1.2 runs unchanged. A chip that still holds release 1.1 gains ``STREAM_STALLS`` at

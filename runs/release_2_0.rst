@@ -47,6 +47,22 @@ The project's checks on the same layout:
 The shadow registers' group now keeps 143 ps, against 114 ps on release 1.2, so the margin row of release 1.2 is
 kept with the new figures.
 
+Abstract against release 1.2
+----------------------------
+
+Release 1.2's abstract was written again by the same hand-off step (``flow/lib/handoff.tcl``, corner ss) from
+release 1.2's routed database, and compared with revision B's, pin by pin and rectangle by rectangle, without the
+antenna figures:
+
+.. code-block:: text
+
+   SIZE 2893.860 BY 1939.360 in both; VPWR and VGND shapes equal
+   459 signal pins: 459 on the same edge and layer, 432 moved along their edge, by up to 459.7 um
+
+The floorplan places the pins again from each placement, within their edge, so revision B's pins do not stand at
+release 1.2's positions, and a chip that took release 1.2 must route again to them. The item stands in
+``signoff/pending`` as ``pin_positions``. The fix is to place the pins at release 1.2's positions in the floorplan.
+
 Power
 -----
 

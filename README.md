@@ -9,10 +9,11 @@ symbols leave on a 64-bit valid/ready stream. Packet state is saved to and resto
 bursts continue across hops.
 
 The head is release 2.0 in progress: revision B of the four-lane block (level `muscatine_bhs4b`, views named
-`muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pin positions and less power. It
+`muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pin sides and less power. It
 gates the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries,
 sizes the clock tree's leaves to their load, and carries 684 spare cells. **It is not signed off**: its whole
-sign-off run fails two checks, and the project's clock targets check misses one target (open points below).
+sign-off run fails two checks, the project's clock targets check misses one target, and its pins do not yet stand
+at release 1.2's positions (open points below).
 
 <img src="doc/images/muscatine_bhs4b/layout.png" alt="layout of revision B" width="420">
 
@@ -32,6 +33,7 @@ same layout; release 1.2's are those of its run `eco1_record`.
 | Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.520 ns | clock-targets |
 | Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | **bank macros 247 ps, lane-buffer macros 157 ps**, shadow registers 143 ps | clock-targets |
 | Hold buffers | < 8% of cell area | 1.51% | 2.44% | clock-targets |
+| Outline and pins against release 1.2 (abstract diff) | equal | - | outline and supply pins equal, **432 of 459 signal pins moved along their edge** | handoff |
 | Die area | <= 5,613,000 um2 | 5,612,236 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um) | record |
 | Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.212% (3.81 mV) | record |
 | Block time / throughput | 66 cycles / >= 323 Msample/s | 66 / 323 | 66 / 323 | record |
@@ -69,6 +71,9 @@ pattern left with its level.
 - `muscatine_bhs4b:clocks:slew/*`: four flops of one FIFO word (beam 0, word 12) see 181 ps at tt, because the
   word's flops lie up to 500 um apart behind one buffer, and the ECO round does not split slow clock nets on
   routed parasitics.
+- `pin_positions`: the abstract's outline and supply pins equal release 1.2's, and every signal pin keeps its edge
+  and layer, but 432 of the 459 signal pins moved along their edge (up to 460 um), because the floorplan places the
+  pins again from each placement. A drop-in needs release 1.2's pin positions fixed in the floorplan.
 - `clock_targets`: a bank macro pin lies 247 ps and a lane-buffer macro pin 157 ps from the flops' mean. The port
   gates stand where the pin buffers stood, and the routed clock trim still looks only for pin buffers, so no macro
   pin is trimmed after routing.
