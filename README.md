@@ -54,7 +54,7 @@ their versions and steps in `tools/README.rst`.
 | 1.0 | `muscatine_bhs`, three lanes | e709b1e (layout built from 6a765a5) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_0.rst`) |
 | 1.1 | `muscatine_bhs4`, four lanes | 4d87b71 (layout built from 83ffe2b) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_1.rst`) |
 | 1.2 | `muscatine_bhs4_eco1`, views named `muscatine_bhs4` | 1735e76 (layout built from b571779) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_2.rst`) |
-| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from 98f2b7e) | not signed off: three items open (`signoff/pending`) |
+| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from 98f2b7e) | not signed off: four items open (`signoff/pending`) |
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits with `make signoff` there; each record above shows a
 clean build of that commit that gave SIGNOFF PASS. Their levels, their ECO patches and their limits have left the
