@@ -252,8 +252,9 @@ module bhs_beam_fifo (
   end
 
   // storage, each word on a clock gate of its own that its write opens, since a word holds for a whole lap
-  logic [20:0] sample_memory [16];
-  logic [8:0] tag_memory [4];
+  // each word is a register of its own generate block, gathered into packed vectors for the read side
+  logic [15:0][20:0] sample_memory;
+  logic [3:0][8:0] tag_memory;
 
   for (genvar word = 0; word < 16; word++) begin : g_sample_word
     logic word_clk;
@@ -265,9 +266,13 @@ module bhs_beam_fifo (
       .gated_clk(word_clk)
     );
 
+    logic [20:0] sample_word;
+
     always_ff @(posedge word_clk) begin
-      sample_memory[word] <= {pin_sob, pin_i, pin_q};
+      sample_word <= {pin_sob, pin_i, pin_q};
     end
+
+    assign sample_memory[word] = sample_word;
   end
 
   for (genvar word = 0; word < 4; word++) begin : g_tag_word
@@ -280,9 +285,13 @@ module bhs_beam_fifo (
       .gated_clk(word_clk)
     );
 
+    logic [8:0] tag_word;
+
     always_ff @(posedge word_clk) begin
-      tag_memory[word] <= pin_tag;
+      tag_word <= pin_tag;
     end
+
+    assign tag_memory[word] = tag_word;
   end
 
   // flush handshake, core side

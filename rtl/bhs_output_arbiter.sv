@@ -56,9 +56,10 @@ module bhs_output_arbiter #(
   } beat_t;
 
   // descriptor queues
-  logic [1:0] queue_rate [LANES][QUEUE_DEPTH];
-  logic [8:0] queue_tag [LANES][QUEUE_DEPTH];
-  logic [7:0] queue_index [LANES][QUEUE_DEPTH];
+  // each entry is a register of its own generate block, gathered into packed vectors for the heads
+  logic [LANES-1:0][QUEUE_DEPTH-1:0][1:0] queue_rate;
+  logic [LANES-1:0][QUEUE_DEPTH-1:0][8:0] queue_tag;
+  logic [LANES-1:0][QUEUE_DEPTH-1:0][7:0] queue_index;
   logic [4:0] queue_head [LANES];
   logic [4:0] queue_tail [LANES];
 
@@ -227,11 +228,19 @@ module bhs_output_arbiter #(
         .gated_clk(entry_clk)
       );
 
+      logic [1:0] entry_rate;
+      logic [8:0] entry_tag;
+      logic [7:0] entry_index;
+
       always_ff @(posedge entry_clk) begin
-        queue_rate[l][entry] <= symbol_rate[l];
-        queue_tag[l][entry] <= symbol_tag[l];
-        queue_index[l][entry] <= symbol_index[l];
+        entry_rate <= symbol_rate[l];
+        entry_tag <= symbol_tag[l];
+        entry_index <= symbol_index[l];
       end
+
+      assign queue_rate[l][entry] = entry_rate;
+      assign queue_tag[l][entry] = entry_tag;
+      assign queue_index[l][entry] = entry_index;
     end
   end
 

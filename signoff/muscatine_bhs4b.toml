@@ -96,7 +96,7 @@ reason = "Gray-coded FIFO pointers and overflow count, the flush and bridge hand
 
 [[crossing]]
 scheme = "qualified"
-from = ["g_beam[*].u_fifo.sample_memory", "g_beam[*].u_fifo.tag_memory"]
+from = ["g_beam[*].u_fifo.g_sample_word[*].sample_word", "g_beam[*].u_fifo.g_tag_word[*].tag_word"]
 reason = "a FIFO word is read only below the synchronized write pointer, so it is stable while the read side takes it"
 
 [[crossing]]

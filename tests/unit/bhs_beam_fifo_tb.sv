@@ -163,8 +163,8 @@ module bhs_beam_fifo_tb;
 
   // Every write lands in its own word and every other word holds, each word being clocked by its own gate.
   // With test_enable high every word takes the pins.
-  logic [20:0] sample_before [16];
-  logic [8:0] tag_before [4];
+  logic [15:0][20:0] sample_before;
+  logic [3:0][8:0] tag_before;
   logic [20:0] sample_written;
   logic [8:0] tag_written;
   logic [3:0] sample_address;
