@@ -50,7 +50,7 @@ FLOW_COMMON := flow/$(LEVEL)/setup.tcl flow/lib/common.tcl constraints/func.sdc
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_COMMON) flow/$(LEVEL)/floorplan.tcl flow/lib/floorplan.tcl flow/lib/pdn.tcl \
-		flow/lib/scan_swap.tcl
+		flow/lib/scan_swap.tcl $(FLOORPLAN_EXTRA)
 	mkdir -p $(PNR_DIR)
 	$(call layout,flow/$(LEVEL)/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
 

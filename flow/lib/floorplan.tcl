@@ -110,32 +110,47 @@ proc channel_blockages {rows core channel} {
     create_blockage -region [list $core_x0 [expr {$core_y1 - $channel}] $core_x1 $core_y1] -soft
 }
 
-# pins by edge: beam ports on the west edge and the symbol stream on the east edge, both along the middle band;
-# the south pins below the gap between the south bank and its buffers
-proc place_pins_by_edge {south north {excluded {}}} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set south_top [expr {max([[[lindex $south 0] getBBox] yMax], [[[lindex $south end] getBBox] yMax])}]
-    set north_bottom [expr {min([[[lindex $north 0] getBBox] yMin], [[[lindex $north end] getBBox] yMin])}]
-    set band_low [expr {$south_top / double($dbu) + $::macro_halo}]
-    set band_high [expr {$north_bottom / double($dbu) - $::macro_halo}]
-    set gap_low [expr {[[[lindex $south 1] getBBox] xMax] / double($dbu) + $::macro_halo}]
-    set gap_high [expr {[[[lindex $south 2] getBBox] xMin] / double($dbu) - $::macro_halo}]
-    set regions [dict create \
-        west "left:$band_low-$band_high" \
-        east "right:$band_low-$band_high" \
-        south "bottom:$gap_low-$gap_high"]
-    foreach {edge patterns} $::pin_edges {
-        set names {}
-        foreach pattern $patterns {
-            foreach port [get_ports $pattern] {
-                if {[get_name $port] ni $excluded} {
-                    lappend names [get_name $port]
-                }
-            }
+# pins at the shapes of a pin table (scripts/pin_table.py): every signal pin of the table, drawn as the table
+# gives it from the die's origin; a port of the design that the table lacks, or a row without a port, stops the
+# floorplan
+proc place_pins_from_table {table} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set placed [dict create]
+    set channel [open $table]
+    while {[gets $channel line] >= 0} {
+        if {[string match "#*" $line] || $line eq ""} continue
+        set fields [split $line "\t"]
+        if {[lindex $fields 0] eq "outline" || [lindex $fields 1] ne "signal"} continue
+        lassign $fields name use layer_name x0 y0 x1 y1
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pin table $table: no port $name in the design"
         }
-        set_io_pin_constraint -pin_names $names -region [dict get $regions $edge]
+        set layer [$tech findLayer $layer_name]
+        if {$layer eq "NULL"} {
+            error "pin table $table: no layer $layer_name for $name"
+        }
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $layer \
+            [expr {[$die xMin] + round($x0 * $dbu)}] [expr {[$die yMin] + round($y0 * $dbu)}] \
+            [expr {[$die xMin] + round($x1 * $dbu)}] [expr {[$die yMin] + round($y1 * $dbu)}]
+        $pin setPlacementStatus LOCKED
+        dict set placed $name 1
     }
-    place_pins -hor_layers met3 -ver_layers met2
+    close $channel
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        if {![dict exists $placed [$bterm getName]]} {
+            error "pin table $table: port [$bterm getName] has no row"
+        }
+    }
+    puts "floorplan: [dict size $placed] signal pins placed from $table"
 }
 
 # outline at about 1.5:1, no narrower than a macro row and a column of rows east of it: {core_width core_height}

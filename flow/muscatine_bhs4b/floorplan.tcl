@@ -55,10 +55,9 @@ tapcell -tapcell_master $tap_master -distance $tap_distance -halo_width_x $macro
 
 source flow/lib/pdn.tcl
 
-# clk_core enters at the sinks' centroid on the south edge, where the trunk starts; the other pins keep their
-# sides and order
-place_pin -pin_name clk_core -layer met2 -location [list $clock_pin_x 0] -pin_size {0.28 2.0} -force_to_die_boundary
-place_pins_by_edge $south $north clk_core
+# every signal pin where release 1.2 has it, so that revision B drops in at the same abstract: the table holds
+# release 1.2's pin shapes, clk_core among them at the sinks' centroid on the south edge where the trunk starts
+place_pins_from_table $pin_table
 
 # the scan clock mux in the first row of the edge channel, beside the clk_core pin, at the first site east of
 # the pin that no tap holds; fixed, so that the trunk starts where it was planned

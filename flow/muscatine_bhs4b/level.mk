@@ -2,6 +2,7 @@ IMAGES := doc/images/muscatine_bhs4b
 SKEW_SCHEDULE := constraints/skew_schedule.tcl
 SKEW_TABLE := doc/skew_schedule_table.rst
 CI_GROUPS := lock,design,bench,coverage,mutants
+FLOORPLAN_EXTRA := flow/muscatine_bhs4b/pins.tsv
 PLACE_EXTRA := flow/muscatine_bhs4b/reset_trees.tcl
 CLOCK_EXTRA := flow/muscatine_bhs4b/clock_edits.tcl
 ECO_EXTRA := flow/muscatine_bhs4b/clock_trim.tcl flow/muscatine_bhs4b/clock_edits.tcl flow/lib/clock.tcl \
@@ -32,3 +33,4 @@ CI_STEPS := place equivalence early check-floorplan check-floorplan-case spares-
 # the level's own failing cases and the unit benches join the project's checks of make signoff
 checks: spares-case stream-stalls-case gate-checks-case units
 include flow/muscatine_bhs4b/gate_checks.mk
+include flow/muscatine_bhs4b/pins.mk

@@ -87,6 +87,10 @@ set spare_gates {
     mux2 {sky130_fd_sc_hd__mux2_1 low}
 }
 
+# release 1.2's pin shapes, which the floorplan draws again (scripts/pin_table.py wrote them from that release's
+# abstract)
+set pin_table flow/muscatine_bhs4b/pins.tsv
+
 # clock
 # x of the clk_core pin on the south edge: the clock pins of the 9,888 clk_core sinks (flops and macros) of the
 # placement with the pin at 1,400 um had their centroid at (1,572.2, 959.8) um, and the clock step reports it
