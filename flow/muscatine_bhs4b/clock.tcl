@@ -672,10 +672,30 @@ set entry_flops [concat {*}[lmap gate $entry_gates {gate_sinks $gate}]]
 set entry_pins [lmap iterm $entry_flops {pin_of $iterm}]
 set before [sink_mean $entry_pins]
 lassign [centre $entry_clocks] x y
+# inverters between a tree cell's output and the clock mux, the cell itself included: a source for the entry tap
+# needs an even count, the root's polarity (a delay cell behind a quadrant's inverting tap has the other one, and
+# fed from there the entry flops took the falling edge, 6 ns late)
+proc inversions {inst} {
+    set count 0
+    while {$inst ne "" && [is_tree_buffer $inst]} {
+        if {[string match *clkinv* [[$inst getMaster] getName]]} {
+            incr count
+        }
+        set driver [driver_of [[input_of_cell $inst] getNet]]
+        set inst [expr {$driver eq "" ? "" : [$driver getInst]}]
+    }
+    return $count
+}
+
+proc input_of_cell {inst} {
+    expr {[$inst findITerm A] ne "NULL" ? [$inst findITerm A] : [$inst findITerm CLK]}
+}
+
 set source ""
 set source_distance 1e12
 foreach inst [$block getInsts] {
     if {![regexp {^clock_(trunk_[0-3]|tap_[0-3]_delay_[0-9]+)$} [$inst getName]]} continue
+    if {[inversions $inst] % 2 != 0} continue
     lassign [$inst getLocation] sx sy
     set distance [expr {abs($sx - $x) + abs($sy - $y)}]
     if {$distance < $source_distance} {
