@@ -42,10 +42,79 @@ set routed_arrivals [dict create]
 foreach pin $register_pins {
     dict set routed_arrivals [get_full_name $pin] [late_rise $pin]
 }
+
+# leaves whose routed edge is slow at ss: sign-off holds clock pins to 150 ps at tt, and its 181 ps at tt on two
+# flops of one FIFO word, 500 um apart on one buffer, were 0.287 ns at ss on the flow's routed wires; at 0.22 ns
+# (about 0.14 ns at tt) the far half of the sinks goes to a copy of the buffer at their centre and the buffer moves
+# to the centre of the rest. Found on routed wires, done after the placed arrivals below, so that the trim sees
+# what the split moves
+set split_slew_limit 0.22
+set slow_leaves {}
+set split_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {_split([0-9]+)$} [$inst getName] -> number]} {
+        set split_count [expr {max($split_count, $number)}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {![is_tree_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set sinks [lmap iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_tree_buffer [$iterm getInst]]} continue
+        set iterm
+    }]
+    # leaves of flops only: the trunk's and branches' cells stand fixed, and gates and macros keep their feed
+    set flops_only 1
+    foreach iterm $sinks {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || [string match *sdlclkp* [$master getName]]} {
+            set flops_only 0
+        }
+    }
+    if {[llength $sinks] < 2 || !$flops_only} continue
+    set worst [tcl::mathfunc::max {*}[lmap iterm $sinks {get_property [pin_of $iterm] slew_max_rise}]]
+    if {$worst > $split_slew_limit} {
+        lappend slow_leaves [list $inst $sinks $worst]
+    }
+}
+
 estimate_parasitics -placement
 set placed_arrivals [dict create]
 foreach pin $register_pins {
     dict set placed_arrivals [get_full_name $pin] [late_rise $pin]
+}
+
+puts $trim_report [format "leaves over %.2f ns of routed slew at ss, split: %d" $split_slew_limit [llength $slow_leaves]]
+foreach leaf $slow_leaves {
+    lassign $leaf inst sinks worst
+    set places [lmap iterm $sinks {concat $iterm [centre [list $iterm]]}]
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $places]
+    set near [lmap place [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]] {lindex $place 0}]
+    set far [lmap place [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $place 0}]
+    set name [$inst getName]_split[incr ::split_count]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [output_of $copy] connect $net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $copy setLocation {*}[centre $far]
+    $copy setPlacementStatus PLACED
+    $inst setLocation {*}[centre $near]
+    $inst setPlacementStatus PLACED
+    puts $trim_report [format "  %-48s %3d sinks, %.3f ns, %d to %s" [$inst getName] [llength $sinks] $worst \
+        [llength $far] $name]
+}
+if {[llength $slow_leaves] > 0} {
+    estimate_parasitics -placement
 }
 
 # a pin whose functional arrival the report does not give is taken where routing had it, and named in the report
@@ -558,17 +627,45 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     flush $trim_report
 }
 
-# each macro pin's buffer, and each buffer of the skew schedule: a late pin or group may lose the delay cell next to
-# its buffer, an early one may gain one, and the buffer takes the size that, with that change, comes nearest; each
-# change is tried on every buffer at once, since they hang on different branches. A shadow group that the schedule
-# made later with delay cells and routing made late again finds no earlier net to hang on
+# each macro pin's port gate or buffer, and each buffer of the skew schedule: a late pin or group may lose the delay
+# cell next to its gate or buffer, an early one may gain one, and the gate or buffer takes the size that, with that
+# change, comes nearest; each change is tried on every one at once, since they hang on different branches. A port
+# gate keeps its place in the tree: only the delay cells ahead of it come and go, named after its pin as the clock
+# step names them. A shadow group that the schedule made later with delay cells and routing made late again finds
+# no earlier net to hang on
 set pin_limit 0.06
+set buffer_sizes {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16}
+set gate_sizes {sdlclkp_1 sdlclkp_2 sdlclkp_4 sdlclkp_4}
+proc is_port_gate {inst} {
+    string match *.u_port\[01\]_gate.u_gate [$inst getName]
+}
+
+# a late pin's own cell that may go: a delay cell, or a schedule buffer that drives macro clock pins alone (the
+# schedule hung such a pin behind a buffer of its own to make it later, and routing made it late)
+proc droppable {buffer_name base} {
+    set inst [$::block findInst $buffer_name]
+    if {[is_port_gate $inst]} {
+        return 0
+    }
+    if {$buffer_name ne $base} {
+        return 1
+    }
+    if {![regexp {^skew_[0-9]+$} $buffer_name]} {
+        return 0
+    }
+    foreach load [loads_of [[output_of $inst] getNet]] {
+        if {![[[$load getInst] getMaster] isBlock]} {
+            return 0
+        }
+    }
+    return 1
+}
 proc pin_times {} {
     lmap entry $::trim_pins {mean_arrival [lindex $entry 1]}
 }
 
 proc ahead_of {buffer_name base} {
-    set driver [driver_of [[[$::block findInst $buffer_name] findITerm A] getNet]]
+    set driver [driver_of [[input_of [$::block findInst $buffer_name]] getNet]]
     if {$driver ne "" && [string match ${base}_*delay_* [[$driver getInst] getName]]} {
         return [$driver getInst]
     }
@@ -584,7 +681,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         foreach iterm [$inst getITerms] {
             if {[[$iterm getMTerm] getName] ni {clk0 clk1} || [$iterm getNet] eq "NULL"} continue
             set driver [[driver_of [$iterm getNet]] getInst]
-            if {![regexp {^(clock_pin_.*_clk[01]|skew_[0-9]+)} [$driver getName] base]} continue
+            if {[is_port_gate $driver]} {
+                set base clock_pin_[string map {. _ \\ {} [ {} ] {}} [$inst getName]]_[[$iterm getMTerm] getName]
+            } elseif {![regexp {^(clock_pin_.*_clk[01]|skew_[0-9]+)} [$driver getName] base]} continue
             set need [expr {$flop_mean - [expected [pin_of $iterm]]}]
             if {abs($need) > $pin_limit} {
                 lappend trim_pins [list [$driver getName] [list $iterm] $need $base]
@@ -620,7 +719,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach entry $trim_pins {
         lassign $entry buffer_name iterm need base
         set cell [ahead_of $buffer_name $base]
-        if {$need < 0 && $cell eq "" && $buffer_name ne $base} {
+        if {$need < 0 && $cell eq "" && [droppable $buffer_name $base]} {
             set cell [$block findInst $buffer_name]
         }
         if {$need < 0 && $cell ne ""} {
@@ -641,7 +740,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             if {$buffer_name eq $cell_name} {
                 insert_delay $cell_name [driver_of [[lindex $trim_pins [lsearch -index 0 $trim_pins $buffer_name] 1 0] getNet]] $master
             } else {
-                insert_delay $cell_name [[$block findInst $buffer_name] findITerm A] $master
+                insert_delay $cell_name [input_of [$block findInst $buffer_name]] $master
             }
         }
     }
@@ -676,9 +775,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach master {clkbuf_2 clkdlybuf4s25_2 clkdlybuf4s50_2} {
         set added {}
         foreach entry $trim_pins {
-            lassign $entry buffer_name iterm need
+            lassign $entry buffer_name iterm need base
             if {$need > 0} {
-                lappend added [insert_delay ${buffer_name}_trim_delay_$pass [[$block findInst $buffer_name] findITerm A] $master]
+                lappend added [insert_delay ${base}_trim_delay_$pass [input_of [$block findInst $buffer_name]] $master]
             }
         }
         if {[llength $added] == 0} break
@@ -695,16 +794,20 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
     }
 
-    # sizes of the buffer, each against its own
+    # sizes of the buffer or gate, each against its own
     set own_sizes [lmap entry $trim_pins {string range [[[$block findInst [lindex $entry 0]] getMaster] getName] 17 end}]
     set size_changes [lmap entry $trim_pins {list}]
-    foreach size {clkbuf_2 clkbuf_4 clkbuf_8 clkbuf_16} {
+    foreach step {0 1 2 3} {
+        set sizes {}
         foreach entry $trim_pins {
-            [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            set inst [$block findInst [lindex $entry 0]]
+            set size [lindex [expr {[is_port_gate $inst] ? $gate_sizes : $buffer_sizes}] $step]
+            $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
+            lappend sizes $size
         }
         estimate_parasitics -placement
         set index 0
-        foreach change [pin_times] start_time $start {
+        foreach change [pin_times] start_time $start size $sizes {
             lset size_changes $index end+1 [list $size [expr {$change - $start_time}]]
             incr index
         }
@@ -722,7 +825,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     foreach entry $trim_pins pin_options $options sizes $size_changes own $own_sizes {
         set need [lindex $entry 2]
         set best [list none $own [expr {abs($need)}]]
-        set behind [expr {[lindex $entry 0] ne [lindex $entry 3] && [ahead_of [lindex $entry 0] [lindex $entry 3]] eq ""}]
+        set behind [expr {[lindex $entry 0] ne [lindex $entry 3] && [ahead_of [lindex $entry 0] [lindex $entry 3]] eq ""
+            && ![is_port_gate [$block findInst [lindex $entry 0]]]}]
         foreach option $pin_options {
             foreach size $sizes {
                 if {$behind && [lindex $option 0] eq "drop" && [lindex $size 0] ne $own} continue
@@ -740,6 +844,9 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         lassign $choice change size
         set buffer [$block findInst $buffer_name]
         if {$change eq "drop" && [ahead_of $buffer_name $base] eq ""} {
+            if {[is_port_gate $buffer]} {
+                error "clock trim: no delay cell ahead of port gate $buffer_name to drop"
+            }
             remove_delay $buffer
             continue
         } elseif {$change eq "drop"} {
@@ -749,7 +856,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             $cell swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__[string range $change 5 end]]
             $cell setPlacementStatus PLACED
         } elseif {$change ne "none"} {
-            lappend trim_cells [[insert_delay ${buffer_name}_trim_delay_$pass [$buffer findITerm A] $change] getName]
+            lappend trim_cells [[insert_delay ${base}_trim_delay_$pass [input_of $buffer] $change] getName]
         }
         $buffer swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$size]
         $buffer setPlacementStatus PLACED
