@@ -640,25 +640,15 @@ proc is_port_gate {inst} {
     string match *.u_port\[01\]_gate.u_gate [$inst getName]
 }
 
-# a late pin's own cell that may go: a delay cell, or a schedule buffer that drives macro clock pins alone (the
-# schedule hung such a pin behind a buffer of its own to make it later, and routing made it late)
+# a late pin's or group's own cell that may go: a delay cell, a schedule buffer (the schedule hung such a group
+# behind a buffer of its own to make it later, and routing made it late) or a buffer that this round hung a shadow
+# group on (the group then hangs on that buffer's feed); the drop is taken only where it brings the group nearest
 proc droppable {buffer_name base} {
     set inst [$::block findInst $buffer_name]
     if {[is_port_gate $inst]} {
         return 0
     }
-    if {$buffer_name ne $base} {
-        return 1
-    }
-    if {![regexp {^skew_[0-9]+$} $buffer_name]} {
-        return 0
-    }
-    foreach load [loads_of [[output_of $inst] getNet]] {
-        if {![[[$load getInst] getMaster] isBlock]} {
-            return 0
-        }
-    }
-    return 1
+    expr {$buffer_name ne $base || [regexp {^(skew|clock_trim)_[0-9]+$} $buffer_name]}
 }
 proc pin_times {} {
     lmap entry $::trim_pins {mean_arrival [lindex $entry 1]}
@@ -691,10 +681,17 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
     }
     foreach inst [$block getInsts] {
-        if {![regexp {^skew_[0-9]+$} [$inst getName]]} continue
+        if {![regexp {^(skew|clock_trim)_[0-9]+$} [$inst getName]]} continue
         set loads [loads_of [[output_of $inst] getNet]]
         set pins [lmap iterm $loads {pin_of $iterm}]
-        if {[llength $pins] == 0 || [lsearch -exact $shadow_pins [lindex $pins 0]] < 0} continue
+        if {[llength $pins] == 0} continue
+        set shadow_only 1
+        foreach pin $pins {
+            if {[lsearch -exact $shadow_pins $pin] < 0} {
+                set shadow_only 0
+            }
+        }
+        if {!$shadow_only} continue
         set need [expr {$flop_mean - [expected_mean $pins]}]
         if {abs($need) > $pin_limit} {
             lappend trim_pins [list [$inst getName] $loads $need [$inst getName]]
@@ -723,7 +720,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             set cell [$block findInst $buffer_name]
         }
         if {$need < 0 && $cell ne ""} {
-            lappend dropped $buffer_name [$cell getName] [string range [[$cell getMaster] getName] 17 end]
+            lappend dropped $buffer_name [$cell getName] [string range [[$cell getMaster] getName] 17 end] \
+                [$cell getLocation]
             remove_delay $cell
         }
     }
@@ -736,12 +734,24 @@ for {set pass 1} {$pass <= 2} {incr pass} {
             }
             incr index
         }
-        foreach {buffer_name cell_name master} $dropped {
+        # each cell comes back where it stood, ahead of the loads it drove and no others
+        foreach {buffer_name cell_name master location} $dropped {
             if {$buffer_name eq $cell_name} {
-                insert_delay $cell_name [driver_of [[lindex $trim_pins [lsearch -index 0 $trim_pins $buffer_name] 1 0] getNet]] $master
+                set loads [lindex $trim_pins [lsearch -index 0 $trim_pins $buffer_name] 1]
+                set cell [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__$master] $cell_name]
+                set net [odb::dbNet_create $block ${cell_name}_clock]
+                $net setSigType CLOCK
+                [$cell findITerm A] connect [[lindex $loads 0] getNet]
+                [$cell findITerm X] connect $net
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $net
+                }
             } else {
-                insert_delay $cell_name [input_of [$block findInst $buffer_name]] $master
+                set cell [insert_delay $cell_name [input_of [$block findInst $buffer_name]] $master]
             }
+            $cell setLocation {*}$location
+            $cell setPlacementStatus PLACED
         }
     }
 
