@@ -60,16 +60,21 @@ foreach inst [$block getInsts] {
     if {![is_tree_buffer $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
     set net [[output_of $inst] getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set sinks [lmap iterm [$net getITerms] {
+    set loads [lmap iterm [$net getITerms] {
         if {![$iterm isInputSignal] || [is_tree_buffer [$iterm getInst]]} continue
         set iterm
     }]
-    # leaves of flops only: the trunk's and branches' cells stand fixed, and gates and macros keep their feed
+    # leaves of flops only: the trunk's and branches' cells stand fixed, and gates and macros keep their feed. Only
+    # the flops' clock pins are split; another load (a cell that the router put on the wire against an antenna)
+    # stays with the buffer
     set flops_only 1
-    foreach iterm $sinks {
+    set sinks {}
+    foreach iterm $loads {
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock] || [string match *sdlclkp* [$master getName]]} {
             set flops_only 0
+        } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+            lappend sinks $iterm
         }
     }
     if {[llength $sinks] < 2 || !$flops_only} continue
@@ -83,6 +88,34 @@ estimate_parasitics -placement
 set placed_arrivals [dict create]
 foreach pin $register_pins {
     dict set placed_arrivals [get_full_name $pin] [late_rise $pin]
+}
+
+# a buffer that moves more than 600 um from the driver of its input gets clkbuf_16 repeaters evenly along the way,
+# since a FIFO word's far flop moved its copy 1,450 um from the word gate and the copy's input then saw 0.87 ns
+set feed_span 600.0
+proc feed_chain {cell target} {
+    set dbu [$::block getDbUnitsPerMicron]
+    set input [$cell findITerm A]
+    set source [[driver_of [$input getNet]] getInst]
+    lassign [$source getLocation] x0 y0
+    lassign $target x1 y1
+    set count [expr {int((abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) / $::feed_span)}]
+    for {set index 1} {$index <= $count} {incr index} {
+        set name [$cell getName]_feed_$index
+        set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] $name]
+        set net [odb::dbNet_create $::block ${name}_clock]
+        $net setSigType CLOCK
+        [$repeater findITerm A] connect [$input getNet]
+        [$repeater findITerm X] connect $net
+        $input disconnect
+        $input connect $net
+        set fraction [expr {double($index) / ($count + 1)}]
+        $repeater setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
+        $repeater setPlacementStatus PLACED
+    }
+    $cell setLocation {*}$target
+    $cell setPlacementStatus PLACED
+    return $count
 }
 
 puts $trim_report [format "leaves over %.2f ns of routed slew at ss, split: %d" $split_slew_limit [llength $slow_leaves]]
@@ -106,12 +139,10 @@ foreach leaf $slow_leaves {
         $iterm disconnect
         $iterm connect $net
     }
-    $copy setLocation {*}[centre $far]
-    $copy setPlacementStatus PLACED
-    $inst setLocation {*}[centre $near]
-    $inst setPlacementStatus PLACED
-    puts $trim_report [format "  %-48s %3d sinks, %.3f ns, %d to %s" [$inst getName] [llength $sinks] $worst \
-        [llength $far] $name]
+    set repeaters [feed_chain $copy [centre $far]]
+    incr repeaters [feed_chain $inst [centre $near]]
+    puts $trim_report [format "  %-48s %3d sinks, %.3f ns, %d to %s, %d repeaters" [$inst getName] [llength $sinks] \
+        $worst [llength $far] $name $repeaters]
 }
 if {[llength $slow_leaves] > 0} {
     estimate_parasitics -placement
