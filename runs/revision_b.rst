@@ -91,3 +91,54 @@ tree, far from the west edge. The round puts a buffer beside the port, and the n
 left between that buffer and the mux. The other pins are nets into the context engine that the repair lengthened,
 cured by diodes. The rounds after the third find nothing on this layout. They stay, since each costs about three
 minutes and an earlier placement of the derivative needed the fourth.
+
+Layout with release 1.2's pins
+------------------------------
+
+Revision B was placed a second time after two changes: the RTL of commit c1d842a (each FIFO word and descriptor
+queue entry a register of its own generate block, for the rtl check) and the floorplan of commit f2a875c, which
+draws every signal pin at release 1.2's shape from ``flow/muscatine_bhs4b/pins.tsv`` in place of placing the
+pins by edge. Placement gave a worst setup slack of +0.74 ns at ss on ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 36
+
+   * - Run
+     - Clock step
+     - Skew at the clock stage
+     - Outcome
+   * - H
+     - Run G's clock step on the new placement (commit f2a875c)
+     - 7.764 ns
+     - The entry tap was fed from ``clock_tap_3_delay_2``, a delay cell behind the quadrant's inverting tap and
+       now the nearest candidate, so the 1,216 entry flops took the falling edge, 6 ns late. Routed with setup
+       -1.33 ns at ss; not used
+   * - I
+     - As H, the entry tap fed only from a net of the root's polarity (commit c0fb8e9)
+     - 0.823 ns
+     - Entry flops +0.164 ns from the flops' mean. Routed with setup +1.048 ns at ss. Taken for sign-off
+
+Run I's routed trim (commits c7e7513 and 8100466) now reaches the port gates, the schedule buffers and the
+shadow groups' hung buffers, and splits leaves of flops with a slow routed edge. Before it the routed flops
+spread 0.692 ns, the bank macro pins lay up to 0.25 ns from the flops' mean, a shadow group of 14 flops behind
+``skew_9`` +0.308 ns and one of three behind a hung buffer +0.233 ns. The trim dropped ``skew_1``, ``skew_3``,
+``skew_9`` and that hung buffer, added delay cells ahead of three port gates and split one FIFO word leaf
+(0.394 ns of slew at ss). The project's clock targets check on the first ECO round's routed parasitics:
+
+.. code-block:: text
+
+   clock_targets: insertion delay 3.970 ns at g_lane[0].u_buffer.after_reset1$_DFF_PP1_/CLK, limit 4.0 ns, 10013 sinks, ok
+   clock_targets: skew 0.500 ns over 9741 flops without an offset (3.470 to 3.970 ns, mean 3.741), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: plan +0.000 ns, achieved +0.002 ns (-0.091 to +0.059) over 8 sinks, off by 0.091 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: plan +0.000 ns, achieved +0.006 ns (-0.091 to +0.139) over 256 sinks, off by 0.139 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved -0.019 ns (-0.041 to +0.009) over 8 sinks, off by 0.041 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: PASS
+
+The same trim on run G's routed database (the layout of commit 98f2b7e, not released) gave bank macro pins -0.057
+to +0.033 ns and lane-buffer macro pins -0.027 to +0.103 ns, against -0.247 and +0.157 ns before.
+
+The flow's own timing of run I's final database (``7_eco_corners.txt``): setup +0.799 ns at ss, hold +0.426 ns at
+ss and +0.100 ns at ff in the functional mode, shift mode +10.756 ns and +0.100 ns. The repair round left four
+antenna pins as sign-off reads them, the first antenna round one and the second none. The final DEF's MD5 is
+5ac6ebfac2b19d58931515237ff4db61; its stages from floorplan to GDS took about 30 minutes on four threads.
