@@ -5,20 +5,22 @@ Release 2.0 of Muscatine-BHS is revision B of the four-lane block, delivered as 
 for the payload die. These notes give what chip integration needs to place, supply, clock, route over and test the
 block. The ports, registers, protocols and reset rules are specified in the interface specification. The figures of
 release 2.0 come from its whole sign-off run ``record`` (``runs/release_2_0.rst``) and from ``make handoff`` on the
-same layout, built from commit 98f2b7e. Figures of release 1.2 come from its release run ``eco1_release`` and are
-named as release 1.2's.
+same layout, built from commit c2cef6d. Figures of release 1.2 come from its release run ``eco1_release`` and are
+named as release 1.2's. Release 2.0 is not signed off yet: its whole sign-off run misses the clock slew limits
+at tt (150.53 ps against 150 ps, at seven shadow register pins) and at ss (0.812 ns against 0.75 ns, on one
+quadrant tap's clock net), as ``signoff/pending`` lists them.
 
 In place of release 1.2
 -----------------------
 
 Release 2.0 is to replace release 1.2 at integration. It keeps release 1.2's function, register map, ports, outline,
-pin sides, pin layers and shapes, supply straps and macro placement. Its pin positions are not yet release 1.2's: a
-diff of the two abstracts (``runs/release_2_0.rst``) finds the same outline and the same supply pins, and every
-signal pin on the same edge and layer, but 432 of the 459 signal pins moved along their edge, by up to 460 um,
-because the floorplan places the pins again from each placement. Until the pins are fixed at release 1.2's
-positions, a chip that took release 1.2 must route again to the moved pins. The views are built again from the
-revision B layout and keep the cell name ``muscatine_bhs4``, so a library or GDS holds one of the two releases and
-not both.
+pins, supply straps and macro placement. The floorplan draws every signal pin at the shape that release 1.2's
+abstract gives it (``flow/muscatine_bhs4b/pins.tsv``, written by ``scripts/pin_table.py`` from that abstract), and
+``make pin-positions`` compares revision B's hand-off abstract with that table: the same outline and all 461 pins
+(459 signal pins and the two supplies) with the same layers and rectangles. A chip that took release 1.2 therefore
+takes the same LEF view; only the antenna figures of the pins and the views behind the abstract are new. The views
+are built again from the revision B layout and keep the cell name ``muscatine_bhs4``, so a library or GDS holds one
+of the two releases and not both.
 
 Software sees release 1.2's register map. ``STATUS[31:24]`` reads 1 on both releases and ``ID`` is unchanged, so
 software written for release 1.2 runs unchanged. A chip that still holds release 1.1 gains ``STREAM_STALLS`` at
@@ -45,19 +47,19 @@ carries spare cells for later metal-only ECOs. Its power therefore depends more 
      - Release 2.0
    * - Power in the workload run, typical corner (estimate)
      - 168.8 mW, 69.9 mW of it in the SRAMs
-     - 129.6 mW, 51.2 mW of it in the SRAMs
+     - 130.8 mW, 51.2 mW of it in the SRAMs
    * - Static IR drop, fed only at both ends of each met5 strap (estimate)
      - 0.247% (4.45 mV)
-     - 0.212% (3.81 mV)
+     - 0.220% (3.96 mV)
    * - Worst setup and hold slack (func)
      - +1.148 ns at ss, +0.116 ns at ff
-     - +0.857 ns at ss, +0.112 ns at ff
+     - +0.907 ns at ss, +0.087 ns at ff
    * - Clock gates
      - 4, one a lane
      - 244: 4 lane gates, 160 FIFO word gates, 16 SRAM port gates, 64 descriptor queue entry gates
    * - Spare cells
      - none
-     - 684 in 76 groups, 1.06% of the placed cells, with their inputs tied inactive
+     - 684 in 76 groups, 1.00% of the placed cells, with their inputs tied inactive
 
 The power limit of revision B is 140 mW. Its figure is that of the locked testbench's workload run, which keeps
 four lanes busy and puts every packet in context bank 0.
@@ -194,21 +196,21 @@ derates, from the hand-off read-back:
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 3.728 (3.462 to 3.979)
-     - 2.081 (1.915 to 2.236)
-     - 1.398 (1.279 to 1.511)
+     - 3.741 (3.472 to 3.970)
+     - 2.091 (1.929 to 2.229)
+     - 1.408 (1.307 to 1.510)
    * - ``clk_chan``
-     - 3.914 (3.426 to 4.299)
-     - 2.112 (1.823 to 2.316)
-     - 1.383 (1.178 to 1.512)
+     - 3.814 (3.499 to 4.294)
+     - 2.074 (1.870 to 2.295)
+     - 1.378 (1.224 to 1.506)
    * - ``hclk``
-     - 1.268 (1.261 to 1.276)
-     - 0.687 (0.683 to 0.693)
-     - 0.460 (0.457 to 0.464)
+     - 1.302 (1.296 to 1.306)
+     - 0.705 (0.701 to 0.708)
+     - 0.470 (0.467 to 0.472)
    * - ``clk_scan`` (shift)
-     - 4.766 (4.336 to 5.209)
-     - 2.619 (2.318 to 2.811)
-     - 1.744 (1.513 to 1.865)
+     - 4.799 (4.512 to 5.319)
+     - 2.646 (2.433 to 2.857)
+     - 1.766 (1.597 to 1.879)
 
 Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them. The chip's tree
 balances to the mean. The clk_core figures include the SRAM clock pins behind their port gates, and clk_scan

@@ -1,67 +1,72 @@
 Release 2.0
 ===========
 
-Release 2.0 is revision B of the four-lane block (``muscatine_bhs4b``, views named ``muscatine_bhs4``). Its layout
-is the one built from commit 98f2b7e (the seventh clock step of ``revision_b.rst``), final DEF MD5
-72b2de2273390113b35ebc376247b75d. It is not signed off.
+Release 2.0 is revision B of the four-lane block (``muscatine_bhs4b``, views named ``muscatine_bhs4``). Its
+layout is the one built from commit c2cef6d (run J of ``revision_b.rst``), final DEF MD5
+8b5a4619675dea34dca7e17dc63019f7, with release 1.2's pins drawn from ``flow/muscatine_bhs4b/pins.tsv``. It is not
+signed off: two sign-off items miss by small margins and stand in ``signoff/pending``. An earlier layout, built
+from commit 98f2b7e, is recorded at the end of this file.
 
 Whole sign-off run
 ------------------
 
-``signoff run signoff/muscatine_bhs4b.toml --record`` (run ``record``, four threads, 58 minutes) passed 27 checks
-and wrote its 16 main figures to ``signoff.csv``:
+``signoff run signoff/muscatine_bhs4b.toml --record`` (run ``record``, four threads, 55 minutes, on the head's
+sources at commit 7044b32, whose layout inputs are those of c2cef6d) passed 27 checks and wrote its 16 main
+figures to ``signoff.csv``:
 
 .. code-block:: text
 
-   FAIL  clocks       14 of 16 items passed, 3103 s
-           fail slew/func/tt_025C_1v80: 181.45 ps (at most 150), g_beam[0].u_fifo.sample_memory[12][10]$_DFF_P_/CLK; 4 of 13685 pins over
-   ERROR rtl          0 of 1 items passed, 1028 s
-           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/bhs_pkg.sv:40: ...
-   PASS  power        5 of 5 items passed, 2060 s
-   figures: ... power_mw=129.58 period_ns=12 setup_slack_ns=0.85744 hold_slack_ns=0.11182
-   SIGNOFF FAIL muscatine_bhs4b (not signed off): 27 passed; failed: rtl, clocks; not applicable: frozen, rebuilt, levels, faults, record
+   FAIL  electrical   17 of 19 items passed, 1150 s
+           fail slew/func/ss_100C_1v60: 7 pins over; worst clock_branch_24_split50/A 0.8117 ns (at most 0.75), clock_branch_24/A 0.7976 ns (at most 0.75)
+   FAIL  clocks       14 of 16 items passed, 2124 s
+           fail slew/func/tt_025C_1v80: 150.53 ps (at most 150), g_lane[1].u_lane.shadow_data_q[4]$_DFFE_PP_/CLK; 7 of 13685 pins over
+   figures: ... power_mw=130.82 period_ns=12 setup_slack_ns=0.90688 hold_slack_ns=0.086927
+   SIGNOFF FAIL muscatine_bhs4b (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
-The slow clock pins are four flops of one FIFO word. The word's 21 flops share no logic but their gate, placement
-spread them up to 500 um apart, and the one buffer at their centre drives them all. Without that buffer (layout A
-of ``revision_b.rst``) 3,944 clock pins missed the limit, up to 722 ps. The RTL check's reader meets a memory cell,
-and the change since its last passing run is the FIFO words and descriptor queue entries, which are now written
-element by element from generate blocks. The equivalence check passed in the same run. Both stand in
-``signoff/pending``, with the project's clock targets check, whose macro groups lie 247 ps (bank macros) and
-157 ps (lane-buffer macros) from the flops' mean at their worst pin: the routed clock trim does not reach the port
-gates that replaced the pin buffers. No release run was made, since a release allows nothing open.
+The rtl check, which stopped on a memory cell at 98f2b7e, passes since each FIFO word and descriptor queue entry
+is a register of its own generate block (commit c1d842a); the equivalence, crossings (with the new word register
+names), DRC, LVS, antenna, routing, IR (0.220%, 3.96 mV), coverage (99.7% / 99.3%) and mutant checks (100% /
+100%) pass as well. The two misses and their causes are in ``revision_b.rst`` (runs J to M): a branch copy that
+the clock step put 1,690 um from its quadrant tap, and shadow groups that the routed trim hung on buffers at
+their feed's driver. No release run was made, since a release allows nothing open.
 
-The project's checks on the same layout:
+The project's checks on the same layout
+---------------------------------------
 
 .. code-block:: text
 
-   clock_targets: insertion delay 3.980 ns at g_lane[2].u_buffer.selected1_q$_DFF_PP0_/CLK, limit 4.0 ns, 10013 sinks, ok
-   clock_targets: skew 0.520 ns over 9741 flops without an offset (3.460 to 3.980 ns, mean 3.727), limit 0.6 ns, ok
-   clock_targets: offset u_context_engine.g_bank*.u_macro: plan +0.000 ns, achieved -0.138 ns (-0.247 to +0.023) over 8 sinks, off by 0.247 ns, limits 0.150 and 2.0 ns, FAIL
-   clock_targets: offset g_lane*.u_lane.shadow_data_q*: plan +0.000 ns, achieved +0.039 ns (-0.047 to +0.143) over 256 sinks, off by 0.143 ns, limits 0.150 and 2.0 ns, ok
-   clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved -0.001 ns (-0.157 to +0.153) over 8 sinks, off by 0.157 ns, limits 0.150 and 2.0 ns, FAIL
-   clock_targets: hold buffers 2.44% of standard-cell area (3136 named hold*, 197 other delay cells, 19296 of 790043 um2), limit 8%, ok
-   ok   all 13609 flops but the spares are in a chain
-   ok   76 flops spare, on no scan chain: kept for metal-only ECOs
-   ok   spare cells: 684 in 76 groups, 1.06% of 64795 placed cells
+   clock_targets: insertion delay 3.970 ns at g_lane[0].u_buffer.after_reset1$_DFF_PP1_/CLK, limit 4.0 ns, 10013 sinks, ok
+   clock_targets: skew 0.500 ns over 9741 flops without an offset (3.470 to 3.970 ns, mean 3.741), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: ... off by 0.091 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: ... off by 0.139 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: ... off by 0.041 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: hold buffers 2.46% of standard-cell area (3174 named hold*, 171 other delay cells, 19545 of 793719 um2), limit 8%, ok
+   clock_targets: PASS
+   scan_shift: chain 0 clock clk_core length 1985, listed 1985, unknown 0, extra ones 0, pattern errors 0, ok
+   ... chains 1 to 3 of 1,985 flops, chain 4 of 1,981, chains 5 and 6 of 1,753 (clk_chan), chain 7 of 182 (hclk), all ok
+   xcheck: PASS
+   pin_table: ok, outline 2893.860 x 1939.360 um and 461 pins (459 signal) equal the table
+   ok   spare cells: 684 in 76 groups, 1.00% of 68292 placed cells
 
-The shadow registers' group now keeps 143 ps, against 114 ps on release 1.2, so the margin row of release 1.2 is
-kept with the new figures.
+Every case that must fail did so for its reason (``make xcheck-case scan-shift-case clock-targets-case
+skew-schedule-case handoff-case power-sources-case pin-positions-case``), the floorplan and scan check passed on
+the final DEF, and ``make skew-schedule`` wrote the committed table. ``make handoff`` wrote the views and read
+each back. The shadow registers keep 139 ps against 150 ps, so the margin aim of 100 ps is still not met.
 
 Abstract against release 1.2
 ----------------------------
 
 Release 1.2's abstract was written again by the same hand-off step (``flow/lib/handoff.tcl``, corner ss) from
-release 1.2's routed database, and compared with revision B's, pin by pin and rectangle by rectangle, without the
-antenna figures:
+release 1.2's routed database (the layout of commit 1735e76), and ``scripts/pin_table.py`` wrote its outline and
+every pin shape to ``flow/muscatine_bhs4b/pins.tsv``. The floorplan now draws each signal pin at that shape, and
+``make pin-positions`` compares the hand-off abstract with the table, rectangle by rectangle:
 
 .. code-block:: text
 
-   SIZE 2893.860 BY 1939.360 in both; VPWR and VGND shapes equal
-   459 signal pins: 459 on the same edge and layer, 432 moved along their edge, by up to 459.7 um
+   pin_table: ok, outline 2893.860 x 1939.360 um and 461 pins (459 signal) equal the table
 
-The floorplan places the pins again from each placement, within their edge, so revision B's pins do not stand at
-release 1.2's positions, and a chip that took release 1.2 must route again to them. The item stands in
-``signoff/pending`` as ``pin_positions``. The fix is to place the pins at release 1.2's positions in the floorplan.
+On the layout of 98f2b7e, whose floorplan placed the pins by edge, the same comparison found 434 pins with other
+shapes, and ``make pin-positions-case`` fails a copy of the abstract with one pin moved 1 um.
 
 Power
 -----
@@ -81,8 +86,8 @@ tt; the SRAMs include the fixed 5 mW a macro):
      - Budget
    * - Beam FIFO storage, gated by word
      - 14.48
-     - 3.42
-     - 11.06
+     - 3.07
+     - 11.41
      - 13.05
    * - SRAM macros, gated by port
      - 69.88
@@ -96,27 +101,48 @@ tt; the SRAMs include the fixed 5 mW a macro):
      - 5.84
    * - Spare cells
      - \-
-     - 0.49
-     - -0.49
+     - 0.43
+     - -0.43
      - -0.50
    * - The rest, leaves sized and gates' own cost included
      - 78.36
-     - 74.16
-     - 4.20
+     - 75.81
+     - 2.55
      - 1.30
    * - Total
      - 168.84
-     - 129.58
-     - 39.26
+     - 130.82
+     - 38.02
      - 38.38
 
-By kind the flops fell from 48.73 to 36.40 mW, the clock tree from 31.85 to 23.73 mW, and the gates rose from 0.05
-to 0.71 mW. The FIFO row saved less than its budget because the word buffers and the gates' enable logic cost
-0.90 mW of tree and 1.15 mW of logic. The rest saved more than the budget's leaves and gates, since the whole clock
-tree above the gated banks carries less load. The figure rests on the typical-only SRAM views and is an estimate.
+By kind the flops fell from 48.73 to 36.46 mW, the clock tree from 31.85 to 24.89 mW, and the gates rose from 0.05
+to 0.69 mW. The total is under the 140 mW limit and 0.82 mW over the 130 mW aim. The layout of 98f2b7e drew
+129.58 mW: its clock tree took 23.73 mW, and this layout's routed trim, splits and repeaters add 1.16 mW of tree.
+The figure rests on the typical-only SRAM views and is an estimate.
 
-Clean build
------------
+Layout of commit 98f2b7e
+------------------------
+
+The first layout of revision B, built from commit 98f2b7e (final DEF MD5 72b2de2273390113b35ebc376247b75d), placed
+the pins by edge. Its whole sign-off run (also named ``record``, written over since) passed 27 checks and failed
+two:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 3103 s
+           fail slew/func/tt_025C_1v80: 181.45 ps (at most 150), g_beam[0].u_fifo.sample_memory[12][10]$_DFF_P_/CLK; 4 of 13685 pins over
+   ERROR rtl          0 of 1 items passed, 1028 s
+           error run: read_slang: these cells are in no Liberty file and no [[macro]]: $mem_v2; read_verilog: yosys exited with 1: rtl/bhs_pkg.sv:40: ...
+   figures: ... power_mw=129.58 period_ns=12 setup_slack_ns=0.85744 hold_slack_ns=0.11182
+
+The RTL check's reader left 19 arrays written element by element from many clocks as memory cells; the four slow
+clock pins were flops of one FIFO word, 500 um apart on one buffer. The project's clock targets check missed the
+macro groups (bank macros 247 ps, lane-buffer macros 157 ps from the flops' mean), since the routed trim did not
+yet reach the port gates. Its power, by the same split: FIFO storage 3.42, SRAMs 51.21, descriptor queue 0.30,
+spares 0.49, the rest 74.16 mW; flops 36.40, clock tree 23.73, gates 0.71 mW.
+
+Clean build of commit 98f2b7e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make signoff`` ran from a fresh clone of commit 98f2b7e with an empty ``HOME``, on four threads a tool, beside
 run ``record`` for most of its time. It rebuilt the layout to the same final DEF, MD5

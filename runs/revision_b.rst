@@ -117,7 +117,7 @@ pins by edge. Placement gave a worst setup slack of +0.74 ns at ss on ideal cloc
    * - I
      - As H, the entry tap fed only from a net of the root's polarity (commit c0fb8e9)
      - 0.823 ns
-     - Entry flops +0.164 ns from the flops' mean. Routed with setup +1.048 ns at ss. Taken for sign-off
+     - Entry flops +0.164 ns from the flops' mean. Routed with setup +1.048 ns at ss. Its routed rounds are runs J to M
 
 Run I's routed trim (commits c7e7513 and 8100466) now reaches the port gates, the schedule buffers and the
 shadow groups' hung buffers, and splits leaves of flops with a slow routed edge. Before it the routed flops
@@ -138,7 +138,64 @@ spread 0.692 ns, the bank macro pins lay up to 0.25 ns from the flops' mean, a s
 The same trim on run G's routed database (the layout of commit 98f2b7e, not released) gave bank macro pins -0.057
 to +0.033 ns and lane-buffer macro pins -0.027 to +0.103 ns, against -0.247 and +0.157 ns before.
 
-The flow's own timing of run I's final database (``7_eco_corners.txt``): setup +0.799 ns at ss, hold +0.426 ns at
+Runs J to M, the routed rounds on run I
+---------------------------------------
+
+The whole sign-off run of run I's first final layout (commit 8100466, DEF MD5 5ac6ebfac2b19d58931515237ff4db61,
+a ``--record`` run whose figures were later written over) failed the clock slew at tt at one pin (262 ps) and the
+slew at ss at 14 pins (0.868 ns against 0.75 ns): the routed split of the slow FIFO word leaf had sent a router's
+antenna load cell and a flop 1,000 um apart to one copy, whose input then lay 1,450 um from the word gate. The
+ECO rounds were then changed and run again on the same routed database of run I:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Routed rounds
+     - Outcome
+   * - J
+     - The split takes the flops' clock pins alone, and a moved buffer gets clkbuf_16 repeaters every 600 um
+       (commit c2cef6d)
+     - The word's pins 0.153 ns at ss on the flow's extraction; clock targets pass. Sign-off (run ``record``):
+       27 checks pass; clock slew at tt 150.53 ps at 7 shadow register pins, and 7 pins over 0.75 ns at ss,
+       worst 0.812 ns at ``clock_branch_24_split50/A``, a branch copy that the clock step had put 1,690 um from
+       its quadrant tap (0.73 ns on the flow's extraction). Taken as the layout of the head
+   * - K
+     - As J, and every tree cell over 600 um from its driver on a net over 0.6 ns at ss fed through repeaters
+       (one every 600 um) in the first round
+     - Three cells fed; the cells behind them came up to 0.3 ns late and the trim expected skew 0.768 ns. Not
+       routed on
+   * - L
+     - As K with one repeater halfway, then the far cell moved halfway instead, from 600 um and then from
+       1,200 um only; the trim's choice no longer sizes a cell that a drop takes away
+     - The tap's net got faster and moved the flops' mean by 35 to 47 ps, so shadow registers sat 0.207 to
+       0.214 ns off their plan on the routed round. Sizing the late shadow leaves within their inverters gave
+       nothing on placed wires
+   * - M
+     - J's first round, and in the last round only moves on routed wires: the far branch copy halfway, and each
+       hung buffer whose flops see over 0.215 ns at ss halfway to its flops (no trim)
+     - Skew 0.660 ns and bank macro pins 0.193 ns early, on the flow's extraction. The first try of this round
+       left placement estimates loaded, and the repair that followed sized 11,098 cells anew and removed 2,371
+       buffers
+
+Run J stands: neither the long tap net nor the late shadow leaves could be mended by moves after routing without
+moving one quadrant's tree, which the routed trim then does not bring back within the group limits. The cause is
+the clock step's split of slow leaves, which hands the far half of a branch's loads to a copy at their centre
+however far that is from the branch's own driver, and the hung buffers of the trim, which stand at their feed's
+driver. Both are for the clock step of the next layout.
+
+The flow's own timing of run J's final database (``7_eco_corners.txt``): setup +0.799 ns at ss, hold +0.426 ns at
 ss and +0.100 ns at ff in the functional mode, shift mode +10.756 ns and +0.100 ns. The repair round left four
 antenna pins as sign-off reads them, the first antenna round one and the second none. The final DEF's MD5 is
-5ac6ebfac2b19d58931515237ff4db61; its stages from floorplan to GDS took about 30 minutes on four threads.
+8b5a4619675dea34dca7e17dc63019f7. The project's clock targets check on it:
+
+.. code-block:: text
+
+   clock_targets: insertion delay 3.970 ns at g_lane[0].u_buffer.after_reset1$_DFF_PP1_/CLK, limit 4.0 ns, 10013 sinks, ok
+   clock_targets: skew 0.500 ns over 9741 flops without an offset (3.470 to 3.970 ns, mean 3.741), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: plan +0.000 ns, achieved +0.000 ns (-0.091 to +0.059) over 8 sinks, off by 0.091 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: plan +0.000 ns, achieved +0.004 ns (-0.091 to +0.139) over 256 sinks, off by 0.139 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved -0.020 ns (-0.041 to +0.019) over 8 sinks, off by 0.041 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: hold buffers 2.46% of standard-cell area (3174 named hold*, 171 other delay cells, 19545 of 793719 um2), limit 8%, ok
+   clock_targets: PASS

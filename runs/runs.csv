@@ -39,3 +39,4 @@ clean_1_2,1735e76 (patched copy),4,sign-off,54190,13577,822803,2873.6 x 1917.6,5
 revision_b_a,e5a5e1a with the first clock step of revision B,4,sign-off (power slack clocks electrical),,,,2873.6 x 1917.6,,1.122,0.00,0.099,0,,revision_b.rst
 record,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
 clean_2_0,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
+record,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst

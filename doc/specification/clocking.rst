@@ -111,18 +111,18 @@ quartered at the medians of the wider side, each quarter gets a cell at its cent
    * - branch clkinv_16, up the bank gap or the buffer channel
      - 0.45
      - 1.271
-     - 1.443
+     - 1.444
    * - quadrant clkinv_16
      - 0.40
      - 1.633
-     - 1.811
+     - 1.881
    * - lane gate, its root inverter and the three scripted levels (mean of the flops)
      - 1.85
      - 3.44
-     - 3.814
+     - 3.809
 
 The arrivals are taken on placed wires, those of the derivative from a placement in the run record "clk_core trunk
-of the four-lane derivative" and those of revision B from its clock step. The aim is 3.8 ns at the latest sink. On
+of the four-lane derivative" and those of revision B from its clock step on the layout built from commit c2cef6d. The aim is 3.8 ns at the latest sink. On
 three placements of the four-lane block the trunk reached its taps and gates at 1.81 to 2.08 ns and the latest sink
 moved by 0.17 ns.
 

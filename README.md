@@ -9,39 +9,39 @@ symbols leave on a 64-bit valid/ready stream. Packet state is saved to and resto
 bursts continue across hops.
 
 The head is release 2.0 in progress: revision B of the four-lane block (level `muscatine_bhs4b`, views named
-`muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pin sides and less power. It
-gates the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries,
-sizes the clock tree's leaves to their load, and carries 684 spare cells. **It is not signed off**: its whole
-sign-off run fails two checks, the project's clock targets check misses one target, and its pins do not yet stand
-at release 1.2's positions (open points below).
+`muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pins, and less power. It gates
+the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries, sizes
+the clock tree's leaves to their load, and carries 684 spare cells. Its abstract has release 1.2's outline and
+every pin shape of release 1.2's abstract. **It is not signed off**: its whole sign-off run passes 27 checks and
+misses two clock slew limits by small margins (open points below).
 
 <img src="doc/images/muscatine_bhs4b/layout.png" alt="layout of revision B" width="420">
 
-The layout is the one built from commit 98f2b7e (final DEF MD5 72b2de2273390113b35ebc376247b75d), judged by the
-whole sign-off run `record` (`signoff run --record`), and a clean `make signoff` of 98f2b7e rebuilt the same DEF
-byte for byte (`runs/release_2_0.rst`). The figures come from that run and from the project's own checks on the
-same layout; release 1.2's are those of its run `eco1_record`.
+The layout is the one built from commit c2cef6d (final DEF MD5 8b5a4619675dea34dca7e17dc63019f7), judged by the
+whole sign-off run `record` (`signoff run --record`, on commit 7044b32) and by the project's own checks on the
+same layout (`runs/release_2_0.rst`); release 1.2's figures are those of its run `eco1_record`.
 
 | Target | Limit | Release 1.2 | Revision B | Run |
 |---|---|---|---|---|
-| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 168.8 mW | 129.6 mW, 51.2 mW of it in the SRAMs | record |
-| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.148 / +10.227 ns | +0.857 / +10.258 ns | record |
-| Hold, ss and ff (func) | >= 0 | +0.509 / +0.116 ns | +0.507 / +0.112 ns | record |
+| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 168.8 mW | 130.8 mW, 51.2 mW of it in the SRAMs | record |
+| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.148 / +10.227 ns | +0.907 / +10.730 ns | record |
+| Hold, ss and ff (func) | >= 0 | +0.509 / +0.116 ns | +0.415 / +0.087 ns | record |
 | Port budgets, drivers, loads, derates | as specified | pass | pass (sdc, constrained, exceptions) | record |
-| Clock slew at tt | <= 150 ps | 145 ps | **181 ps at 4 of 13,685 clock pins** | record |
-| clk_core insertion delay, with offsets | <= 4.0 ns | 3.660 ns | 3.980 ns | clock-targets |
-| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.520 ns | clock-targets |
-| Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | **bank macros 247 ps, lane-buffer macros 157 ps**, shadow registers 143 ps | clock-targets |
-| Hold buffers | < 8% of cell area | 1.51% | 2.44% | clock-targets |
-| Outline and pins against release 1.2 (abstract diff) | equal | - | outline and supply pins equal, **432 of 459 signal pins moved along their edge** | handoff |
+| Clock slew at tt | <= 150 ps | 145 ps | **150.53 ps at 7 of 13,685 clock pins** | record |
+| Slew at ss, every pin | <= 0.75 ns | pass | **0.812 ns at 7 pins of one clock net** | record |
+| clk_core insertion delay, with offsets | <= 4.0 ns | 3.660 ns | 3.970 ns | clock-targets |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.500 ns | clock-targets |
+| Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | bank macros 91 ps, lane-buffer macros 41 ps, shadow registers 139 ps | clock-targets |
+| Hold buffers | < 8% of cell area | 1.51% | 2.46% | clock-targets |
+| Outline and pins against release 1.2's abstract | equal | - | equal: outline and all 461 pins | pin-positions |
 | Die area | <= 5,613,000 um2 | 5,612,236 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um) | record |
-| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.212% (3.81 mV) | record |
+| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.220% (3.96 mV) | record |
 | Block time / throughput | 66 cycles / >= 323 Msample/s | 66 / 323 | 66 / 323 | record |
 | Longest scan chain | balanced by domain | 1,989 flops | 1,985 flops, spares on no chain | check-floorplan |
 | Coverage, lines / branches | >= 90% | 99.7% / 99.3% | 99.7% / 99.3% | record |
-| Mutants, all / control, by the design's own bench | >= 85% / >= 70% | 93.3% / 95% | 90% / 90% | record |
-| RTL against netlist structure (rtl check) | pass | pass | **stops on a memory cell** | record |
-| Equivalence, DRC, LVS, antennas, routing | no marker | pass | pass, 0, pass, 0, 0 | record |
+| Mutants, all / control, by the design's own bench | >= 85% / >= 70% | 93.3% / 95% | 90% / 95% (100% / 100% with the second bench) | record |
+| RTL against netlist structure, equivalence | pass | pass | pass, pass | record |
+| DRC, LVS, antennas, routing | no marker | pass | 0, pass, 0, 0 | record |
 
 Figures that rest on the SRAMs, which have typical Liberty only, are estimates: every slack through a macro, the
 power and the IR drop. The power by item, before and after, is in `runs/release_2_0.rst`. The tools are listed with
@@ -54,7 +54,7 @@ their versions and steps in `tools/README.rst`.
 | 1.0 | `muscatine_bhs`, three lanes | e709b1e (layout built from 6a765a5) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_0.rst`) |
 | 1.1 | `muscatine_bhs4`, four lanes | 4d87b71 (layout built from 83ffe2b) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_1.rst`) |
 | 1.2 | `muscatine_bhs4_eco1`, views named `muscatine_bhs4` | 1735e76 (layout built from b571779) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_2.rst`) |
-| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from 98f2b7e) | not signed off: four items open (`signoff/pending`) |
+| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from c2cef6d) | not signed off: two items open (`signoff/pending`) |
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits with `make signoff` there; each record above shows a
 clean build of that commit that gave SIGNOFF PASS. Their levels, their ECO patches and their limits have left the
@@ -64,29 +64,28 @@ pattern left with its level.
 
 ## Open points
 
-- `muscatine_bhs4b:rtl`: the sign-off command's RTL check stops before it compares, on a memory cell that it reads
-  from the FIFO words and descriptor queue entries, which are written element by element from their own generate
-  blocks. The equivalence check proves the netlist equal to the RTL. The next RTL step holds each word in a
-  register of its own generate block.
-- `muscatine_bhs4b:clocks:slew/*`: four flops of one FIFO word (beam 0, word 12) see 181 ps at tt, because the
-  word's flops lie up to 500 um apart behind one buffer, and the ECO round does not split slow clock nets on
-  routed parasitics.
-- `pin_positions`: the abstract's outline and supply pins equal release 1.2's, and every signal pin keeps its edge
-  and layer, but 432 of the 459 signal pins moved along their edge (up to 460 um), because the floorplan places the
-  pins again from each placement. A drop-in needs release 1.2's pin positions fixed in the floorplan.
-- `clock_targets`: a bank macro pin lies 247 ps and a lane-buffer macro pin 157 ps from the flops' mean. The port
-  gates stand where the pin buffers stood, and the routed clock trim still looks only for pin buffers, so no macro
-  pin is trimmed after routing.
-- The clk_chan word flops come about 0.19 ns after the ungated clk_chan flops, and clk_chan spans 0.87 ns at ss.
+- `muscatine_bhs4b:electrical:slew/*`: seven pins of one quadrant tap's clock net see 0.812 ns at ss against
+  0.75 ns. The clock step's split of slow leaves put a branch copy 1,690 um from the tap. Moving it after routing
+  cured the net but shifted that quadrant's tree, and the routed trim then left the shadow or bank macro groups
+  0.19 to 0.21 ns off their plan (`runs/revision_b.rst`, runs K to M). The fix belongs in the clock step: a split
+  copy must stay within reach of its driver.
+- `muscatine_bhs4b:clocks:slew/*`: seven shadow register pins see 150.53 ps at tt against 150 ps. The routed trim
+  hangs a shadow group on a buffer that stands at its feed's driver, and that buffer's wire to the flops is long.
+- The power is 130.8 mW, under the 140 mW limit and 0.8 mW over the 130 mW aim; the layout of 98f2b7e drew
+  129.6 mW with 1.2 mW less clock tree.
+- The shadow registers keep 139 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not
+  met.
+- The clk_chan word flops come about 0.14 ns after the ungated clk_chan flops at the clock stage, and clk_chan spans 0.795 ns at ss (hand-off read-back).
   No limit binds clk_chan's skew, and its port budgets pass.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
-  by the budget), since the aim was met without them.
-- The level runs four antenna rounds; on this layout the third leaves none (`runs/revision_b.rst`).
-- `make signoff` stops at the sign-off verdict while checks are open, so the clean build ran none of the project's
-  own checks; they ran in the working tree on the same layout, but for the last two RTL copies and the unit-bench
-  copy of `stream-stalls-case` (`runs/release_2_0.rst`).
-- Mutant 104 survives: it forces the low address bits of the context space decode, which no access can reach, since
-  the AHB slave answers every unaligned access with ERROR.
+  by the budget), since the gates above came near the aim without them.
+- The level runs four antenna rounds; on this layout the second leaves none (`runs/revision_b.rst`).
+- `make signoff` stops at the sign-off verdict while checks are open, so a clean build runs none of the project's
+  own checks after it; they ran in the working tree on the same layout (`runs/release_2_0.rst`).
+- The mutant check proved control mutants 104 (the low address bits of the context space decode, which no access
+  reaches, since the AHB slave answers every unaligned access with ERROR) and 110 (`!restore_cancel` stuck at 1 in
+  a lane's shadow capture) equivalent, so they count as neither caught nor missed. The prover could model the
+  design once the memory cells were gone.
 - The shared counter rule of the specification is not exact at the pins for `HOP_COUNT` and `SYMBOLS_SENT`
   (`doc/verification.rst`). Scan has no ATPG run or fault coverage, and the SRAM arrays need a memory test of their
   own. The locked limits plan 72,000 cells, twice the 36,000 of the requirements.
