@@ -53,6 +53,10 @@ skew-schedule-case handoff-case power-sources-case pin-positions-case``), the fl
 the final DEF, and ``make skew-schedule`` wrote the committed table. ``make handoff`` wrote the views and read
 each back. The shadow registers keep 139 ps against 150 ps, so the margin aim of 100 ps is still not met.
 
+On the RTL of commit c1d842a, ``make lane-checks`` passed its 12 runs, ``make units`` passed, and every damaged copy
+of ``make gate-checks-case``, ``make stream-stalls-case`` (five RTL copies and the unit-bench copy) and ``make
+lane-checks-case`` failed for its reason; ``make equivalence`` proved the placed netlist equal to the RTL.
+
 Abstract against release 1.2
 ----------------------------
 
