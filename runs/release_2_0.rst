@@ -124,6 +124,27 @@ to 0.69 mW. The total is under the 140 mW limit and 0.82 mW over the 130 mW aim.
 129.58 mW: its clock tree took 23.73 mW, and this layout's routed trim, splits and repeaters add 1.16 mW of tree.
 The figure rests on the typical-only SRAM views and is an estimate.
 
+Clean build
+-----------
+
+``make signoff`` ran from a fresh clone of commit 106fe2e (the record's figures committed, layout inputs those of
+c2cef6d) with an empty ``HOME``, on four threads a tool, beside the project's RTL checks in the working tree. It
+rebuilt the layout to the same final DEF, MD5 8b5a4619675dea34dca7e17dc63019f7, wrote layout pictures equal to the
+committed ones, read back every hand-off view, and its whole sign-off run gave every figure of run ``record`` and
+compared them with the committed record:
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed, 1094 s
+   OPEN  clocks       14 of 16 items passed, 1889 s
+   PASS  mutants      2 of 2 items passed, 3174 s
+   figures: ... power_mw=130.82 period_ns=12 setup_slack_ns=0.90688 hold_slack_ns=0.086927 ...
+   SIGNOFF OPEN muscatine_bhs4b (not signed off): 27 passed; open: clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults
+
+The two misses are those of ``signoff/pending``, so the verdict is OPEN and make went on. It took 1 hour 22 minutes
+to the verdict. The build was then stopped in its project checks (after the spare cases), to time CI on an idle
+machine; those checks ran in the working tree on the same layout and RTL (above).
+
 Layout of commit 98f2b7e
 ------------------------
 

@@ -40,3 +40,4 @@ revision_b_a,e5a5e1a with the first clock step of revision B,4,sign-off (power s
 record,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
 clean_2_0,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
 record,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst
+clean_2_0,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst

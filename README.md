@@ -75,13 +75,13 @@ pattern left with its level.
   129.6 mW with 1.2 mW less clock tree.
 - The shadow registers keep 139 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not
   met.
-- The clk_chan word flops come about 0.14 ns after the ungated clk_chan flops at the clock stage, and clk_chan spans 0.795 ns at ss (hand-off read-back).
-  No limit binds clk_chan's skew, and its port budgets pass.
+- The clk_chan word flops come about 0.14 ns after the ungated clk_chan flops at the clock stage, and clk_chan
+  spans 0.795 ns at ss by the hand-off read-back. No limit binds clk_chan's skew, and its port budgets pass.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
   by the budget), since the gates above came near the aim without them.
 - The level runs four antenna rounds; on this layout the second leaves none (`runs/revision_b.rst`).
-- `make signoff` stops at the sign-off verdict while checks are open, so a clean build runs none of the project's
-  own checks after it; they ran in the working tree on the same layout (`runs/release_2_0.rst`).
+- The clean build of 106fe2e was stopped in its project checks after the sign-off verdict, to time CI on an idle
+  machine; those checks ran in the working tree on the same layout and RTL (`runs/release_2_0.rst`).
 - The mutant check proved control mutants 104 (the low address bits of the context space decode, which no access
   reaches, since the AHB slave answers every unaligned access with ERROR) and 110 (`!restore_cancel` stuck at 1 in
   a lane's shadow capture) equivalent, so they count as neither caught nor missed. The prover could model the
@@ -97,12 +97,13 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
 1. `make check-tools` lists the tools and fails on any that is missing.
 2. `make ci` is the test command: lock, design, bench, coverage and mutants beside synthesis, the flow through
    placement, the equivalence of the placed netlist, the early sign-off checks, the floorplan and scan check with
-   its failing cases and the four-state check. On commit ed6c316 `.ci/run` passed in 14 minutes 46 seconds on a
+   its failing cases and the four-state check. On commit 85fdddb `.ci/run` passed in 16 minutes 53 seconds on a
    clean clone with an empty `HOME`, with nothing else running on the machine.
 3. `make signoff` rebuilds every result of the level from the committed files, to the GDS, the hand-off views, the
-   whole sign-off run and the project's checks with their failing cases. On commit 98f2b7e it took 1 hour 32 minutes
-   to the sign-off verdict on four threads a tool, beside another sign-off run, and stopped there on the open
-   checks. It writes under `build/muscatine_bhs4b/`, and `build/` may be a link to a folder elsewhere.
+   whole sign-off run and the project's checks with their failing cases. On a clean clone of commit 106fe2e with an
+   empty `HOME` it rebuilt the same final DEF byte for byte and reached the sign-off verdict (OPEN, the two pending
+   items) in 1 hour 22 minutes on four threads a tool (`runs/release_2_0.rst`). It writes under
+   `build/muscatine_bhs4b/`, and `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
 |---|---|
