@@ -82,10 +82,14 @@ proc centre {iterms} {
 
 # leaves whose registers see a slow clock edge hand half their sinks, the far half along the wider side, to a
 # copy of the leaf buffer; 0.19 ns at ss on placed wires kept the routed clock pins under 140 ps at the typical
-# corner, against a limit of 150 ps
+# corner, against a limit of 150 ps. The copy stands at the far half's centre, but no farther than 300 um from the
+# cell it copies: the wire to the copy loads the net above, which feeds the whole branch. A branch cell's far half
+# was one macro pin's delay cell 1,306 um away, and with the copy beside that cell a quadrant tap's net routed to
+# 0.81 ns of slew at ss, against a limit of 0.75 ns
 proc split_slow_leaves {} {
     set block $::block
     set leaf_slew_limit 0.19
+    set reach [expr {300 * [$block getDbUnitsPerMicron]}]
     for {set pass 0} {$pass < 2} {incr pass} {
         set slow_leaves {}
         foreach inst [$block getInsts] {
@@ -121,7 +125,14 @@ proc split_slow_leaves {} {
                 $iterm disconnect
                 $iterm connect $net
             }
-            $copy setLocation {*}[centre $far]
+            lassign [centre $far] x y
+            lassign [$inst getLocation] x0 y0
+            set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+            if {$distance > $reach} {
+                set x [expr {round($x0 + ($x - $x0) * $reach / $distance)}]
+                set y [expr {round($y0 + ($y - $y0) * $reach / $distance)}]
+            }
+            $copy setLocation $x $y
             $copy setPlacementStatus PLACED
         }
         puts "clock leaves split, pass $pass: [llength $slow_leaves]"

@@ -277,14 +277,23 @@ proc feed_rounds {groups at_driver} {
     return $groups
 }
 
+# slew at ss on placed wires above which a hung buffer moves toward its flops, and which the trim of macro pins and
+# schedule buffers does not exceed. It is below the clock step's 0.19 ns, since these groups are judged on routed
+# wires afterwards: buffers left at their feed's driver at up to 0.19 ns placed routed to about 0.235 ns at ss, and
+# sign-off read 150.53 ps at tt on their flops, against a limit of 150 ps
+set hang_slew_limit 0.16
+
 # each group is brought to the mean by what the move gives on placed wires: its target on placed wires is its own
-# placed mean less its expected offset. A buffer whose sinks see more than 0.19 ns of slew at ss on placed wires
-# moves halfway to their centre (moved all the way, as in the clock step, such buffers came 0.2 to 0.5 ns late from
+# placed mean less its expected offset. A buffer whose sinks see more than that limit at ss on placed wires moves
+# halfway to their centre (moved all the way, as in the clock step, such buffers came 0.2 to 0.5 ns late from
 # the long wire ahead of them), and a group goes back to its net where no tree net brings it nearer or its edge
 # stays slow. Only the nets of the tree's cells of size 8 and 16 feed a hung buffer, since the trunk's nets are kept from new loads and a delay cell or a macro
 # pin's buffer at the head of that wire made its flops up to 1.2 ns late. No net feeds more than three hung
 # buffers: without a limit the late leaves around the banks all went to the nearest branch, and on placement B the
-# bank macro pins behind it came 0.5 ns late
+# bank macro pins behind it came 0.5 ns late.
+# A group's own buffer, hung here or by the skew schedule, feeds no other group: its wire already runs to its own
+# flops, and a group hung behind one came 0.29 ns late, which only dropping its buffer mended, and that drop put
+# 15 flops on a 480 um wire (0.27 ns at ss on the flow's extraction)
 proc hang_groups {entries mean} {
     set groups {}
     foreach entry $entries {
@@ -298,7 +307,7 @@ proc hang_groups {entries mean} {
             done 0 candidates [lmap net [branch_nets [branch_root $old_net]] {
                 if {$net eq $old_net || [$net isDoNotTouch]} continue
                 set driver [[driver_of $net] getInst]
-                if {![regexp {_(8|16)$} [[$driver getMaster] getName]] || [regexp {^clock_(pin|entry)_} [$driver getName]]} continue
+                if {![regexp {_(8|16)$} [[$driver getMaster] getName]] || [regexp {^(clock_(pin|entry|trim)_|skew_)} [$driver getName]]} continue
                 set net
             }]]
     }
@@ -341,7 +350,7 @@ proc hang_groups {entries mean} {
     set slow {}
     foreach group $kept {
         set slews [lmap iterm [dict get $group iterms] {get_property [pin_of $iterm] slew_max_rise}]
-        if {[tcl::mathfunc::max {*}$slews] <= 0.19} continue
+        if {[tcl::mathfunc::max {*}$slews] <= $::hang_slew_limit} continue
         set buffer [$::block findInst [dict get $group name]]
         lassign [$buffer getLocation] x y
         lassign [dict get $group place] cx cy
@@ -353,7 +362,7 @@ proc hang_groups {entries mean} {
     foreach group $slow {
         set slews [lmap iterm [dict get $group iterms] {get_property [pin_of $iterm] slew_max_rise}]
         set offset [expr {[expected_mean [dict get $group pins]] - $mean}]
-        if {[tcl::mathfunc::max {*}$slews] <= 0.19 && abs($offset) < abs([dict get $group offset]) - 0.02} continue
+        if {[tcl::mathfunc::max {*}$slews] <= $::hang_slew_limit && abs($offset) < abs([dict get $group offset]) - 0.02} continue
         dict incr ::feeds [[[$::block findInst [dict get $group name]] findITerm A] getNet] -1
         foreach iterm [dict get $group iterms] {
             $iterm disconnect
@@ -368,11 +377,17 @@ proc hang_groups {entries mean} {
         incr restored
     }
     estimate_parasitics -placement
-    # a group that the others' moves left worse off than it started goes back to its leaf
+    # a group that the others' moves left worse off than it started goes back to its leaf. A group on a schedule
+    # buffer goes back unless the move gains 0.05 ns: the later trim of macro pins and schedule buffers can drop the
+    # delay cell ahead of that buffer, and a hung buffer has none. A shadow group 0.368 ns late went from its
+    # schedule buffer to a hung one at +0.331 ns, and only dropping that buffer, which put its flops on a far
+    # wire, could mend it
     set worse 0
     foreach index [lsearch -all -not -exact [lmap group $groups {dict get $group best_input}] ""] {
         set group [lindex $groups $index]
-        if {abs([expected_mean [dict get $group pins]] - $mean) <= abs([dict get $group offset])} continue
+        set old_driver [driver_of [dict get $group old_net]]
+        set min_gain [expr {$old_driver ne "" && [regexp {^skew_[0-9]+$} [[$old_driver getInst] getName]] ? 0.05 : 0.0}]
+        if {abs([expected_mean [dict get $group pins]] - $mean) <= abs([dict get $group offset]) - $min_gain} continue
         set buffer [$::block findInst [dict get $group name]]
         dict incr ::feeds [[$buffer findITerm A] getNet] -1
         foreach iterm [dict get $group iterms] {
@@ -681,6 +696,9 @@ proc droppable {buffer_name base} {
     }
     expr {$buffer_name ne $base || [regexp {^(skew|clock_trim)_[0-9]+$} $buffer_name]}
 }
+proc load_slew {iterms} {
+    tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [pin_of $iterm] slew_max_rise}]
+}
 proc pin_times {} {
     lmap entry $::trim_pins {mean_arrival [lindex $entry 1]}
 }
@@ -740,6 +758,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
 
     set start [pin_times]
+    set start_slews [lmap entry $trim_pins {load_slew [lindex $entry 1]}]
     set options [lmap entry $trim_pins {list [list none 0.0]}]
 
     # drop the delay cell next to a late pin's buffer
@@ -759,8 +778,11 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     if {[llength $dropped] > 0} {
         estimate_parasitics -placement
         set index 0
-        foreach entry $trim_pins change [pin_times] start_time $start {
-            if {[lsearch -exact $dropped [lindex $entry 0]] >= 0} {
+        # a drop that leaves the loads slower than the hung buffers' limit, and slower than they were, is not an
+        # option
+        foreach entry $trim_pins change [pin_times] start_time $start start_slew $start_slews {
+            set slew [load_slew [lindex $entry 1]]
+            if {[lsearch -exact $dropped [lindex $entry 0]] >= 0 && $slew <= max($::hang_slew_limit, $start_slew)} {
                 lset options $index end+1 [list drop [expr {$change - $start_time}]]
             }
             incr index
@@ -835,7 +857,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
     }
 
-    # sizes of the buffer or gate, each against its own
+    # sizes of the buffer or gate, each against its own, with the worst slew at its loads. A size whose loads see
+    # more than the hung buffers' limit at ss on placed wires is not taken unless its own size is as slow: a hung
+    # shadow buffer standing at its feed's driver, 400 um from its three flops, was brought down to clkbuf_4 for
+    # 0.09 ns of delay, and sign-off read 259 ps at tt on those flops
     set own_sizes [lmap entry $trim_pins {string range [[[$block findInst [lindex $entry 0]] getMaster] getName] 17 end}]
     set size_changes [lmap entry $trim_pins {list}]
     foreach step {0 1 2 3} {
@@ -848,15 +873,19 @@ for {set pass 1} {$pass <= 2} {incr pass} {
         }
         estimate_parasitics -placement
         set index 0
-        foreach change [pin_times] start_time $start size $sizes {
-            lset size_changes $index end+1 [list $size [expr {$change - $start_time}]]
+        foreach change [pin_times] start_time $start size $sizes entry $trim_pins {
+            set slew [load_slew [lindex $entry 1]]
+            lset size_changes $index end+1 [list $size [expr {$change - $start_time}] $slew]
             incr index
         }
     }
     set index 0
     foreach entry $trim_pins own $own_sizes {
-        set own_change [lindex [lsearch -inline -index 0 [lindex $size_changes $index] $own] 1]
-        lset size_changes $index [lmap pair [lindex $size_changes $index] {list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]}]
+        lassign [lsearch -inline -index 0 [lindex $size_changes $index] $own] - own_change own_slew
+        set slew_limit [expr {max($::hang_slew_limit, $own_slew)}]
+        lset size_changes $index [lmap pair [lindex $size_changes $index] {
+            expr {[lindex $pair 2] > $slew_limit ? [continue] : [list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]]}
+        }]
         [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$own]
         incr index
     }
