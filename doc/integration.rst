@@ -5,10 +5,8 @@ Release 2.0 of Muscatine-BHS is revision B of the four-lane block, delivered as 
 for the payload die. These notes give what chip integration needs to place, supply, clock, route over and test the
 block. The ports, registers, protocols and reset rules are specified in the interface specification. The figures of
 release 2.0 come from its whole sign-off run ``record`` (``runs/release_2_0.rst``) and from ``make handoff`` on the
-same layout, built from commit c2cef6d. Figures of release 1.2 come from its release run ``eco1_release`` and are
-named as release 1.2's. Release 2.0 is not signed off yet: its whole sign-off run misses the clock slew limits
-at tt (150.53 ps against 150 ps, at seven shadow register pins) and at ss (0.812 ns against 0.75 ns, on one
-quadrant tap's clock net), as ``signoff/pending`` lists them.
+same layout, built from commit dd7c473. Figures of release 1.2 come from its release run ``eco1_release`` and are
+named as release 1.2's. The whole sign-off run of release 2.0 passed every check with nothing pending.
 
 In place of release 1.2
 -----------------------
@@ -47,19 +45,19 @@ carries spare cells for later metal-only ECOs. Its power therefore depends more 
      - Release 2.0
    * - Power in the workload run, typical corner (estimate)
      - 168.8 mW, 69.9 mW of it in the SRAMs
-     - 130.8 mW, 51.2 mW of it in the SRAMs
+     - 130.5 mW, 51.2 mW of it in the SRAMs
    * - Static IR drop, fed only at both ends of each met5 strap (estimate)
      - 0.247% (4.45 mV)
-     - 0.220% (3.96 mV)
+     - 0.217% (3.91 mV)
    * - Worst setup and hold slack (func)
      - +1.148 ns at ss, +0.116 ns at ff
-     - +0.907 ns at ss, +0.087 ns at ff
+     - +1.279 ns at ss, +0.092 ns at ff
    * - Clock gates
      - 4, one a lane
      - 244: 4 lane gates, 160 FIFO word gates, 16 SRAM port gates, 64 descriptor queue entry gates
    * - Spare cells
      - none
-     - 684 in 76 groups, 1.00% of the placed cells, with their inputs tied inactive
+     - 684 in 76 groups, 1.01% of the placed cells, with their inputs tied inactive
 
 The power limit of revision B is 140 mW. Its figure is that of the locked testbench's workload run, which keeps
 four lanes busy and puts every packet in context bank 0.
@@ -196,21 +194,21 @@ derates, from the hand-off read-back:
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 3.741 (3.472 to 3.970)
-     - 2.091 (1.929 to 2.229)
-     - 1.408 (1.307 to 1.510)
+     - 3.739 (3.485 to 3.999)
+     - 2.090 (1.928 to 2.234)
+     - 1.405 (1.300 to 1.504)
    * - ``clk_chan``
-     - 3.814 (3.499 to 4.294)
-     - 2.074 (1.870 to 2.295)
-     - 1.378 (1.224 to 1.506)
+     - 4.303 (3.986 to 4.770)
+     - 2.325 (2.117 to 2.540)
+     - 1.532 (1.374 to 1.655)
    * - ``hclk``
-     - 1.302 (1.296 to 1.306)
-     - 0.705 (0.701 to 0.708)
-     - 0.470 (0.467 to 0.472)
+     - 1.305 (1.299 to 1.310)
+     - 0.706 (0.703 to 0.710)
+     - 0.471 (0.468 to 0.473)
    * - ``clk_scan`` (shift)
-     - 4.799 (4.512 to 5.319)
-     - 2.646 (2.433 to 2.857)
-     - 1.766 (1.597 to 1.879)
+     - 4.782 (4.508 to 5.291)
+     - 2.637 (2.420 to 2.842)
+     - 1.760 (1.589 to 1.870)
 
 Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them. The chip's tree
 balances to the mean. The clk_core figures include the SRAM clock pins behind their port gates, and clk_scan

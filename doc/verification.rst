@@ -393,7 +393,7 @@ The runs on revision B and their results:
      - 99.7% and 99.3% (run ``record``)
    * - Mutants, all modules and control logic, by both benches and by the design's own bench
      - 100% and 100% with both benches, 90% and 95% by the design's own bench (run ``record`` of the layout built
-       from commit c2cef6d). The check proved control mutants 104 (``context_space`` with the address's low bits
+       from commit dd7c473, as on that of c2cef6d). The check proved control mutants 104 (``context_space`` with the address's low bits
        forced to 0, which no access reaches, since the AHB slave answers every unaligned access with ERROR) and
        110 (``!restore_cancel`` stuck at 1 in a lane's shadow capture) equivalent; on the layout of 98f2b7e its
        prover could not model the design's memory cells, and 104 stood as a survivor

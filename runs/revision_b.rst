@@ -199,3 +199,71 @@ antenna pins as sign-off reads them, the first antenna round one and the second 
    clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved -0.020 ns (-0.041 to +0.019) over 8 sinks, off by 0.041 ns, limits 0.150 and 2.0 ns, ok
    clock_targets: hold buffers 2.46% of standard-cell area (3174 named hold*, 171 other delay cells, 19545 of 793719 um2), limit 8%, ok
    clock_targets: PASS
+
+Runs N to R, the clock step and routed trim of commit dd7c473
+-------------------------------------------------------------
+
+These runs follow the cause that runs K to M found, in the clock step and the routed trim rather than after
+routing. The placement is run I's: on a new machine ``make gds`` of commit 42c0b47, from an empty build folder,
+gave run J's final DEF byte for byte (MD5 8b5a4619675dea34dca7e17dc63019f7) in 31 minutes, and each run below
+starts from that placement (runs N to R) or from run N's routed database (runs O to R, which change only the
+routed trim). Figures are the project's clock targets check and the flow's own extraction at ss
+(``7_eco_slow.spef``); on run J that extraction read 0.231 ns at the shadow register pins that sign-off read at
+150.53 ps at tt.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Change
+     - Outcome
+   * - N
+     - The clock step's split copy stands at its far sinks' centre, but no farther than 300 um from the cell it
+       copies; the routed trim moves a hung buffer halfway to its flops above 0.16 ns of placed slew at ss (was
+       0.19 ns)
+     - Skew at the clock stage 0.752 ns (run J 0.823 ns); ``clock_branch_24`` was no longer split. Clock
+       targets pass (insertion 4.000 ns, skew 0.520 ns, groups within 112 ps). Sign-off's electrical, slack and
+       clocks checks on it (``--only``): no pin over 0.75 ns at ss, setup +1.277 ns, hold +0.092 ns, but 64
+       clock pins over 150 ps at tt, worst 258.56 ps: a hung shadow buffer at its feed's driver, 400 um from its
+       three flops, that the trim of schedule buffers had sized down to clkbuf_4 for 0.09 ns of delay
+   * - O
+     - As N, and the trim of macro pins and schedule buffers takes no size and no drop that leaves the loads over
+       0.16 ns of placed slew and slower than before
+     - A shadow group 0.368 ns late had moved from its schedule buffer to a hung buffer at +0.331 ns, and the
+       drop of that buffer was now refused: shadow registers 0.320 ns off their plan, insertion 4.060 ns
+   * - P
+     - As O with drops free again
+     - Clock targets pass (shadow registers 130 ps), but 40 flop clock pins over 0.22 ns at ss, worst 0.270 ns:
+       a dropped hung buffer had put its group on another hung buffer's net, 15 flops 480 um from that buffer
+   * - Q
+     - As O, and no group hangs behind another group's buffer, hung or scheduled
+     - Flop clock pins at most 0.216 ns at ss; the group of run O again 0.331 ns late on a hung buffer
+       (insertion 4.070 ns). The same with a limit of 0.14 ns in place of 0.16 ns changed the late leaves' hangs
+       and gave skew 0.680 ns
+   * - R
+     - As Q, and a group on a schedule buffer keeps that buffer unless a move gains 0.05 ns, since the trim can
+       then drop the delay cell ahead of it
+     - Clock targets pass, flop clock pins at most 0.216 ns at ss; sign-off's electrical and clocks checks on
+       it (``--only``) pass both slew items. Taken as the layout of the head
+
+Run R is the clock step and trim of commit dd7c473. The routed trim expected skew 0.495 ns and every scheduled
+group within 0.118 ns of its plan; the repair round left two antenna pins as sign-off reads them, the first
+and second antenna rounds two and one, the third none. One of them was the net from the ``clk_chan`` pin to its
+clock mux, whose antenna buffer made clk_chan 0.46 ns later than on run J (mean 4.303 ns at ss by the hand-off
+read-back), as a trace of the clock path on placed wires of both final DEFs showed. The flow's own timing of its final database: setup +1.274 ns at
+ss, hold +0.113 ns at ff in the functional mode, shift mode +10.842 ns and +0.113 ns. The final DEF's MD5 is
+c1fb67a22415689cf30ebdfaf74b0892. The project's clock targets check on it:
+
+.. code-block:: text
+
+   clock_targets: insertion delay 4.000 ns at g_lane[0].u_buffer.after_reset0$_DFF_PP1_/CLK, limit 4.0 ns, 10013 sinks, ok
+   clock_targets: skew 0.520 ns over 9741 flops without an offset (3.480 to 4.000 ns, mean 3.740), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: plan +0.000 ns, achieved +0.019 ns (-0.050 to +0.100) over 8 sinks, off by 0.100 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: plan +0.000 ns, achieved -0.013 ns (-0.110 to +0.140) over 256 sinks, off by 0.140 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved -0.010 ns (-0.110 to +0.110) over 8 sinks, off by 0.110 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: hold buffers 2.26% of standard-cell area (3055 named hold*, 124 other delay cells, 17903 of 791590 um2), limit 8%, ok
+   clock_targets: PASS
+
+The latest sink sits exactly at the 4.0 ns insertion limit (the check reads it as no later than the limit), and the
+shadow registers keep 140 ps of the 150 ps group limit, so the margin aim of 100 ps is not met.

@@ -41,3 +41,5 @@ record,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1
 clean_2_0,e5a5e1a with the flow of 98f2b7e,4,sign-off,50220,13609,790926,2873.6 x 1917.6,49.9,0.857,0.00,0.112,0,0,release_2_0.rst
 record,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst
 clean_2_0,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst
+revision_b_n,c1d842a with the flow of dd7c473 before its trim changes,4,sign-off (slack electrical clocks),,,,2873.6 x 1917.6,,1.277,0.00,0.092,0,,revision_b.rst
+record,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst

@@ -129,7 +129,10 @@ moved by 0.17 ns.
 Each lane gate and quadrant tap is brought to the latest one's mean with delay cells ahead of it. A leaf more than
 0.12 ns late has its flops hung on a buffer of its own, fed from the tree net of the same branch that brings them
 nearest the flops' mean. A hung buffer whose flops see more than 0.19 ns of slew at ss on placed wires is moved to
-their centre and fed anew, which keeps the routed clock pins under the slew limit.
+their centre and fed anew, which keeps the routed clock pins under the slew limit. A tree cell whose sinks still see
+more than 0.19 ns hands the far half of them to a copy of itself at their centre, but no farther than 300 um from
+the cell, since the wire to the copy loads the net above it: a copy put 1,306 um out, beside one macro pin's delay
+cell, gave a quadrant tap's net 0.81 ns of slew at ss.
 
 Each SRAM port gate stands beside its macro's clock pin, outside the halo on the pin's side, where release 1.2 had
 a clkbuf_8 pin buffer. It is fed from the nearest branch buffer, one of its own lane's behind a lane gate and
@@ -164,12 +167,16 @@ ss from the round's own extraction and measures it against the mean of the flops
 targets check does. A lane gate or quadrant tap whose flops lie more than 0.06 ns from that mean loses or gains one
 delay cell ahead of it and takes the size of its own cell that comes nearest. Leaves more than 0.10 ns late and
 shadow-register groups more than 0.06 ns from the mean are hung anew on a clkbuf_16 of their own, fed only from tree
-cells of size 8 or 16. A macro clock pin is trimmed only where the skew schedule has hung it on a buffer of its own,
-and the port gates otherwise keep the balance that the clock step gave them. Each change is chosen by what it moves
-the sinks on placed wires, added to the routed arrival. A hung buffer whose flops would see more than 0.19 ns of
-slew at ss moves halfway towards them, and its flops go back to their own leaf where the edge stays slow. The round
-then reads its routed parasitics again and routes the changed clock nets with the rest of its changes. The later
-rounds leave the clock tree as it is.
+cells of size 8 or 16 and never from another group's buffer. A group on a schedule buffer keeps it unless the move
+gains 0.05 ns. Each macro clock pin's port gate or buffer, each schedule buffer and each hung shadow buffer more than
+0.06 ns from the mean then loses or gains a delay cell ahead of it, or is itself dropped, and takes the size that
+comes nearest. Each change is chosen by what it moves the sinks on placed wires, added to the routed arrival. A hung
+buffer whose flops would see more than 0.16 ns of slew at ss on placed wires moves halfway towards them, and its
+flops go back to their own leaf where the edge stays slow; no size or drop is taken that leaves a group's loads
+over that slew and slower than before. A leaf of flops whose routed edge is over 0.22 ns at ss hands its far half to
+a copy of itself, with clkbuf_16 repeaters every 600 um ahead of a buffer that moved farther from its driver. The
+round then reads its routed parasitics again and routes the changed clock nets with the rest of its changes. The
+later rounds leave the clock tree as it is.
 
 Modes
 -----
