@@ -43,3 +43,4 @@ record,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,1
 clean_2_0,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,50220,13609,794622,2873.6 x 1917.6,50.0,0.907,0.00,0.087,0,0,release_2_0.rst
 revision_b_n,c1d842a with the flow of dd7c473 before its trim changes,4,sign-off (slack electrical clocks),,,,2873.6 x 1917.6,,1.277,0.00,0.092,0,,revision_b.rst
 record,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
+release,c1d842a with the flow of dd7c473,4,sign-off (release),50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst

@@ -8,34 +8,34 @@ phase-and-rate accumulator, requantizes to 8-bit I/Q and collects whole symbols 
 symbols leave on a 64-bit valid/ready stream. Packet state is saved to and restored from two context banks, so
 bursts continue across hops.
 
-The head is release 2.0 in progress: revision B of the four-lane block (level `muscatine_bhs4b`, views named
+The head is release 2.0: revision B of the four-lane block (level `muscatine_bhs4b`, views named
 `muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pins, and less power. It gates
 the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries, sizes
 the clock tree's leaves to their load, and carries 684 spare cells. Its abstract has release 1.2's outline and
-every pin shape of release 1.2's abstract. **It is not signed off**: its whole sign-off run passes 27 checks and
-misses two clock slew limits by small margins (open points below).
+every pin shape of release 1.2's abstract. Its whole sign-off run passes every check with nothing pending (SIGNOFF
+PASS, run `record`), and its release run `signoff run --release` gave SIGNOFF PASS (`runs/release_2_0.rst`).
 
 <img src="doc/images/muscatine_bhs4b/layout.png" alt="layout of revision B" width="420">
 
-The layout is the one built from commit c2cef6d (final DEF MD5 8b5a4619675dea34dca7e17dc63019f7), judged by the
-whole sign-off run `record` (`signoff run --record`, on commit 7044b32) and by the project's own checks on the
+The layout is the one built from commit dd7c473 (final DEF MD5 c1fb67a22415689cf30ebdfaf74b0892), judged by the
+whole sign-off run `record` (`signoff run --record`, on commit 76111ab) and by the project's own checks on the
 same layout (`runs/release_2_0.rst`); release 1.2's figures are those of its run `eco1_record`.
 
 | Target | Limit | Release 1.2 | Revision B | Run |
 |---|---|---|---|---|
-| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 168.8 mW | 130.8 mW, 51.2 mW of it in the SRAMs | record |
-| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.148 / +10.227 ns | +0.907 / +10.730 ns | record |
-| Hold, ss and ff (func) | >= 0 | +0.509 / +0.116 ns | +0.415 / +0.087 ns | record |
+| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 168.8 mW | 130.5 mW, 51.2 mW of it in the SRAMs | record |
+| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.148 / +10.227 ns | +1.279 / +10.808 ns | record |
+| Hold, ss and ff (func) | >= 0 | +0.509 / +0.116 ns | +0.408 / +0.092 ns | record |
 | Port budgets, drivers, loads, derates | as specified | pass | pass (sdc, constrained, exceptions) | record |
-| Clock slew at tt | <= 150 ps | 145 ps | **150.53 ps at 7 of 13,685 clock pins** | record |
-| Slew at ss, every pin | <= 0.75 ns | pass | **0.812 ns at 7 pins of one clock net** | record |
-| clk_core insertion delay, with offsets | <= 4.0 ns | 3.660 ns | 3.970 ns | clock-targets |
-| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.500 ns | clock-targets |
-| Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | bank macros 91 ps, lane-buffer macros 41 ps, shadow registers 139 ps | clock-targets |
-| Hold buffers | < 8% of cell area | 1.51% | 2.46% | clock-targets |
+| Clock slew at tt | <= 150 ps | 145 ps | 138.5 ps | record |
+| Slew at ss, every pin | <= 0.75 ns | pass | 0.460 ns (an SRAM address pin) | record |
+| clk_core insertion delay, with offsets | <= 4.0 ns | 3.660 ns | 4.000 ns | clock-targets |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.520 ns | clock-targets |
+| Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | bank macros 100 ps, lane-buffer macros 110 ps, shadow registers 140 ps | clock-targets |
+| Hold buffers | < 8% of cell area | 1.51% | 2.26% | clock-targets |
 | Outline and pins against release 1.2's abstract | equal | - | equal: outline and all 461 pins | pin-positions |
 | Die area | <= 5,613,000 um2 | 5,612,236 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um) | record |
-| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.220% (3.96 mV) | record |
+| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.217% (3.91 mV) | record |
 | Block time / throughput | 66 cycles / >= 323 Msample/s | 66 / 323 | 66 / 323 | record |
 | Longest scan chain | balanced by domain | 1,989 flops | 1,985 flops, spares on no chain | check-floorplan |
 | Coverage, lines / branches | >= 90% | 99.7% / 99.3% | 99.7% / 99.3% | record |
@@ -54,7 +54,7 @@ their versions and steps in `tools/README.rst`.
 | 1.0 | `muscatine_bhs`, three lanes | e709b1e (layout built from 6a765a5) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_0.rst`) |
 | 1.1 | `muscatine_bhs4`, four lanes | 4d87b71 (layout built from 83ffe2b) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_1.rst`) |
 | 1.2 | `muscatine_bhs4_eco1`, views named `muscatine_bhs4` | 1735e76 (layout built from b571779) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_2.rst`) |
-| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from c2cef6d) | not signed off: two items open (`signoff/pending`) |
+| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from dd7c473) | signed off: `--record` and `--release` gave SIGNOFF PASS (`runs/release_2_0.rst`) |
 
 Releases 1.0 to 1.2 are rebuilt from their own release commits with `make signoff` there; each record above shows a
 clean build of that commit that gave SIGNOFF PASS. Their levels, their ECO patches and their limits have left the
@@ -64,22 +64,21 @@ pattern left with its level.
 
 ## Open points
 
-- `muscatine_bhs4b:electrical:slew/*`: seven pins of one quadrant tap's clock net see 0.812 ns at ss against
-  0.75 ns. The clock step's split of slow leaves put a branch copy 1,690 um from the tap. Moving it after routing
-  cured the net but shifted that quadrant's tree, and the routed trim then left the shadow or bank macro groups
-  0.19 to 0.21 ns off their plan (`runs/revision_b.rst`, runs K to M). The fix belongs in the clock step: a split
-  copy must stay within reach of its driver.
-- `muscatine_bhs4b:clocks:slew/*`: seven shadow register pins see 150.53 ps at tt against 150 ps. The routed trim
-  hangs a shadow group on a buffer that stands at its feed's driver, and that buffer's wire to the flops is long.
-- The power is 130.8 mW, under the 140 mW limit and 0.8 mW over the 130 mW aim; the layout of 98f2b7e drew
-  129.6 mW with 1.2 mW less clock tree.
-- The shadow registers keep 139 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not
-  met.
-- The clk_chan word flops come about 0.14 ns after the ungated clk_chan flops at the clock stage, and clk_chan
-  spans 0.795 ns at ss by the hand-off read-back. No limit binds clk_chan's skew, and its port budgets pass.
+- The two clock slew misses of the layout of c2cef6d are closed in the clock step and the routed trim (commit
+  dd7c473, runs N to R in `runs/revision_b.rst`): a split copy of a tree cell stands within 300 um of that cell,
+  and a hung buffer keeps its flops' edge under 0.16 ns of placed slew at ss.
+- The power is 130.5 mW, under the 140 mW limit and 0.5 mW over the 130 mW aim; the layout of 98f2b7e drew
+  129.6 mW with 0.8 mW less clock tree.
+- The latest clk_core sink arrives at 4.000 ns, at the 4.0 ns insertion limit with no margin, and the shadow
+  registers keep 140 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not met. The
+  project's `clock_targets` row in `signoff/pending` keeps these figures.
+- clk_chan reaches its flops 0.46 ns later than on the layout of c2cef6d (mean 4.303 ns at ss by the hand-off
+  read-back): an antenna round put a buffer on the net from the `clk_chan` pin to its clock mux. Its flops span
+  0.784 ns at ss, and its port registers 0.470 ns of sign-off's 0.5 ns port skew limit at ss. No limit binds
+  clk_chan's insertion delay, and its port budgets pass.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
   by the budget), since the gates above came near the aim without them.
-- The level runs four antenna rounds; on this layout the second leaves none (`runs/revision_b.rst`).
+- The level runs four antenna rounds; on this layout the third leaves none (`runs/revision_b.rst`).
 - The clean build of 106fe2e was stopped in its project checks after the sign-off verdict, to time CI on an idle
   machine; those checks ran in the working tree on the same layout and RTL (`runs/release_2_0.rst`).
 - The mutant check proved control mutants 104 (the low address bits of the context space decode, which no access
