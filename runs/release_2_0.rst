@@ -78,7 +78,11 @@ The project's checks on the same layout
    pin_table: ok, outline 2893.860 x 1939.360 um and 461 pins (459 signal) equal the table
    handoff_readback: every view ok (GDS, netlist, abstract, three Liberty views, six SDC and SPEF sessions)
 
-CHECKS_CASES_PLACEHOLDER The shadow registers keep 140 ps against 150 ps and the latest sink sits on the 4.0 ns
+``make lane-checks`` passed its 12 runs and ``make units`` every unit bench, and every case of ``make checks`` that
+must fail did so for its reason (``xcheck-case``, ``scan-shift-case``, ``clock-targets-case``,
+``skew-schedule-case``, ``handoff-case``, ``lane-checks-case``, ``power-sources-case``, ``spares-case``,
+``stream-stalls-case``, ``gate-checks-case``); ``make checks`` ended without an error after 2 hours 39 minutes,
+beside the sign-off runs. The shadow registers keep 140 ps against 150 ps and the latest sink sits on the 4.0 ns
 limit, so the margin aim of 100 ps is still not met; the project's ``clock_targets`` row in ``signoff/pending``
 keeps those figures.
 
@@ -158,7 +162,24 @@ typical-only SRAM views and is an estimate. The split was made with::
 Clean build
 -----------
 
-CLEAN_PLACEHOLDER
+``make signoff`` ran from a fresh clone of commit 18fba62 (the record's figures committed) with an empty ``HOME``, on
+four threads a tool, beside run ``release`` and the project's checks in the working tree. It rebuilt the layout to
+the same final DEF, MD5 c1fb67a22415689cf30ebdfaf74b0892, in 28 minutes, wrote layout pictures equal to the
+committed ones, read back every hand-off view, and its whole sign-off run gave every figure of run ``record`` and
+compared them with the committed record:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 1423 s
+   PASS  clocks       16 of 16 items passed, 2236 s
+   PASS  mutants      2 of 2 items passed, 4374 s
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=130.47 period_ns=12 setup_slack_ns=1.2788 hold_slack_ns=0.092185 ...
+   SIGNOFF PASS muscatine_bhs4b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It took 1 hour 49 minutes to the verdict (00:40 to 02:29 on the run's clock). The lock check has no lock outside the
+project's checkout. The build then went on into its project checks, which the end of the working session stopped;
+those checks ran in the working tree on the same layout and RTL (above).
 
 Layout of commit c2cef6d
 ------------------------

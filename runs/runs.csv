@@ -44,3 +44,4 @@ clean_2_0,c1d842a with the flow of c2cef6d (pins of release 1.2),4,sign-off,5022
 revision_b_n,c1d842a with the flow of dd7c473 before its trim changes,4,sign-off (slack electrical clocks),,,,2873.6 x 1917.6,,1.277,0.00,0.092,0,,revision_b.rst
 record,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
 release,c1d842a with the flow of dd7c473,4,sign-off (release),50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
+clean_2_0,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst

@@ -79,8 +79,8 @@ pattern left with its level.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
   by the budget), since the gates above came near the aim without them.
 - The level runs four antenna rounds; on this layout the third leaves none (`runs/revision_b.rst`).
-- The clean build of 106fe2e was stopped in its project checks after the sign-off verdict, to time CI on an idle
-  machine; those checks ran in the working tree on the same layout and RTL (`runs/release_2_0.rst`).
+- The clean build of 18fba62 was stopped in its project checks after its SIGNOFF PASS, by the end of the working
+  session; those checks ran in the working tree on the same layout and RTL (`runs/release_2_0.rst`).
 - The mutant check proved control mutants 104 (the low address bits of the context space decode, which no access
   reaches, since the AHB slave answers every unaligned access with ERROR) and 110 (`!restore_cancel` stuck at 1 in
   a lane's shadow capture) equivalent, so they count as neither caught nor missed. The prover could model the
@@ -99,9 +99,9 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
    its failing cases and the four-state check. On commit 85fdddb `.ci/run` passed in 16 minutes 53 seconds on a
    clean clone with an empty `HOME`, with nothing else running on the machine.
 3. `make signoff` rebuilds every result of the level from the committed files, to the GDS, the hand-off views, the
-   whole sign-off run and the project's checks with their failing cases. On a clean clone of commit 106fe2e with an
-   empty `HOME` it rebuilt the same final DEF byte for byte and reached the sign-off verdict (OPEN, the two pending
-   items) in 1 hour 22 minutes on four threads a tool (`runs/release_2_0.rst`). It writes under
+   whole sign-off run and the project's checks with their failing cases. On a clean clone of commit 18fba62 with an
+   empty `HOME` it rebuilt the same final DEF byte for byte and reached SIGNOFF PASS in 1 hour 49 minutes on four
+   threads a tool, beside the release run (`runs/release_2_0.rst`). It writes under
    `build/muscatine_bhs4b/`, and `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
