@@ -6,7 +6,7 @@ for the payload die. These notes give what chip integration needs to place, supp
 block. The ports, registers, protocols and reset rules are specified in the interface specification. The figures of
 release 2.0 come from its whole sign-off run ``record`` (``runs/release_2_0.rst``) and from ``make handoff`` on the
 same layout, built from commit dd7c473. Figures of release 1.2 come from its release run ``eco1_release`` and are
-named as release 1.2's. The whole sign-off run of release 2.0 passed every check with nothing pending.
+named as release 1.2's. The whole sign-off run of release 2.0 passed every check with no sign-off item pending.
 
 In place of release 1.2
 -----------------------

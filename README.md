@@ -12,8 +12,9 @@ The head is release 2.0: revision B of the four-lane block (level `muscatine_bhs
 `muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pins, and less power. It gates
 the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries, sizes
 the clock tree's leaves to their load, and carries 684 spare cells. Its abstract has release 1.2's outline and
-every pin shape of release 1.2's abstract. Its whole sign-off run passes every check with nothing pending (SIGNOFF
-PASS, run `record`), and its release run `signoff run --release` gave SIGNOFF PASS (`runs/release_2_0.rst`).
+every pin shape of release 1.2's abstract. Its whole sign-off run passes every check with no sign-off item
+pending (SIGNOFF PASS, run `record`), and its release run `signoff run --release` gave SIGNOFF PASS
+(`runs/release_2_0.rst`).
 
 <img src="doc/images/muscatine_bhs4b/layout.png" alt="layout of revision B" width="420">
 
