@@ -4,8 +4,8 @@ Release 2.0
 Release 2.0 is revision B of the four-lane block (``muscatine_bhs4b``, views named ``muscatine_bhs4``). Its
 layout is the one built from commit dd7c473 (run R of ``revision_b.rst``), final DEF MD5
 c1fb67a22415689cf30ebdfaf74b0892, with release 1.2's pins drawn from ``flow/muscatine_bhs4b/pins.tsv``. Its whole
-sign-off run and its release run passed every check with no sign-off item pending. The earlier layouts, built from commits c2cef6d and 98f2b7e,
-are recorded at the end of this file.
+sign-off run and its release run passed every check with no sign-off item pending. The earlier layouts, built from
+commits c2cef6d and 98f2b7e, are recorded at the end of this file.
 
 Whole sign-off run
 ------------------
