@@ -169,6 +169,7 @@ xcheck-case:
 	$(call must_fail,tests/cases/xcheck_unreset_valid.sed,tools/xcheck.sh tests/cases/xcheck_unreset_valid.sed)
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
+	RESETS=low tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS)
 scan-shift-case: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(call must_fail,tests/cases/scan_crossed_chains.sed,tools/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) tests/cases/scan_crossed_chains.sed)
 clock-targets: $(CLOCK_DEF) $(CLOCK_SPEF) $(SKEW_SCHEDULE)

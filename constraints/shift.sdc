@@ -33,7 +33,7 @@ set_output_delay {*}$outside -max 20.0 [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
 
 # asynchronous resets
-# the raw resets still reach the first stage of each reset synchronizer, with no clock; that wire is bounded to
-# one clk_core period and has no hold check
+# scan_mode holds the clear of every reset synchronizer flop and the AHB reset off, so the raw resets reach no
+# flop while shifting; they keep the functional bound and hold exception so that no input is left unconstrained
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_core_n rst_chan_n hresetn}]
 set_false_path -hold -from [get_ports {rst_core_n rst_chan_n hresetn}]

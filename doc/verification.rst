@@ -210,6 +210,15 @@ after ``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, pl
 pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns, overflow, throughput) at
 three, four and five lanes.
 
+The beam FIFO bench requires that every gap in the samples read ends at a start of block, and that the first
+sample read after a reset is a start of block. Its directed streams lose a start of block to a full tag queue
+ahead of the block's other 63 samples, lose a sample to a full FIFO in mid-block, and release ``rst_chan_n`` and
+``rst_core_n`` in mid-block with samples streaming. Each checks the samples read against the expected list and
+the overflow count against the discards that follow a loss, with none counted after a reset. The bench also
+fails if ``head_tag`` changes at an edge that loads no start of block. The registers' bench reads ``STATUS`` in
+cycles H, H+1 and H+2 of hops between dwells whose masks differ, and checks the whole word against the state
+before or after the hop.
+
 The registers' unit bench drives the event inputs of every counter (``HOP_COUNT``, ``HOPS_IGNORED``,
 ``STREAM_STALLS``, the eight ``BEAM_OVERFLOW`` counters and the four counters of each lane) past 65,535 events.
 Beam counters take one to three samples a cycle, so the last step lands exactly on 0xFFFF or overshoots it by one
@@ -237,7 +246,8 @@ Own checks
 - ``make xcheck``: a four-state simulation of the RTL that resets every domain, runs traffic and fails if any
   control output is unknown. It fails on an RTL copy whose ``sym_valid`` has no reset.
 - ``make scan-shift``: a shift simulation of the routed netlist through every chain, which measures each
-  chain's length and compares it with the flow's list. It fails on a netlist with two scan outputs swapped.
+  chain's length and compares it with the flow's list, run once with the reset pins high and once with them
+  held low. It fails on a netlist with two scan outputs swapped.
 - ``make clock-targets``: clk_core insertion delay, skew among flops without an offset, each scheduled offset
   against its plan, the hold-buffer share of cell area and utilization. It fails on a layout with a delay cell
   in front of one leaf net.
@@ -405,6 +415,10 @@ Known gaps
 - The shared counter rule of the specification is not exact at the pins for ``HOP_COUNT`` (two cycles) and
   ``SYMBOLS_SENT`` (one cycle), as the release 1.2 bench found. The specification and the locked testbench
   keep it as released.
+- When ``rst_chan_n`` and ``rst_core_n`` are released together, the beam FIFO bench saw the first sample taken at
+  clk_chan edge 14 to 16 after the release (24 releases, seeds 1 to 3), later than either reset alone gives,
+  because the core side's flush starts only once the core reset ends. The interface specification says that
+  resets asserted together behave as each alone. The bench holds this case to 18 edges.
 - The clock gate checks run on the RTL only, since gatesim runs the design's own bench.
 - The SRAM model does not flag a port 0 write to a row that port 1 is still reading. The edge after each access
   avoids that case, so it rests on the port gate checks and the SRAM wrapper bench, which require that edge.

@@ -20,7 +20,7 @@ module bhs_beam_fifo (
   output logic [9:0] head_q,
   input  logic head_pop,
 
-  // samples lost to a full fifo or tag queue, 0 to 3 a cycle
+  // samples lost to a full fifo or tag queue and samples discarded after a loss, 0 to 3 a cycle
   output logic [1:0] overflow_increment
 );
 
@@ -206,7 +206,12 @@ module bhs_beam_fifo (
   logic tag_full;
   logic write_open;
   logic blocked;
+  logic discarding;
+  logic discard_counted;
+  logic offered;
   logic write_enable;
+  logic lost;
+  logic discarded;
   logic count_lost;
   logic clear_pointers;
   logic [3:0] write_address;
@@ -216,11 +221,34 @@ module bhs_beam_fifo (
   assign tag_full = tag_write_pointer == {~tag_read_pointer_chan[2:1], tag_read_pointer_chan[0]};
   assign write_open = flush_done & ~core_down_chan;
   assign blocked = sample_full | (pin_sob & tag_full);
-  assign write_enable = pin_valid & write_open & ~blocked;
-  assign count_lost = pin_valid & write_open & blocked;
+  // while discarding, only a start of block is offered to the fifo
+  assign offered = pin_valid & write_open & (~discarding | pin_sob);
+  assign write_enable = offered & ~blocked;
+  assign lost = offered & blocked;
+  assign discarded = pin_valid & write_open & discarding & ~pin_sob;
+  assign count_lost = lost | (discarded & discard_counted);
   assign clear_pointers = chan_down_chan & core_down_chan;
   assign write_address = gray_address4(write_pointer);
   assign tag_write_address = gray_address2(tag_write_pointer);
+
+  // The port discards samples from a loss, and from either reset, up to the next start of block that it
+  // writes, so that no block enters without its head. Discards that follow a loss are counted; those that
+  // follow a reset are not.
+  always_ff @(posedge chan_clk or negedge chan_rst_n) begin
+    if (!chan_rst_n) begin
+      discarding <= 1'b1;
+      discard_counted <= 1'b0;
+    end else if (!write_open) begin
+      discarding <= 1'b1;
+      discard_counted <= 1'b0;
+    end else if (lost) begin
+      discarding <= 1'b1;
+      discard_counted <= 1'b1;
+    end else if (write_enable && pin_sob) begin
+      discarding <= 1'b0;
+      discard_counted <= 1'b0;
+    end
+  end
 
   // The write-side pointers have no reset. They hold through a chan reset alone and return to zero
   // only while both sides are in reset.
@@ -358,6 +386,13 @@ module bhs_beam_fifo (
     if (head_load) begin
       head_i <= entry[19:10];
       head_q <= entry[9:0];
+    end
+  end
+
+  // The tag is taken only with a start of block, whose tag word was written with it and has been stable
+  // since the write pointer that covers it was synchronized.
+  always_ff @(posedge core_clk) begin
+    if (head_load && entry[20]) begin
       head_tag <= tag_memory[tag_read_address];
     end
   end

@@ -29,7 +29,7 @@ module bhs_hop_scheduler #(
   output logic [7:0] plan_active_data,
   output logic [5:0] inactive_length,
 
-  // status, with bank, index and pending changing at edge H+1 and the lit mask at edge H+2
+  // status: bank, index, lit mask and pending change at edge H+1
   output logic commit_pending,
   output logic active_bank,
   output logic [4:0] dwell_index,
@@ -255,7 +255,6 @@ module bhs_hop_scheduler #(
   logic [LANES-1:0] becoming_lit;
   logic [LANES-1:0] staged_lit;
   logic [LANES-1:0][2:0] staged_beam;
-  logic [7:0] staged_mask;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -267,7 +266,7 @@ module bhs_hop_scheduler #(
       commit_pending <= 1'b0;
       staged_lit <= '0;
       staged_beam <= '0;
-      staged_mask <= '0;
+      lit_mask <= '0;
     end else begin
       hop_pending <= hop_accept;
       event_hop <= hop_accept;
@@ -277,7 +276,7 @@ module bhs_hop_scheduler #(
         dwell_index <= step4_index;
         staged_lit <= step4_lit;
         staged_beam <= step4_beam;
-        staged_mask <= step4_mask;
+        lit_mask <= step4_mask;
       end
       if (hop_accept && step4_commit) begin
         commit_pending <= 1'b0;
@@ -303,11 +302,9 @@ module bhs_hop_scheduler #(
       lane_lit <= '0;
       lane_beam <= '0;
       hop_switch <= '0;
-      lit_mask <= '0;
     end else if (hop_pending) begin
       lane_lit <= staged_lit;
       lane_beam <= staged_beam;
-      lit_mask <= staged_mask;
       for (int l = 0; l < LANES; l++) begin
         hop_switch[l] <= (staged_lit[l] != lane_lit[l]) | (staged_lit[l] & (staged_beam[l] != lane_beam[l]));
       end

@@ -5,11 +5,15 @@ module bhs_reset_sync (
   output logic rst_out_n
 );
 
+  logic clear_n;
   logic meta;
   logic sync;
 
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
+  // shift mode holds the flops' clear off, so that a reset pin does not disturb the scan chain through them
+  assign clear_n = scan_mode | rst_in_n;
+
+  always_ff @(posedge clk or negedge clear_n) begin
+    if (!clear_n) begin
       meta <= 1'b0;
       sync <= 1'b0;
     end else begin

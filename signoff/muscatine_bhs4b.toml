@@ -97,7 +97,7 @@ reason = "Gray-coded FIFO pointers and overflow count, the flush and bridge hand
 [[crossing]]
 scheme = "qualified"
 from = ["g_beam[*].u_fifo.g_sample_word[*].sample_word", "g_beam[*].u_fifo.g_tag_word[*].tag_word"]
-reason = "a FIFO word is read only below the synchronized write pointer, so it is stable while the read side takes it"
+reason = "a sample word is read only below the synchronized write pointer, and a tag word only with its start of block, which that pointer covers, so each is stable while the read side takes it"
 
 [[crossing]]
 scheme = "qualified"

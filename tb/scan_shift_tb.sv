@@ -6,6 +6,7 @@ module scan_shift_tb;
   localparam real SCAN_PERIOD = 50.0;
 
   logic clk_scan = 1'b0;
+  logic reset_pins = 1'b1;
   logic [7:0] scan_in = '0;
   logic [7:0] scan_out;
 
@@ -26,9 +27,9 @@ module scan_shift_tb;
     .clk_chan(1'b0),
     .hclk(1'b0),
     .clk_scan(clk_scan),
-    .rst_core_n(1'b1),
-    .rst_chan_n(1'b1),
-    .hresetn(1'b1),
+    .rst_core_n(reset_pins),
+    .rst_chan_n(reset_pins),
+    .hresetn(reset_pins),
     .beam_valid(8'd0),
     .beam_sob(8'd0),
     .beam_tag(72'd0),
@@ -121,6 +122,12 @@ module scan_shift_tb;
     end
     if (!$value$plusargs("limit=%d", limit)) begin
       limit = 16384;
+    end
+
+    // shift mode must hold every reset released, so the chains shift the same with the reset pins low
+    if ($test$plusargs("resets_low")) begin
+      reset_pins = 1'b0;
+      $display("scan_shift: reset pins held low");
     end
     failures = 0;
     if (!read_chain_file(path)) begin

@@ -25,10 +25,9 @@ the reset through a two-flop synchronizer within 3 clk_core edges, keeps its rea
 the synchronized write pointer for 8 more cycles, so that a write pointer still in flight through
 its synchronizer is emptied too, and acknowledges through a two-flop synchronizer into clk_chan
 within 3 clk_chan edges. The reset must therefore last 4 clk_chan cycles plus 12 clk_core cycles
-(194 ns). The testbench saw stray samples survive a reset of 98 ns. The two edges of the reset synchronizer
-come after that, and the pin registers take their first samples at the third rising clk_chan
-edge after the release. Each beam's samples are then discarded up to its first start of block,
-so that no block enters without its head.
+(194 ns). The two edges of the reset synchronizer come after that, and the pin registers take
+their first samples at the third rising clk_chan edge after the release. Each beam's samples are
+then discarded up to its first start of block, so that no block enters without its head.
 
 A lane whose beam's FIFO was emptied in the middle of a block sees that block cut when the next
 start of block arrives early. Its symbol in assembly is discarded and counted as partial, the

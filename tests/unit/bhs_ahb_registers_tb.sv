@@ -395,6 +395,62 @@ module bhs_ahb_registers_tb #(
     hop_strobe = 1'b0;
   endtask
 
+  // a STATUS read whose access executes in cycle H+offset of an accepted hop
+  int status_reads [3] = '{default: 0};
+
+  task automatic status_against_hop(int offset, logic [7:0] mask, logic [31:0] old_status, logic [31:0] new_status);
+    logic [31:0] read_data;
+    bit error;
+    int cycles;
+    int hop_cycle;
+    int access_cycle;
+    logic [31:0] expected;
+
+    wait_core(140);
+    model_allocate(mask);
+    hop_cycle = -1;
+    access_cycle = -1;
+    fork
+      transfer(1'b0, 16'h0008, 3'd2, 32'd0, read_data, error, cycles);
+
+      // The request is taken at the first clk_core edge after it rises and executes two cycles later. A strobe
+      // raised at once is registered at that same edge, so the read falls in cycle H+2, and each cycle of delay
+      // moves it one cycle nearer to H.
+      begin
+        @(posedge u_bridge.request);
+        repeat (2 - offset) begin
+          @(posedge core_clk);
+          #1;
+        end
+        hop_strobe = 1'b1;
+      end
+
+      // cycles of the hop and the access
+      for (int cycle = 0; cycle < 400 && (hop_cycle < 0 || access_cycle < 0); cycle++) begin
+        @(negedge core_clk);
+        if (scheduler_event_hop) begin
+          hop_cycle = cycle - 1;
+        end
+        if (reg_request && reg_address == 16'h0008) begin
+          access_cycle = cycle;
+        end
+      end
+    join
+    @(posedge core_clk);
+    #1;
+    hop_strobe = 1'b0;
+
+    expected = access_cycle > hop_cycle ? new_status : old_status;
+    if (error || hop_cycle < 0 || access_cycle - hop_cycle != offset) begin
+      fail($sformatf("STATUS read for cycle H+%0d: response %0d, hop in cycle %0d, access in cycle %0d", offset, error,
+                     hop_cycle, access_cycle));
+    end else if (read_data !== expected) begin
+      fail($sformatf("STATUS read in cycle H+%0d: %h, expected %h", offset, read_data, expected));
+    end else begin
+      status_reads[offset]++;
+    end
+  endtask
+
   int hop_events = 0;
 
   always @(posedge core_clk) begin
@@ -829,6 +885,21 @@ module bhs_ahb_registers_tb #(
     read_expect(16'h0014, 32'd5, 1'b0);
     write_expect(16'h0014, 32'd0, 1'b0);
     read_expect(16'h0014, 32'd0, 1'b0);
+
+    // STATUS against hops between dwells whose masks differ, the first hop taking the commit
+    write_expect(16'h0100, 32'h03, 1'b0);
+    write_expect(16'h0104, 32'h0c, 1'b0);
+    write_expect(16'h000c, 32'd2, 1'b0);
+    write_expect(16'h0004, 32'd1, 1'b0);
+    read_expect(16'h0008, 32'h010a_0003, 1'b0);
+    status_against_hop(1, 8'h03, 32'h010a_0003, 32'h0103_0000);
+    for (int offset = 0; offset < 3; offset++) begin
+      status_against_hop(offset, 8'h0c, 32'h0103_0000, 32'h010c_0100);
+      status_against_hop(offset, 8'h03, 32'h010c_0100, 32'h0103_0000);
+    end
+    check_lane_map();
+    $display("status against hops: %0d reads in cycle H, %0d in cycle H+1, %0d in cycle H+2 as expected", status_reads[0],
+             status_reads[1], status_reads[2]);
 
     // counters: start from zero with the events taken over
     event_override = 1'b1;

@@ -79,7 +79,7 @@ module bhs_beam_fifo_tb;
   localparam int STRESS_LAST = 100600;
 
   function automatic bit is_sob(int unsigned n);
-    return (n % 64 == 0) || (n >= STRESS_FIRST && n < STRESS_LAST && n % 3 == 0);
+    return (n % 64 == 0) || (n >= STRESS_FIRST && n < STRESS_LAST && (n - STRESS_FIRST) % 3 == 0);
   endfunction
 
   function automatic logic [8:0] tag_of(int unsigned n);
@@ -91,17 +91,36 @@ module bhs_beam_fifo_tb;
   bit traffic = 1'b0;
   int unsigned chan_edges = 0;
   int unsigned presented_at [int unsigned];
+  int unsigned last_presented = 0;
+
+  // Random traffic jumps to the next start of block at the edges listed here, so that the first edge
+  // taken after a reset shows in the first sample read.
+  bit sob_edges [int unsigned];
+
+  // directed streams: the sample presented at each clk_chan edge, -1 for an idle edge
+  int script [$];
 
   always @(posedge chan_clk) begin
+    int step;
     chan_edges <= chan_edges + 1;
-    if (traffic && ($urandom % 100) < valid_rate) begin
-      beam_valid <= 1'b1;
-      beam_sob <= is_sob(next_sample);
-      beam_tag <= tag_of(next_sample);
-      beam_i <= next_sample[9:0];
-      beam_q <= next_sample[19:10];
-      presented_at[chan_edges + 2] = next_sample;
+    step = -1;
+    if (script.size() > 0) begin
+      step = script.pop_front();
+    end else if (traffic && ($urandom % 100) < valid_rate) begin
+      if (sob_edges.exists(chan_edges + 2)) begin
+        next_sample = (next_sample + 63) / 64 * 64;
+      end
+      step = int'(next_sample);
       next_sample = next_sample + 1;
+    end
+    if (step >= 0) begin
+      beam_valid <= 1'b1;
+      beam_sob <= is_sob(step);
+      beam_tag <= tag_of(step);
+      beam_i <= step[9:0];
+      beam_q <= step[19:10];
+      presented_at[chan_edges + 2] = step;
+      last_presented = step;
     end else begin
       beam_valid <= 1'b0;
       beam_sob <= $urandom % 2 == 0;
@@ -126,12 +145,46 @@ module bhs_beam_fifo_tb;
   int first_edge_checks = 0;
   int unsigned latest_both_edge = 0;
 
+  // Unlike last_popped this is kept across phases. Every gap in the samples read must end at a start of
+  // block, and so must every reset.
+  bit have_previous = 1'b0;
+  int unsigned previous = 0;
+  bit need_head = 1'b1;
+  int headless = 0;
+
+  // directed tests
+  bit logging = 1'b0;
+  int unsigned written [$];
+  longint unsigned counted = 0;
+
   always @(posedge core_clk) begin
     int unsigned value;
     overflow_total = overflow_total + overflow_increment;
+    if (logging) begin
+      counted = counted + overflow_increment;
+    end
     if (head_valid && head_pop) begin
       value = {12'd0, head_q, head_i};
       popped = popped + 1;
+      if (have_previous && value != previous + 1 && !is_sob(value)) begin
+        headless++;
+        if (headless <= 10) begin
+          $display("ERROR %0t: sample %0d read after %0d, without its start of block", $realtime, value, previous);
+        end
+        errors++;
+      end
+      if (need_head && $realtime > barrier_from) begin
+        if (!is_sob(value)) begin
+          $display("ERROR %0t: first sample read after a reset %0d is not a start of block", $realtime, value);
+          errors++;
+        end
+        need_head = 1'b0;
+      end
+      previous = value;
+      have_previous = 1'b1;
+      if (logging) begin
+        written.push_back(value);
+      end
       if (have_last && value <= last_popped) begin
         $display("ERROR %0t: sample %0d after %0d", $realtime, value, last_popped);
         errors++;
@@ -212,6 +265,35 @@ module bhs_beam_fifo_tb;
     end
   end
 
+  // head_tag may change only at an edge that loads a start of block into the head register
+  bit sob_load;
+  logic [8:0] tag_held;
+  int unsigned sob_loads = 0;
+  int unsigned other_loads = 0;
+  int unsigned tag_changes = 0;
+  int unsigned stray_tag_changes = 0;
+
+  always @(posedge core_clk) begin
+    sob_load = dut.head_load && dut.entry[20];
+    sob_loads += int'(sob_load);
+    other_loads += int'(dut.head_load && !dut.entry[20]);
+    tag_held = head_tag;
+  end
+
+  always @(negedge core_clk) begin
+    if (head_tag !== tag_held) begin
+      tag_changes++;
+      if (!sob_load) begin
+        stray_tag_changes++;
+        if (stray_tag_changes <= 5) begin
+          $display("ERROR %0t: head_tag changed from %0d to %0d without a start-of-block load", $realtime, tag_held,
+                   head_tag);
+        end
+        errors++;
+      end
+    end
+  end
+
   localparam realtime CHAN_RESET_MIN = 4 * 12.5 + 12 * 12.0;
   localparam realtime CORE_RESET_MIN = 4 * 12.0 + 4 * 12.5 + 4 * 25.0;
 
@@ -242,11 +324,12 @@ module bhs_beam_fifo_tb;
     have_last = 1'b0;
   endtask
 
-  // Chan reset, released at a random point of its cycle; checks that the sample presented at the third chan edge
-  // after the release is the first one read.
-  task automatic chan_reset_first_edge(realtime length);
+  // Chan reset, released at a random point of its cycle. The first sample read must be the first start of
+  // block presented from the third chan edge after the release on. With forced starts of block at edges 2
+  // to 6 that is the sample of edge 3.
+  task automatic chan_reset_first_edge(realtime length, bit forced);
     int unsigned release_edge;
-    int unsigned expected;
+    int unsigned expected_edge;
     traffic = 1'b1;
     valid_rate = 100;
     pop_rate = 100;
@@ -255,21 +338,31 @@ module bhs_beam_fifo_tb;
     rst_chan_pin_n = 1'b0;
     barrier = next_sample;
     barrier_from = $realtime + 48.0;
+    need_head = 1'b1;
     #(length);
     rst_chan_pin_n = 1'b1;
     release_edge = chan_edges;
+    if (forced) begin
+      for (int e = 2; e <= 6; e++) begin
+        sob_edges[release_edge + e] = 1'b1;
+      end
+    end
     want_first = 1'b1;
-    wait_core(60);
-    expected = presented_at[release_edge + 3];
+    wait_core(120);
+    expected_edge = release_edge + 3;
+    while (presented_at.exists(expected_edge) && !is_sob(presented_at[expected_edge])) begin
+      expected_edge++;
+    end
     first_edge_checks++;
-    if (first_after_reset != expected) begin
-      $display("ERROR: first sample after rst_chan_n %0d, expected %0d (edge 3), edge 2 had %0d", first_after_reset,
-               expected, presented_at[release_edge + 2]);
+    if (want_first || first_after_reset != presented_at[expected_edge]) begin
+      $display("ERROR: first sample after rst_chan_n %0d, expected %0d (edge %0d), edge 2 had %0d", first_after_reset,
+               presented_at[expected_edge], expected_edge - release_edge, presented_at[release_edge + 2]);
       errors++;
     end
   endtask
 
-  // both resets released together; the first sample must be one presented by the 18th clk_chan edge after release
+  // Both resets released together, with a start of block at every edge from 2 to 24. The first sample read
+  // must be one presented from the third to the 18th clk_chan edge after the release.
   task automatic both_first_edge();
     int unsigned release_edge;
     int unsigned taken_edge;
@@ -282,20 +375,24 @@ module bhs_beam_fifo_tb;
     rst_core_pin_n = 1'b0;
     barrier = next_sample;
     barrier_from = $realtime + 48.0;
+    need_head = 1'b1;
     #(CORE_RESET_MIN);
     rst_chan_pin_n = 1'b1;
     rst_core_pin_n = 1'b1;
     release_edge = chan_edges;
+    for (int e = 2; e <= 24; e++) begin
+      sob_edges[release_edge + e] = 1'b1;
+    end
     want_first = 1'b1;
     wait_core(60);
     taken_edge = 0;
     foreach (presented_at[edge_number]) begin
-      if (edge_number > release_edge && presented_at[edge_number] == first_after_reset) begin
+      if (!want_first && edge_number > release_edge && presented_at[edge_number] == first_after_reset) begin
         taken_edge = edge_number - release_edge;
       end
     end
     latest_both_edge = taken_edge > latest_both_edge ? taken_edge : latest_both_edge;
-    if (taken_edge == 0 || taken_edge > 18) begin
+    if (taken_edge < 3 || taken_edge > 18) begin
       $display("ERROR: first sample after both resets taken at edge %0d", taken_edge);
       errors++;
     end
@@ -315,6 +412,7 @@ module bhs_beam_fifo_tb;
     end
     barrier = next_sample;
     barrier_from = $realtime + 48.0;
+    need_head = 1'b1;
     #(length);
     rst_chan_pin_n = 1'b1;
     if (core) begin
@@ -339,6 +437,7 @@ module bhs_beam_fifo_tb;
     end
     barrier = next_sample;
     barrier_from = $realtime + 48.0;
+    need_head = 1'b1;
     #(CORE_RESET_MIN - overlap);
     if (chan_first) begin
       rst_core_pin_n = 1'b0;
@@ -360,6 +459,234 @@ module bhs_beam_fifo_tb;
     wait_core(100 + $urandom % 60);
   endtask
 
+  // directed streams
+  function automatic void add_block(int unsigned first, int length);
+    for (int k = 0; k < length; k++) begin
+      script.push_back(int'(first) + k);
+    end
+  endfunction
+
+  function automatic void add_idle(int edges);
+    repeat (edges) script.push_back(-1);
+  endfunction
+
+  function automatic void expect_block(ref int unsigned expected [$], input int unsigned first, input int length);
+    for (int k = 0; k < length; k++) begin
+      expected.push_back(first + k);
+    end
+  endfunction
+
+  task automatic begin_directed();
+    traffic = 1'b0;
+    pop_rate = 100;
+    wait_core(40);
+    written.delete();
+    counted = 0;
+    logging = 1'b1;
+  endtask
+
+  // samples read and overflow count against the expected ones
+  task automatic end_directed(string name, int unsigned expected [$], longint unsigned expected_count);
+    int mismatch;
+    wait (script.size() == 0);
+    pop_rate = 100;
+    wait_core(80);
+    logging = 1'b0;
+    mismatch = -1;
+    for (int k = 0; k < written.size() || k < expected.size(); k++) begin
+      if (mismatch < 0 && (k >= written.size() || k >= expected.size() || written[k] != expected[k])) begin
+        mismatch = k;
+      end
+    end
+    if (mismatch >= 0) begin
+      $display("ERROR %s: %0d samples read, %0d expected, first difference at %0d: read %0d, expected %0d", name,
+               written.size(), expected.size(), mismatch, mismatch < written.size() ? written[mismatch] : 0,
+               mismatch < expected.size() ? expected[mismatch] : 0);
+      errors++;
+    end
+    if (counted != expected_count) begin
+      $display("ERROR %s: %0d counted as overflow, expected %0d", name, counted, expected_count);
+      errors++;
+    end
+  endtask
+
+  int directed_runs = 0;
+
+  // Five one-sample blocks fill the head register and the four-entry tag queue while the consumer waits.
+  // The start of the next block is lost to the full tag queue, and the consumer resumes at once, so that
+  // the other 63 samples of the block would find room in the sample FIFO.
+  task automatic tag_queue_loss(int unsigned base);
+    int unsigned expected [$];
+    int headless_read;
+    begin_directed();
+    pop_rate = 0;
+    for (int k = 0; k < 5; k++) begin
+      add_block(base + 64 * k, 1);
+      add_idle(3);
+    end
+    add_idle(20);
+    for (int k = 5; k < 9; k++) begin
+      add_block(base + 64 * k, 64);
+      add_idle(3);
+    end
+    wait (last_presented == base + 320);
+    @(posedge chan_clk);
+    #1 pop_rate = 100;
+    for (int k = 0; k < 5; k++) begin
+      expected.push_back(base + 64 * k);
+    end
+    for (int k = 6; k < 9; k++) begin
+      expect_block(expected, base + 64 * k, 64);
+    end
+    end_directed("tag queue loss", expected, 64);
+    headless_read = 0;
+    foreach (written[k]) begin
+      headless_read += int'(written[k] > base + 320 && written[k] < base + 384);
+    end
+    $display("tag queue loss: %0d of the 63 headless samples read, %0d read (%0d expected), %0d counted (64 expected)",
+             headless_read, written.size(), expected.size(), counted);
+    directed_runs++;
+  endtask
+
+  // The consumer waits while blocks stream in, so sample 17 of the first block finds the FIFO full (sample 0
+  // in the head register, 1 to 16 in the words). The consumer resumes when the sample at resume_at is
+  // presented. Every sample from the loss up to the first start of block that finds room is counted.
+  task automatic fifo_loss(int unsigned base, int resume_at, int first_whole);
+    int unsigned expected [$];
+    int headless_read;
+    begin_directed();
+    pop_rate = 0;
+    for (int k = 0; k < 4; k++) begin
+      add_block(base + 64 * k, 64);
+      add_idle(3);
+    end
+    wait (last_presented == base + resume_at);
+    #1 pop_rate = 100;
+    expect_block(expected, base, 17);
+    for (int k = first_whole; k < 4; k++) begin
+      expect_block(expected, base + 64 * k, 64);
+    end
+    end_directed("fifo loss", expected, 64 * first_whole - 17);
+    headless_read = 0;
+    foreach (written[k]) begin
+      headless_read += int'(written[k] >= base + 17 && written[k] < base + 64 * first_whole);
+    end
+    $display("fifo loss, consumer back at %0d: %0d of %0d discards read, %0d read (%0d expected), %0d counted (%0d expected)",
+             resume_at, headless_read, 64 * first_whole - 17, written.size(), expected.size(), counted,
+             64 * first_whole - 17);
+    directed_runs++;
+  endtask
+
+  // A reset falls after sample at of the second block, and that block streams on past the release. With
+  // prompt set, the third block instead starts at the first edge that the port must take.
+  int unsigned cut_taken [2] = '{0, 0};
+  int unsigned cut_read [2] = '{0, 0};
+  int unsigned later_read [2] = '{0, 0};
+  longint unsigned reset_counted [2] = '{0, 0};
+
+  task automatic reset_in_block(bit core, int unsigned base, int at, bit prompt);
+    int unsigned expected [$];
+    int unsigned open_edge;
+    int unsigned kept;
+    string name;
+    name = core ? "rst_core_n in mid-block" : "rst_chan_n in mid-block";
+    begin_directed();
+    for (int k = 0; k < 4; k++) begin
+      add_block(base + 64 * k, 64);
+      add_idle(3);
+    end
+    wait (last_presented == base + 64 + at);
+    @(posedge chan_clk);
+    #(1.0 + real'($urandom % 8000) / 1000.0);
+    if (core) begin
+      rst_core_pin_n = 1'b0;
+    end else begin
+      rst_chan_pin_n = 1'b0;
+    end
+    barrier = base + 64 + at + 1;
+    barrier_from = $realtime + 48.0;
+    need_head = 1'b1;
+    #(core ? CORE_RESET_MIN : CHAN_RESET_MIN);
+    if (core) begin
+      rst_core_pin_n = 1'b1;
+      @(posedge core_rst_n);
+      open_edge = chan_edges + 4;
+    end else begin
+      rst_chan_pin_n = 1'b1;
+      open_edge = chan_edges + 3;
+    end
+
+    // the script entry taken at the next edge is presented at the edge after it
+    if (prompt) begin
+      while (script.size() > open_edge - chan_edges - 2) begin
+        void'(script.pop_back());
+      end
+      add_block(base + 128, 64);
+      add_idle(3);
+      add_block(base + 192, 64);
+    end
+
+    wait (script.size() == 0);
+    wait_core(80);
+    if (prompt && presented_at[open_edge] != base + 128) begin
+      $display("ERROR %s: next block not presented at the first edge taken", name);
+      errors++;
+    end
+    for (int unsigned e = open_edge; presented_at.exists(e) && presented_at[e] < base + 128; e++) begin
+      cut_taken[core]++;
+    end
+    kept = 0;
+    foreach (written[k]) begin
+      if (written[k] >= base + 64 && written[k] < base + 128) begin
+        if (written[k] > base + 64 + at) begin
+          cut_read[core]++;
+        end else begin
+          kept++;
+        end
+      end
+      later_read[core] += int'(written[k] >= base + 128);
+    end
+    expect_block(expected, base, 64);
+    expect_block(expected, base + 64, kept);
+    expect_block(expected, base + 128, 128);
+    end_directed(name, expected, 0);
+    reset_counted[core] += counted;
+    directed_runs++;
+  endtask
+
+  // Short blocks, each with a new tag, so that the tag word after the head's start of block is written while
+  // the rest of the block is loaded into the head register.
+  task automatic head_tag_loads(int unsigned base);
+    int unsigned expected [$];
+    int unsigned sob_loads_before;
+    int unsigned other_loads_before;
+    int unsigned changes_before;
+    int unsigned stray_before;
+    begin_directed();
+    pop_rate = 90;
+    sob_loads_before = sob_loads;
+    other_loads_before = other_loads;
+    changes_before = tag_changes;
+    stray_before = stray_tag_changes;
+    for (int k = 0; k < 24; k++) begin
+      add_block(base + 64 * k, 8);
+      add_idle(2);
+      expect_block(expected, base + 64 * k, 8);
+    end
+    end_directed("head tag", expected, 0);
+    $display("head tag: %0d block loads, %0d other loads, %0d changes, %0d stray, %0d read (%0d expected), %0d counted",
+             sob_loads - sob_loads_before, other_loads - other_loads_before, tag_changes - changes_before,
+             stray_tag_changes - stray_before, written.size(), expected.size(), counted);
+    if (stray_tag_changes != stray_before) begin
+      $display("ERROR head tag: %0d changes without a start-of-block load", stray_tag_changes - stray_before);
+      errors++;
+    end
+    if (sob_loads - sob_loads_before != 24 || other_loads - other_loads_before != 24 * 7) begin
+      $display("ERROR head tag: loads not seen as expected");
+      errors++;
+    end
+    directed_runs++;
+  endtask
 
   initial begin
     // both resets from a random start state
@@ -388,7 +715,8 @@ module bhs_beam_fifo_tb;
     end
     drain_and_check("traffic", 1'b1);
     next_sample = STRESS_FIRST;
-    have_last = 1'b0;
+    last_popped = STRESS_FIRST - 1;
+    have_last = 1'b1;
     traffic = 1'b1;
     valid_rate = 100;
     pop_rate = 30;
@@ -397,7 +725,7 @@ module bhs_beam_fifo_tb;
 
     // first edge after rst_chan_n at the minimum length
     for (int k = 0; k < 8; k++) begin
-      chan_reset_first_edge(CHAN_RESET_MIN);
+      chan_reset_first_edge(CHAN_RESET_MIN, k % 2 == 0);
     end
     for (int k = 0; k < 8; k++) begin
       both_first_edge();
@@ -428,6 +756,22 @@ module bhs_beam_fifo_tb;
     wait_core(400);
     drain_and_check("after resets", 1'b1);
 
+    // directed losses, resets in mid-block and head tag loads
+    tag_queue_loss(200000);
+    fifo_loss(204096, 40, 1);
+    fifo_loss(208192, 74, 2);
+    for (int k = 0; k < 4; k++) begin
+      reset_in_block(1'b0, 212288 + 4096 * k, 8 + $urandom % 17, k % 2 == 1);
+    end
+    $display("rst_chan_n in mid-block: %0d cut-block samples from edge 3, %0d read, %0d of 512 after them read, %0d counted",
+             cut_taken[0], cut_read[0], later_read[0], reset_counted[0]);
+    for (int k = 0; k < 4; k++) begin
+      reset_in_block(1'b1, 228672 + 4096 * k, 8 + $urandom % 17, k % 2 == 1);
+    end
+    $display("rst_core_n in mid-block: %0d cut-block samples from edge R+4, %0d read, %0d of 512 after them read, %0d counted",
+             cut_taken[1], cut_read[1], later_read[1], reset_counted[1]);
+    head_tag_loads(245056);
+
     // test_enable opens every word gate, so every word takes the pins
     @(posedge chan_clk);
     #1 test_enable = 1'b1;
@@ -441,6 +785,10 @@ module bhs_beam_fifo_tb;
       errors++;
     end
 
+    if (directed_runs != 12 || cut_taken[0] == 0 || cut_taken[1] == 0) begin
+      $display("ERROR: %0d directed tests ran", directed_runs);
+      errors++;
+    end
     if (first_edge_checks != 8) begin
       $display("ERROR: %0d first-edge checks ran", first_edge_checks);
       errors++;
