@@ -251,10 +251,11 @@ Port timing
      - Set by the shift constraints.
 
 Delays count from the mean clock arrival at the block's registers. The block is constrained with a
-``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe and the beams
-that change at a hop must keep the guard times of the interface specification. At four lanes the stream is loaded
-to 97%, so the sink must take at least 97% of the stream's cycles when the four lanes run at full rate, or symbols
-are dropped and counted as the interface specification gives.
+``sky130_fd_sc_hd__buf_4`` driving every input and a 10 fF load on every output. The hop strobe, the beams that
+change at a hop and a packet that moves to another beam at a hop must keep the guard times of the interface
+specification. At four lanes the stream is loaded to 97%, so the sink must take at least 97% of the stream's
+cycles when the four lanes run at full rate, or symbols are dropped and counted as the interface specification
+gives.
 
 Resets
 ------

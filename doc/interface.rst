@@ -273,8 +273,9 @@ assumes.
 * The guard times below are kept at every hop.
 
 A beam that changes at a hop is one that goes dark or becomes lit. A beam that stays lit keeps
-its lane and needs no guard. Times count from the rising clk_core edge at which ``hop_strobe``
-is first taken high (the capture edge, edge H of the hop scheduler).
+its lane and needs no guard, unless it takes up a packet that left another beam at the hop. Times
+count from the rising clk_core edge at which ``hop_strobe`` is first taken high (the capture
+edge, edge H of the hop scheduler).
 
 .. list-table::
    :header-rows: 1
@@ -288,9 +289,13 @@ is first taken high (the capture edge, edge H of the hop scheduler).
    * - becomes lit
      - Its first start of block of the dwell is taken at a clk_chan edge at least 1 clk_core
        cycle (12 ns) after the capture edge.
+   * - takes up a packet that left another beam at the hop
+     - The packet's first start of block on this beam is taken at a clk_chan edge at least
+       2 x ``LANES`` + 2 clk_core cycles (120 ns at four lanes) after the capture edge.
 
 Samples of a beam that goes dark taken later than its guard are cut or drained, and samples of a
-beam that becomes lit taken earlier than its guard may be drained.
+beam that becomes lit taken earlier than its guard may be drained. A packet's block that starts on
+its new beam earlier than its guard may be dropped and counted in ``BLOCKS_DROPPED``.
 
 Outside these rules the block behaves as follows, and counts what it loses.
 
@@ -346,14 +351,25 @@ side answers ERROR for:
   ``LANES`` to 7,
 * a write to a register of access RO or a read of one of access WO,
 * the cases given with each register below.
-``ahb_hreadyout`` is low until the answer returns. The number of wait states is not fixed. It
-follows from two synchronizer stages each way, one clk_core cycle for a register access, up to
-3 cycles for a context access plus up to ``LANES`` cycles behind context saves on the bank port,
-and the output register. At the nominal clocks this gives 2 to 10 wait states, and the master must
-simply follow ``ahb_hreadyout``. A read returns the value at the clk_core cycle in which the
-access executes, and a write takes effect in that cycle. A transfer that gets ERROR changes nothing.
 
-A transfer taken at the first rising hclk edge after ``hresetn`` rises is served normally.
+``ahb_hreadyout`` is low until the answer returns. The number of wait states is not fixed, and the
+master must simply follow ``ahb_hreadyout``. It follows from 2 hclk cycles in the slave before the
+request, two synchronizer stages into clk_core, 2 clk_core cycles in the bridge, the access, two
+synchronizer stages back into hclk, and 2 hclk cycles for the bridge's answer and the output
+register. A register access takes 1 clk_core cycle. A context read takes 5 more (the request
+register, the engine's check, issue and read states, and its done flag), any other context access
+3 more, and a context access waits up to ``LANES`` cycles more behind context saves on its bank
+port. An ERROR from the core side adds one wait state. At the nominal clocks, with every
+synchronizer taking its input at the first edge, a register access gets 7 to 9 wait states, and a
+transfer 2 to 12 at three and four lanes and 2 to 13 at five. The specification derives these
+figures in its chapter on sizes and margins. A read returns the value at the clk_core cycle in
+which the access executes, and a write takes effect in that cycle. A transfer that gets ERROR
+changes nothing.
+
+A transfer taken at the first rising hclk edge after ``hresetn`` rises is served normally. Its
+request waits until the bridge's handshake has returned to idle from an access that the reset
+abandoned, so at the nominal clocks it gets at most 16 wait states at three and four lanes and 18
+at five.
 
 Registers
 ---------
@@ -398,13 +414,15 @@ Control and status
      - ``PLAN_LENGTH``
      - RW
      - 0x00000000
-     - [5:0] number of dwells in the inactive bank. A write of a value outside 1 to 32 gets ERROR.
-       A write while a commit is pending gets ERROR. Reads return the inactive bank's length.
+     - [5:0] number of dwells in the inactive bank. A write whose field [5:0] is outside 1 to 32
+       gets ERROR. A write while a commit is pending gets ERROR. Reads return the inactive bank's
+       length.
    * - 0x0010
      - ``LANE_MAP``
      - RO
      - 0x00000000
-     - Lane l: [4l+2:4l] beam carried, [4l+3] lit. The beam field reads 0 while the lane is dark.
+     - Lane l: [4l+2:4l] beam carried, [4l+3] lit. The beam field keeps the last beam carried
+       while the lane is dark, and is 0 after reset.
    * - 0x0014
      - ``HOP_COUNT``
      - RO, clear
@@ -477,7 +495,7 @@ Hop plan
      - RW
      - 0x00000000
      - [7:0] lit beam mask of dwell d (0 to 31) of the inactive bank. A write with more than
-       ``LANES`` bits set gets ERROR. A write while a commit is pending gets ERROR.
+       ``LANES`` bits set in [7:0] gets ERROR. A write while a commit is pending gets ERROR.
    * - 0x0180 + 4d
      - ``ACTIVE_PLAN[d]``
      - RO
@@ -546,9 +564,8 @@ of the reset input.
        clk_core edge (edge R). The beam ports take no sample presented at the first clk_chan
        edge after edge R or earlier, and take every sample from the fourth, after which each
        beam's samples are discarded up to its first start of block. AHB transfers taken from the
-       fall of ``rst_core_n`` up to the first hclk edge after edge R get ERROR, and those taken
-       from the fourth hclk edge after edge R are served. At the second and third edges either
-       can happen.
+       fall of ``rst_core_n`` up to edge R get ERROR, and those taken from the fourth hclk edge
+       after edge R are served. At the first three hclk edges after edge R either can happen.
    * - ``hresetn``
      - 4 hclk cycles plus 4 clk_core cycles
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY during the reset. A transfer in its wait
@@ -636,8 +653,9 @@ Hops and plan
    * - A hop against a lane whose beam stays lit
      - No effect on the lane.
    * - A commit against a hop
-     - A hop takes the commit when the pending bit is set in cycle H. A commit whose bit is set
-       later waits for the next hop.
+     - A hop takes the commit when the pending bit is set in cycle H-4 (a ``COMMIT`` executed in
+       cycle H-5 or earlier), because the next dwell and its allocation are formed ahead from
+       that bit. A commit whose bit is set later waits for the next hop.
    * - A plan write while a commit is pending
      - ERROR, and neither bank changes. The pending bit clears at edge H+1 of the hop that swaps
        the banks, and plan writes executed from cycle H+1 on go to the new inactive bank.

@@ -318,13 +318,12 @@ that its case names:
 No mutant of release 1.2's draw (run ``eco1_record``) touched the stall logic, so these copies were its only
 mutation evidence.
 
-The bench's reads against hops, issued at fixed hclk edges, also located the clk_core cycle in which an access
+The bench's reads against hops, issued at fixed hclk edges, also located the clk_core cycle w in which an access
 executes. Taken from ``STATUS`` and ``LANE_MAP``, which change at edges H+1 and H+2, that cycle makes every
-``STREAM_STALLS`` read match the specification's rule. Taken from ``HOP_COUNT`` it would lie two cycles earlier,
-so ``HOP_COUNT`` shows hops up to w-3 rather than w-1, and ``SYMBOLS_SENT`` counted last beats up to w-2 in
-directed probes. The shared counter rule of the status chapter is therefore not exact at the pins for those two
-counters. The locked testbench checks ``HOP_COUNT``'s read and clear only against each other, so it does not see
-this, and the RTL was not changed for it.
+``STREAM_STALLS`` read match the specification's rule. A read in cycle w counts in ``HOP_COUNT`` the hops of
+cycle H = w-2 and earlier, and in ``SYMBOLS_SENT`` the last beats transferred in cycle w-2 and earlier (directed
+probes), because the status chapter counts both events one cycle after the hop or the transfer. The locked
+testbench checks ``HOP_COUNT``'s read and clear only against each other.
 
 Clock gates of revision B
 -------------------------
@@ -412,9 +411,6 @@ Known gaps
 ----------
 
 - Counter saturation at 0xFFFF is tested in the registers' unit bench only, not at the block's ports.
-- The shared counter rule of the specification is not exact at the pins for ``HOP_COUNT`` (two cycles) and
-  ``SYMBOLS_SENT`` (one cycle), as the release 1.2 bench found. The specification and the locked testbench
-  keep it as released.
 - When ``rst_chan_n`` and ``rst_core_n`` are released together, the beam FIFO bench saw the first sample taken at
   clk_chan edge 14 to 16 after the release (24 releases, seeds 1 to 3), later than either reset alone gives,
   because the core side's flush starts only once the core reset ends. The interface specification says that

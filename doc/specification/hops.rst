@@ -14,7 +14,7 @@ Commit
 ------
 
 Software writes the inactive bank's entries and length and then requests a commit. The commit
-stays pending until the next accepted hop, which makes the inactive bank active and starts it at
+stays pending until an accepted hop takes it, which makes the inactive bank active and starts it at
 dwell 0. While a commit is pending, plan writes are answered with ERROR and change neither bank,
 so a committed plan takes effect exactly as it was written. Software reads the pending bit in
 ``STATUS`` before it writes the next plan. A commit request when the inactive bank's length is 0
@@ -22,12 +22,14 @@ is refused.
 
 At an accepted hop the scheduler chooses the next dwell as follows.
 
-* If a commit is pending in cycle H, the banks swap, the dwell index becomes 0 and the commit is
-  no longer pending.
+* If a commit is pending in cycle H-4 (a ``COMMIT`` executed in cycle H-5 or earlier), the banks
+  swap, the dwell index becomes 0 and the commit is no longer pending.
 * Otherwise, if the active bank's length is 0, nothing is lit.
 * Otherwise the dwell index advances by one, modulo the active bank's length.
 
-The active bank's entry at the new dwell index gives the new lit mask.
+The active bank's entry at the new dwell index gives the new lit mask. The next dwell and its lane
+allocation are formed ahead, in four registered steps from the pending bit of cycle H-4, so a
+commit whose bit is set later waits for the following hop.
 
 Lane allocation
 ---------------
@@ -54,8 +56,8 @@ blocks. The first hop after reset is accepted.
    * - Cycle or edge
      - Step
    * - cycle H
-     - The scheduler detects the hop, checks its spacing, and forms the next dwell and its lane
-       allocation with the commit pending bit of this cycle.
+     - The scheduler detects the hop and checks its spacing, with the next dwell and its lane
+       allocation already formed.
    * - edge H+1
      - The dwell index, the lit mask and the allocation are registered, a pending commit clears,
        and the clock gates of lanes that become lit are enabled.
@@ -118,7 +120,8 @@ leaves 36.5 ns, 3 cycles, of margin. The ``hops`` run measured the same edge: a 
 kept. There is no later limit, because a lane waits for the first start of block of its new beam.
 
 Together, the guards keep the beams that change at a hop out of 5 clk_core cycles (60 ns) around
-the capture edge, 4 cycles before it and 1 after it.
+the capture edge, 4 cycles before it and 1 after it. The later start of a packet that continues on
+another beam is derived with the delay line in the chapter on sizes and margins.
 
 Lane clocks
 -----------

@@ -54,20 +54,23 @@ On reading a start of block with tag T, a lane acts as follows.
 
    * - Condition
      - Action
-   * - T is the lane's active context
+   * - T is the lane's active context, and no hop has changed the lane's beam since that
+       context's block started
      - No restore. The block continues the context.
    * - T is active, queued or granted for restore, or loaded in a shadow register of another
        lane
      - The lane reads and discards samples up to the next start of block, and counts the block
        in ``BLOCKS_DROPPED``.
    * - otherwise
-     - The lane requests a restore of T at once. The request waits while T is in any save
-       register, and it is granted no earlier than the cycle after a bank write of T.
+     - The lane requests a restore of T at once. The request waits while T is active in this
+       lane or in any save register, and it is granted no earlier than the cycle after a bank
+       write of T.
 
 If the shadow register is not loaded when the block's first sample reaches the NCO, the restore
 is cancelled, the block is dropped and counted in ``BLOCKS_DROPPED``, and the lane discards
-samples up to the next start of block. The sizing of ``DELAY`` ensures that this never happens
-within the channelizer's rules.
+samples up to the next start of block. The sizing of ``DELAY`` and the start time of a packet
+that continues on another beam after a hop ensure that this never happens within the
+channelizer's rules (chapter on sizes and margins).
 
 A lane saves its active context when the last sample that it has read of that context leaves
 the NCO, so the saved phase, symbol position and symbol count are exact. The saved phase keeps
@@ -110,8 +113,9 @@ Partial symbols and symbol count
 Whenever a context leaves a lane at a position other than 0, or a cut block leaves it there, the
 symbol in assembly is discarded and ``PARTIAL_SYMBOLS`` of the lane counts one. The count is made
 for every such departure, also when the context was still in a partial symbol. Packets
-interleaved block by block on one beam above SF 6 therefore never complete a symbol and are
-counted at every departure, which is outside the channelizer's rules.
+interleaved block by block on one beam above SF 6 therefore never complete a symbol, and each of
+their departures at a position other than 0 is counted. Such interleaving is outside the
+channelizer's rules.
 
 The symbol count of a context increments at each symbol whose last sample is processed, also
 when that symbol was dropped because its lane buffer was full. It does not increment for a

@@ -22,9 +22,34 @@ takes 4 cycles from the grant, and one cycle of margin is kept. This gives
 
    ``DELAY`` = (``LANES`` - 1) + 4 + 1 = ``LANES`` + 4,
 
-which is 8 stages at four lanes and 9 at five. A restore that must wait for a save of its own tag
-is not covered, because a tag returns to a lane only after at least one block, by which time its
-save has long been written.
+which is 8 stages at four lanes and 9 at five.
+
+A restore that waits for a save of its own tag is not covered, so a tag must not meet its own
+save. On one beam a tag returns only after a block of another tag, by which time its save has long
+been written. A packet that continues on another beam after a hop is held off by the start time
+that the interface specification gives for it. Edges and cycles count from the capture edge H.
+
+* The old lane saves the context when the last sample read from the old beam leaves the NCO, in
+  cycle H+2+DELAY at the latest, when the hop's marker reaches the NCO (chapter on hop
+  scheduling, lane clocks).
+* Port 0 writes one save a cycle, lowest lane first, behind up to ``LANES`` - 1 saves of other
+  lanes, so the save is written in cycle H+2+DELAY+LANES at the latest.
+* A lane that reads the packet's start of block at edge e raises its restore request in cycle e.
+  The arbitration wait of up to ``LANES`` - 1 cycles and the 4-cycle swap then use all of
+  ``DELAY`` (chapter on contexts), so the save must be written by cycle e-1. A request that
+  comes earlier is dropped while the tag is active in another lane, and otherwise waits for the
+  save and can be late, which drops the block too.
+* Edge e must therefore be edge H+3+DELAY+LANES = H + 2 x LANES + 7 or later. The lane reads a
+  start of block taken at the pin at clk_chan edge t no earlier than the fourth clk_core edge
+  after its storage at t + 12.5 ns (chapter on hop scheduling, guard times), so that edge is met
+  for t at least 12 ns x (2 x LANES + 7) - 60.5 ns = 24 ns x LANES + 23.5 ns after the capture
+  edge.
+
+The interface specification rounds this up to 2 x ``LANES`` + 2 clk_core cycles, which is 96, 120
+and 144 ns at three, four and five lanes. When the packet continues on its old lane, that lane
+also holds the start of block until its own save is acknowledged. With the start time kept, the
+read comes at most 2 cycles later than it would otherwise, as after a swap, which the FIFO sizing
+below covers.
 
 Beam FIFO
 ---------
@@ -71,6 +96,84 @@ cycles (75 ns, 6.25 clk_core cycles), so port 0 serves at most 4 + 11 accesses i
 of its capacity. Neither port saturates. The only contention is a burst in one cycle, which the
 arbitration wait in the delay line covers for restores, and which delays a save by at most
 ``LANES`` - 1 cycles.
+
+AHB wait states
+---------------
+
+A transfer through the bridge holds ``ahb_hreadyout`` low from its address phase until its answer
+has crossed back into hclk. At the nominal clocks (hclk 25 ns, clk_core 12 ns), with every
+synchronizer taking its input at the first edge, it passes these steps.
+
+#. In the slave, the decode of the data phase and the start of the bridge take 2 hclk cycles, and
+   the request goes out at the second hclk edge after the address phase.
+#. The first clk_core edge after the request, 0 to 12 ns later, takes it into the first
+   synchronizer stage.
+#. N clk_core cycles follow up to the bridge's answer state: the second synchronizer stage, the
+   bridge's core state issuing the access, the access itself and the answer state.
+#. The first hclk edge after the answer takes it into the first synchronizer stage. The second
+   stage, the bridge's done flag and the slave's ``ahb_hreadyout`` register follow at the next 3
+   hclk edges.
+
+The answer therefore comes T = 12 x N ns plus 0 to 12 ns after the request, and the wait states
+number 2 + (floor(T / 25 ns) + 1) + 3. A register access takes 1 clk_core cycle, so N = 4. A
+context access passes the register block's request register and enters the engine's check state.
+A read then takes the issue and read states and the engine's done flag, 5 cycles more than a
+register access, and every other context access leaves the check state with the done flag, 3
+more. A context access other than a word-0 write also waits in the check state while a save is
+pending for its bank. Port 0 writes one save a cycle and every lane holds at most one, so this
+wait is at most ``LANES`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 22 22
+
+   * - Access
+     - N
+     - T (ns)
+     - Wait states
+   * - Register
+     - 4
+     - 48 to 60
+     - 7 to 8
+   * - Context write
+     - 7
+     - 84 to 96
+     - 9
+   * - Context read
+     - 9
+     - 108 to 120
+     - 10
+   * - Context read behind saves, three lanes
+     - 12
+     - 144 to 156
+     - 11 to 12
+   * - Context read behind saves, four lanes
+     - 13
+     - 156 to 168
+     - 12
+   * - Context read behind saves, five lanes
+     - 14
+     - 168 to 180
+     - 12 to 13
+
+An ERROR from the core side adds the first cycle of the ERROR response. A context access that is
+refused because a lane holds its tag is decided in the check state like a write, so with that cycle
+it stays within the bound of a read behind saves. An ERROR from the slave's decode takes 2 wait
+states, and a refusal by the bridge while the core domain is in reset 4. A transfer therefore gets
+2 to 12 wait states at three and four lanes and 2 to 13 at five. A synchronizer that resolves late
+adds one cycle of its own clock, which can add one wait state on each side.
+
+The first transfer after ``hresetn`` launches its request only once the bridge's handshake has
+returned to idle from an access that the reset abandoned. That happens 6 hclk cycles after the
+first hclk edge that follows the abandoned access's answer: 2 until the bridge drops its request,
+2 in which the drop crosses into clk_core and the core state returns to idle (48 ns at most), and
+2 in which the idle state crosses back. In the worst case the abandoned access is a context read
+behind saves whose request went out just before ``hresetn`` fell, and ``hresetn`` lasts its
+minimum of 148 ns, so it rises after the sixth hclk edge after the request. The answer's first
+hclk edge then comes 7, 7 and 8 hclk cycles after the request at three, four and five lanes, and
+the handshake takes a new request from the 13th, 13th and 14th edge. The new transfer's address
+phase is at the seventh edge, so its request, due at the ninth, goes out 4, 4 and 5 cycles late,
+and the first transfer gets at most 16, 16 and 18 wait states.
 
 Stream
 ------

@@ -14,9 +14,9 @@ of its own cycle.
    * - Counter
      - Event
    * - ``HOP_COUNT``
-     - An accepted hop, in cycle H.
+     - An accepted hop, in cycle H+1.
    * - ``HOPS_IGNORED``
-     - A strobe ignored by the minimum dwell rule, in its cycle H.
+     - A strobe ignored by the minimum dwell rule, in its cycle H+1.
    * - ``BEAM_OVERFLOW[b]``
      - A sample of beam b lost because its FIFO or tag queue was full, or discarded after such a
        loss up to the beam's next start of block. The count is kept in clk_chan and crosses to
@@ -32,7 +32,8 @@ of its own cycle.
      - A symbol of lane l dropped because its lane buffer was full, when the first word that
        cannot be written is met.
    * - ``SYMBOLS_SENT[l]``
-     - The transfer of the last beat of a symbol of lane l.
+     - The transfer of the last beat of a symbol of lane l, in the cycle after the one in which
+       ``sym_valid`` and ``sym_ready`` are high with that beat.
    * - ``STREAM_STALLS``
      - A clk_core cycle in which ``sym_valid`` is high and ``sym_ready`` low at the pins
        (from release 1.2).

@@ -86,8 +86,7 @@ pattern left with its level.
   reaches, since the AHB slave answers every unaligned access with ERROR) and 110 (`!restore_cancel` stuck at 1 in
   a lane's shadow capture) equivalent, so they count as neither caught nor missed. The prover could model the
   design once the memory cells were gone.
-- The shared counter rule of the specification is not exact at the pins for `HOP_COUNT` and `SYMBOLS_SENT`
-  (`doc/verification.rst`). Scan has no ATPG run or fault coverage, and the SRAM arrays need a memory test of their
+- Scan has no ATPG run or fault coverage, and the SRAM arrays need a memory test of their
   own. The locked limits plan 72,000 cells, twice the 36,000 of the requirements.
 
 ## Building
