@@ -84,6 +84,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# branch cells whose routed net is slow: late groups hung on a branch net bring its wire to their own places, and
+# on the layout of c8e5a97 one branch net with ten hung buffers up to 1,108 um away routed to 0.59 ns at ss, and
+# the leaves of the branch's own groups came 0.33 ns after the flops' mean, past the 4.0 ns insertion limit. The
+# far half of such a branch's loads goes to a copy of the branch cell, fed from the same net and placed at their
+# centre, but no farther than 300 um from the cell, since the wire to the copy loads the quadrant net
+set branch_split_limit 0.50
+set slow_branches {}
+foreach inst [$block getInsts] {
+    if {![string match clock_branch_* [$inst getName]] || ![is_tree_buffer $inst]} continue
+    set net [[output_of $inst] getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] < 2} continue
+    set worst [tcl::mathfunc::max {*}[lmap iterm $loads {get_property [pin_of $iterm] slew_max_rise}]]
+    if {$worst > $branch_split_limit} {
+        lappend slow_branches [list $inst $loads $worst]
+    }
+}
+
 estimate_parasitics -placement
 set placed_arrivals [dict create]
 foreach pin $register_pins {
@@ -144,7 +163,46 @@ foreach leaf $slow_leaves {
     puts $trim_report [format "  %-48s %3d sinks, %.3f ns, %d to %s, %d repeaters" [$inst getName] [llength $sinks] \
         $worst [llength $far] $name $repeaters]
 }
-if {[llength $slow_leaves] > 0} {
+puts $trim_report [format "branch cells over %.2f ns of routed slew at ss, split: %d" $branch_split_limit \
+    [llength $slow_branches]]
+set reach [expr {300 * $dbu}]
+foreach branch $slow_branches {
+    lassign $branch inst loads worst
+    set places [lmap iterm $loads {concat $iterm [centre [list $iterm]]}]
+    set xs [lmap place $places {lindex $place 1}]
+    set ys [lmap place $places {lindex $place 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    lassign [$inst getLocation] x0 y0
+    set own [expr {$axis == 1 ? $x0 : $y0}]
+    set sorted [lsort -integer -index $axis $places]
+    # the far half lies on the side of the cell with more of the loads' spread
+    if {[lindex $sorted end $axis] - $own < $own - [lindex $sorted 0 $axis]} {
+        set sorted [lreverse $sorted]
+    }
+    set far [lmap place [lrange $sorted [expr {[llength $sorted] / 2}] end] {lindex $place 0}]
+    set name [$inst getName]_split[incr ::split_count]
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [output_of $copy] connect $net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [centre $far] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $reach} {
+        set x [expr {round($x0 + ($x - $x0) * $reach / $distance)}]
+        set y [expr {round($y0 + ($y - $y0) * $reach / $distance)}]
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts $trim_report [format "  %-48s %3d loads, %.3f ns, %d to %s" [$inst getName] [llength $loads] $worst \
+        [llength $far] $name]
+}
+if {[llength $slow_leaves] > 0 || [llength $slow_branches] > 0} {
     estimate_parasitics -placement
 }
 
@@ -560,15 +618,24 @@ if {[llength $trim_branches] > 0} {
         foreach entry $trim_branches change [branch_means] start_time $start {
             set size [lindex $entry 2 $step]
             if {$size ne ""} {
-                lset size_changes $index end+1 [list $size [expr {$change - $start_time}]]
+                set slews [lmap iterm [[[output_of [$block findInst [lindex $entry 0]]] getNet] getITerms] {
+                    expr {[$iterm isInputSignal] ? [get_property [pin_of $iterm] slew_max_rise] : [continue]}
+                }]
+                lset size_changes $index end+1 [list $size [expr {$change - $start_time}] [tcl::mathfunc::max {*}$slews]]
             }
             incr index
         }
     }
+    # no size that slows the cell's loads past the limit of hung buffers or past its own size's slew: the trim took
+    # a quadrant tap from clkinv_16 to clkinv_8 for 5 ps on placed wires, and routed, its branch buffers saw 0.70 ns
+    # and its 902 flops came up to 4.01 ns, past the insertion limit
     set index 0
     foreach entry $trim_branches own $own_sizes {
-        set own_change [lindex [lsearch -inline -index 0 [lindex $size_changes $index] $own] 1]
-        lset size_changes $index [lmap pair [lindex $size_changes $index] {list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]}]
+        lassign [lsearch -inline -index 0 [lindex $size_changes $index] $own] - own_change own_slew
+        set slew_limit [expr {max($::hang_slew_limit, $own_slew)}]
+        lset size_changes $index [lmap pair [lindex $size_changes $index] {
+            expr {[lindex $pair 2] > $slew_limit ? [continue] : [list [lindex $pair 0] [expr {[lindex $pair 1] - $own_change}]]}
+        }]
         [$block findInst [lindex $entry 0]] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$own]
         incr index
     }
