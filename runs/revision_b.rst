@@ -267,3 +267,61 @@ c1fb67a22415689cf30ebdfaf74b0892. The project's clock targets check on it:
 
 The latest sink sits exactly at the 4.0 ns insertion limit (the check reads it as no later than the limit), and the
 shadow registers keep 140 ps of the 150 ps group limit, so the margin aim of 100 ps is not met.
+
+Runs S to U, the layout of the mended RTL
+-----------------------------------------
+
+The RTL of commit c8e5a97 adds a discard state to each beam FIFO's write side, loads the head's tag only with a
+start of block, registers the STATUS lit mask at edge H+1 and holds the reset synchronizers' clears off in shift
+mode. Synthesis gave 50,399 cells (run R's 50,266): two flops more in each beam FIFO and eight fewer in the
+scheduler. On a new machine ``make gds`` of commit 63fb098 first rebuilt run R's final DEF byte for byte
+(c1fb67a22415689cf30ebdfaf74b0892) in 12 minutes. Runs S to U were then built from an empty build folder with the
+new RTL, and each later run redid the routed rounds from run S's routed database. Figures are the project's clock
+targets check and sign-off's electrical, slack and clocks checks (``--only``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Run
+     - Change
+     - Outcome
+   * - S
+     - The flow of run R on the new RTL (final DEF MD5 7999f92ca93e0c102acc18c35ac53a64)
+     - Latest clk_core sink 4.010 ns, over the 4.0 ns limit, at a spare flop; 5 pins over 0.75 ns at ss, worst
+       ``clock_branch_16/A`` at 0.754 ns. The routed trim had taken quadrant tap ``clock_tap_1`` from clkinv_16
+       to clkinv_8, with one delay cell less, for 5 ps on placed wires; routed, its branch buffers saw 0.70 ns
+   * - T
+     - As S, and the trim takes no size of a lane gate or quadrant tap that brings its loads over 0.16 ns of
+       placed slew and slower than its own size does (7e7504618d6c26c4309f5d646bbbe10c)
+     - ``clock_tap_1`` kept clkinv_16. Latest sink 4.040 ns, shadow registers and lane-buffer macros 155 ps off
+       their plan. The late sinks hang below ``clock_branch_30``, whose net carries its four groups and ten
+       late-leaf buffers hung from it, the farthest 1,108 um away: 0.59 ns at ss routed, and the leaves of its
+       own groups up to 0.33 ns after the flops' mean
+   * - U
+     - As T, and the trim hands the far half of a branch cell's loads to a copy of the cell, fed from the same net
+       and placed at their centre but within 300 um of the cell, where the branch net's routed slew exceeds
+       0.50 ns at ss (f5b59a132a77108de2f75efa45f8177c)
+     - ``clock_branch_16`` (15 loads, 0.530 ns) and ``clock_branch_30`` (13 loads, 0.585 ns) split. Clock targets
+       pass, with 20 ps under the insertion limit. Electrical, slack and clocks pass: no pin over 0.75 ns at ss,
+       setup +0.594 ns, hold +0.122 ns. Taken as the layout of the head
+
+Run U is the clock step and trim of commit ef6ad84. The routed trim expected skew 0.451 ns and every scheduled group
+within 0.124 ns of its plan. The flow's own timing of its final database: setup +0.586 ns at ss, hold +0.135 ns at
+ff in the functional mode, shift mode +10.611 ns and +0.135 ns. The worst setup path that sign-off read runs from the
+``sym_ready`` port through a hold delay cell on its net to the arbiter's ``sym_data`` flops, where run R kept
++1.279 ns. The project's clock targets check on it:
+
+.. code-block:: text
+
+   clock_targets: insertion delay 3.980 ns at u_context_engine.bank_select_q[2]$_DFFE_PP0P_/CLK, limit 4.0 ns, 10005 sinks, ok
+   clock_targets: skew 0.470 ns over 9733 flops without an offset (3.510 to 3.980 ns, mean 3.762), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: plan +0.000 ns, achieved +0.024 ns (-0.032 to +0.118) over 8 sinks, off by 0.118 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: plan +0.000 ns, achieved +0.002 ns (-0.102 to +0.148) over 256 sinks, off by 0.148 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: plan +0.000 ns, achieved +0.020 ns (-0.082 to +0.118) over 8 sinks, off by 0.118 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: hold buffers 1.93% of standard-cell area (2704 named hold*, 72 other delay cells, 15328 of 793544 um2), limit 8%, ok
+   clock_targets: PASS
+
+The shadow registers keep 148 ps of the 150 ps group limit, 8 ps less than on run R, and the 100 ps margin aim is
+still not met. Runs S and T are not kept: their flow is commit c8e5a97's and a working copy between it and
+ef6ad84.

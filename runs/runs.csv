@@ -45,3 +45,7 @@ revision_b_n,c1d842a with the flow of dd7c473 before its trim changes,4,sign-off
 record,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
 release,c1d842a with the flow of dd7c473,4,sign-off (release),50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
 clean_2_0,c1d842a with the flow of dd7c473,4,sign-off,50266,13609,792484,2873.6 x 1917.6,49.9,1.279,0.00,0.092,0,0,release_2_0.rst
+revision_b_s,c8e5a97 with the flow of dd7c473,4,clock targets (insertion 4.010 ns) and sign-off (electrical),50399,13617,,2873.6 x 1917.6,,,,,,,revision_b.rst
+revision_b_t,c8e5a97 with the tap size rule of ef6ad84,4,clock targets (insertion 4.040 ns),50399,13617,,2873.6 x 1917.6,,,,,,,revision_b.rst
+revision_b_u,c8e5a97 with the flow of ef6ad84,4,sign-off (slack electrical clocks),50399,13617,,2873.6 x 1917.6,,0.594,0.00,0.122,0,,revision_b.rst
+record_2_1,c8e5a97 with the flow of ef6ad84,4,sign-off,50399,13617,794517,2873.6 x 1917.6,50.0,0.594,0.00,0.122,0,0,release_2_1.rst

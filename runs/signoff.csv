@@ -50,16 +50,16 @@ muscatine_bhs4_eco1,wire_length_um,4.60485e+06
 muscatine_bhs4b,bench_block_cycles,66
 muscatine_bhs4b,bench_cycles,17329
 muscatine_bhs4b,bench_throughput_msps,323
-muscatine_bhs4b,cell_area_um2,792484
+muscatine_bhs4b,cell_area_um2,794517
 muscatine_bhs4b,core_area_um2,5.51045e+06
 muscatine_bhs4b,die_area_um2,5.61224e+06
-muscatine_bhs4b,excepted_endpoints,1096
+muscatine_bhs4b,excepted_endpoints,1092
 muscatine_bhs4b,exceptions,16
-muscatine_bhs4b,hold_slack_ns,0.092185
+muscatine_bhs4b,hold_slack_ns,0.121821
 muscatine_bhs4b,max_delays_ns,12
 muscatine_bhs4b,period_ns,12
-muscatine_bhs4b,power_mw,130.473
-muscatine_bhs4b,setup_slack_ns,1.27882
-muscatine_bhs4b,synth_cells,50266
-muscatine_bhs4b,timed_endpoints,59600
-muscatine_bhs4b,wire_length_um,4.23332e+06
+muscatine_bhs4b,power_mw,130.097
+muscatine_bhs4b,setup_slack_ns,0.594492
+muscatine_bhs4b,synth_cells,50399
+muscatine_bhs4b,timed_endpoints,59638
+muscatine_bhs4b,wire_length_um,4.26655e+06
