@@ -1,27 +1,36 @@
 Integration notes
 =================
 
-Release 2.0 of Muscatine-BHS is revision B of the four-lane block, delivered as the hard block ``muscatine_bhs4``
+Release 2.1 of Muscatine-BHS is revision B of the four-lane block, delivered as the hard block ``muscatine_bhs4``
 for the payload die. These notes give what chip integration needs to place, supply, clock, route over and test the
 block. The ports, registers, protocols and reset rules are specified in the interface specification. The figures of
-release 2.0 come from its whole sign-off run ``record`` (``runs/release_2_0.rst``) and from ``make handoff`` on the
-same layout, built from commit dd7c473. Figures of release 1.2 come from its release run ``eco1_release`` and are
-named as release 1.2's. The whole sign-off run of release 2.0 passed every check with no sign-off item pending.
+release 2.1 come from its whole sign-off run ``record_2_1`` (``runs/release_2_1.rst``) and from ``make handoff`` on
+the same layout, built from commit ef6ad84. Figures of release 2.0 come from its run ``record`` and those of
+release 1.2 from its release run ``eco1_release``, and are named as theirs. The whole sign-off run of release 2.1
+passed every check with no sign-off item pending.
 
-In place of release 1.2
------------------------
+In place of releases 1.2 and 2.0
+--------------------------------
 
-Release 2.0 is to replace release 1.2 at integration. It keeps release 1.2's function, register map, ports, outline,
+Release 2.1 is to replace release 1.2 or 2.0 at integration. It keeps release 1.2's register map, ports, outline,
 pins, supply straps and macro placement. The floorplan draws every signal pin at the shape that release 1.2's
 abstract gives it (``flow/muscatine_bhs4b/pins.tsv``, written by ``scripts/pin_table.py`` from that abstract), and
 ``make pin-positions`` compares revision B's hand-off abstract with that table: the same outline and all 461 pins
 (459 signal pins and the two supplies) with the same layers and rectangles. A chip that took release 1.2 therefore
 takes the same LEF view; only the antenna figures of the pins and the views behind the abstract are new. The views
-are built again from the revision B layout and keep the cell name ``muscatine_bhs4``, so a library or GDS holds one
-of the two releases and not both.
+are built again from each layout and keep the cell name ``muscatine_bhs4``, so a library or GDS holds one release
+and not two.
 
-Software sees release 1.2's register map. ``STATUS[31:24]`` reads 1 on both releases and ``ID`` is unchanged, so
-software written for release 1.2 runs unchanged. A chip that still holds release 1.1 gains ``STREAM_STALLS`` at
+Release 2.1 behaves at its ports as the interface specification gives, where release 2.0 and earlier did not in
+three points. A beam port that loses a sample to a full FIFO or tag queue, or that comes out of either reset, now
+discards the beam's samples up to its next start of block, and counts in ``BEAM_OVERFLOW`` those discarded after a
+loss; before, the rest of a block could enter without its head. ``STATUS`` gives the new lit mask from cycle H+1
+of a hop, with the new dwell index, where it came one cycle later. In shift mode the reset synchronizers are held
+released whatever ``rst_core_n`` and ``rst_chan_n`` do, so chip logic may drive them while the chains shift. The
+head register of each beam FIFO takes its tag only with a start of block, which changes no port.
+
+Software sees release 1.2's register map. ``STATUS[31:24]`` reads 1 on releases 1.2 to 2.1 and ``ID`` is unchanged,
+so software written for release 1.2 runs unchanged. A chip that still holds release 1.1 gains ``STREAM_STALLS`` at
 0x001C, which counts the clk_core cycles in which the block offered a beat (``sym_valid`` high) and the sink held
 it (``sym_ready`` low). On release 1.1 a read of 0x001C gets ERROR and ``STATUS[31:24]`` reads 0, so software tests
 the revision field before it reads the counter. The counter's rule in pin cycles is given in the specification's
@@ -29,7 +38,7 @@ status chapter.
 
 The constraints are those of release 1.2, with the same clocks, modes, port budgets and case analysis. Each mode's
 stand-alone SDC is written again from the revision B layout, and its reference pins (below) may name other
-registers than release 1.2's. The skew schedule keeps both offsets at zero, and its table for release 2.0 stands in
+registers than release 1.2's. The skew schedule keeps both offsets at zero, and its table for release 2.1 stands in
 the skew schedule document.
 
 What changes for the chip team is inside the block. Revision B gates the clocks of the beam FIFO words, of every
@@ -38,26 +47,32 @@ carries spare cells for later metal-only ECOs. Its power therefore depends more 
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 32 32
+   :widths: 28 24 24 24
 
    * - Item
      - Release 1.2
      - Release 2.0
+     - Release 2.1
    * - Power in the workload run, typical corner (estimate)
      - 168.8 mW, 69.9 mW of it in the SRAMs
      - 130.5 mW, 51.2 mW of it in the SRAMs
+     - 130.1 mW, 51.2 mW of it in the SRAMs
    * - Static IR drop, fed only at both ends of each met5 strap (estimate)
      - 0.247% (4.45 mV)
      - 0.217% (3.91 mV)
+     - 0.215% (3.87 mV)
    * - Worst setup and hold slack (func)
      - +1.148 ns at ss, +0.116 ns at ff
      - +1.279 ns at ss, +0.092 ns at ff
+     - +0.594 ns at ss, +0.122 ns at ff
    * - Clock gates
      - 4, one a lane
      - 244: 4 lane gates, 160 FIFO word gates, 16 SRAM port gates, 64 descriptor queue entry gates
+     - as release 2.0
    * - Spare cells
      - none
      - 684 in 76 groups, 1.01% of the placed cells, with their inputs tied inactive
+     - 684 in 76 groups, 0.99% of the placed cells, with their inputs tied inactive
 
 The power limit of revision B is 140 mW. Its figure is that of the locked testbench's workload run, which keeps
 four lanes busy and puts every packet in context bank 0.
@@ -152,7 +167,8 @@ The supply pins are the met5 straps ``VPWR`` and ``VGND``, 3.2 um wide at a pitc
 which run east to west across the core. They join met4 straps (1.6 um at a pitch of 55.2 um) and the met1 rails
 below, and run on over the SRAMs to the macros' met4 ``vccd1`` and ``vssd1`` pins.
 
-The power and the static IR drop of release 2.0 are given beside release 1.2's at the top of these notes. The
+The power and the static IR drop of release 2.1 are given beside those of releases 1.2 and 2.0 at the top of these
+notes. The
 requirements allow 3% of static IR drop in all, and the block's own grid takes at most 1% of it. The chip can feed
 the straps only at their ends on the block's west and east edges, so the IR drop is measured with sources there
 alone, and it is the block's share, with the drop along the straps. Both figures rest on the workload's activity
@@ -194,21 +210,21 @@ derates, from the hand-off read-back:
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - ``clk_core``
-     - 3.739 (3.485 to 3.999)
-     - 2.090 (1.928 to 2.234)
-     - 1.405 (1.300 to 1.504)
+     - 3.762 (3.512 to 3.977)
+     - 2.101 (1.943 to 2.236)
+     - 1.411 (1.310 to 1.503)
    * - ``clk_chan``
-     - 4.303 (3.986 to 4.770)
-     - 2.325 (2.117 to 2.540)
-     - 1.532 (1.374 to 1.655)
+     - 3.194 (2.973 to 3.547)
+     - 1.740 (1.633 to 1.944)
+     - 1.154 (1.080 to 1.289)
    * - ``hclk``
-     - 1.305 (1.299 to 1.310)
-     - 0.706 (0.703 to 0.710)
-     - 0.471 (0.468 to 0.473)
+     - 1.333 (1.327 to 1.338)
+     - 0.732 (0.728 to 0.735)
+     - 0.495 (0.493 to 0.497)
    * - ``clk_scan`` (shift)
-     - 4.782 (4.508 to 5.291)
-     - 2.637 (2.420 to 2.842)
-     - 1.760 (1.589 to 1.870)
+     - 4.846 (4.529 to 5.377)
+     - 2.674 (2.487 to 2.953)
+     - 1.783 (1.665 to 1.965)
 
 Each cell gives the mean, then the earliest and latest sink, as ``make handoff`` measured them. The chip's tree
 balances to the mean. The clk_core figures include the SRAM clock pins behind their port gates, and clk_scan
@@ -284,21 +300,22 @@ Every flop of the block but the 76 spare flops stands on one of eight scan chain
      - Flops
    * - ``scan_in[0]`` to ``scan_in[3]``, ``scan_out[0]`` to ``scan_out[3]``
      - clk_core
-     - 1,985 each
+     - 1,983 each
    * - ``scan_in[4]``, ``scan_out[4]``
      - clk_core
      - 1,981
    * - ``scan_in[5]``, ``scan_in[6]``, ``scan_out[5]``, ``scan_out[6]``
      - clk_chan
-     - 1,753 each
+     - 1,761 each
    * - ``scan_in[7]``, ``scan_out[7]``
      - hclk
      - 182
 
-``make scan-shift`` shifts a pattern through every chain of the routed netlist and measures these lengths. A
-pattern load takes 1,985 clk_scan cycles, set by the longest chain. The chains hold the 32 flops of the SRAM
-wrappers, which release 1.2 did not have, and its longest chain held 1,989 flops. The netlist differs from release
-1.2's, so the test program's patterns are generated again from release 2.0's.
+``make scan-shift`` shifts a pattern through every chain of the routed netlist and measures these lengths, once
+with the reset pins high and once with them held low. A pattern load takes 1,983 clk_scan cycles, set by the
+longest chain. The chains hold the 32 flops of the SRAM wrappers, which release 1.2 did not have, and the 16 flops
+of the beam FIFOs' discard state, which release 2.0 did not have. The netlist differs from both, so the test
+program's patterns are generated again from release 2.1's.
 
 To shift, hold ``scan_mode`` and ``scan_en`` high and run clk_scan at up to 20 MHz (50 ns). ``scan_mode``
 selects clk_scan on every clock mux and holds every reset released, and ``scan_en`` selects the scan input of

@@ -2,7 +2,7 @@ Muscatine-BHS interface
 =======================
 
 This document gives what is seen at the ports and registers of ``muscatine_bhs``, the RTL top of
-revision B of the four-lane block (release 2.0). It is complete enough to verify the block from. The
+revision B of the four-lane block (release 2.1). It is complete enough to verify the block from. The
 design behind it is described in the specification, which also derives the figures used here.
 
 ``LANES`` is the top-level parameter (3 to 5). Revision B sets it to 4 with the define ``BHS_LANES``

@@ -4,7 +4,7 @@ Muscatine-BHS specification
 Muscatine-BHS is the uplink beam-hopping scheduler, sample switch and dechirp bank of the
 multibeam satellite IoT payload ASIC. It is built in sky130hd as one flat block with four lanes and
 eight SRAM macros, and runs its main logic on clk_core at 83.3 MHz (12.0 ns). This specification
-describes revision B of the four-lane block (level ``muscatine_bhs4b``, release 2.0), which keeps the
+describes revision B of the four-lane block (level ``muscatine_bhs4b``, release 2.1), which keeps the
 function, registers, ports, outline and pin sides of release 1.2 and draws less power through
 clock gating.
 

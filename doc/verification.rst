@@ -388,7 +388,7 @@ The runs on revision B and their results:
    * - Run
      - Result
    * - Design and bench check of the sign-off command (twelve runs)
-     - 18 of 18 items passed in whole sign-off run ``record`` of revision B, 66 cycles, 323 Msample/s
+     - 18 of 18 items passed in whole sign-off run ``record_2_1`` of release 2.1, 66 cycles, 323 Msample/s
    * - ``make lane-checks`` (second bench with the lane and clock gate checks)
      - 12 of 12 runs passed on the RTL of commit c1d842a (each FIFO word and queue entry a register of its own),
        with 4 lane, 16 port and 224 storage word gates bound and checked
@@ -399,13 +399,15 @@ The runs on revision B and their results:
    * - ``make units``
      - passed on the same RTL, the beam FIFO bench reading the words as packed vectors
    * - Coverage, lines and branches
-     - 99.7% and 99.3% (run ``record``)
+     - 99.7% and 99.3% (run ``record_2_1``)
    * - Mutants, all modules and control logic, by both benches and by the design's own bench
-     - 100% and 100% with both benches, 90% and 95% by the design's own bench (run ``record`` of the layout built
-       from commit dd7c473, as on that of c2cef6d). The check proved control mutants 104 (``context_space`` with the address's low bits
-       forced to 0, which no access reaches, since the AHB slave answers every unaligned access with ERROR) and
-       110 (``!restore_cancel`` stuck at 1 in a lane's shadow capture) equivalent; on the layout of 98f2b7e its
-       prover could not model the design's memory cells, and 104 stood as a survivor
+     - 100% and 100% with both benches, 90% and 95% by the design's own bench (run ``record_2_1`` on the RTL of
+       commit c8e5a97). The design's own bench leaves mutants 14 (an SRAM wrapper's ``after_reset0`` stuck at 0),
+       26, 29 and 91, which the second bench catches. The check proved control mutants 103 (``context_space``
+       with the address's low bits forced to 0, which no access reaches, since the AHB slave answers every
+       unaligned access with ERROR) and 109 (``!restore_cancel`` stuck at 1 in a lane's shadow capture)
+       equivalent; on the layout of 98f2b7e its prover could not model the design's memory cells, and the first
+       of them stood as a survivor
 
 Known gaps
 ----------

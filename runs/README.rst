@@ -42,8 +42,10 @@ Records
 - ``release_1_2.rst``: the functional ECO of release 1.2 on the derivative's routed layout, the placements of its
   cones, its sign-off runs, the figures before and after it, and the clean build of all three levels.
 - ``revision_b.rst``: the clock step of revision B tried seven ways on one placement, the layout taken for sign-off,
-  and the antenna rounds.
+  the antenna rounds, and the layouts of the mended RTL (runs S to U).
 - ``release_2_0.rst``: the whole sign-off runs, the power before and after, and the clean build of release 2.0.
+- ``release_2_1.rst``: the RTL mends of release 2.1, its whole sign-off runs, its clean builds and the project's
+  checks on its layout.
 
 Run times
 ---------

@@ -8,44 +8,47 @@ phase-and-rate accumulator, requantizes to 8-bit I/Q and collects whole symbols 
 symbols leave on a 64-bit valid/ready stream. Packet state is saved to and restored from two context banks, so
 bursts continue across hops.
 
-The head is release 2.0: revision B of the four-lane block (level `muscatine_bhs4b`, views named
-`muscatine_bhs4`), with release 1.2's function, register map, ports, outline and pins, and less power. It gates
-the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries, sizes
-the clock tree's leaves to their load, and carries 684 spare cells. Its abstract has release 1.2's outline and
-every pin shape of release 1.2's abstract. Its whole sign-off run passes every check with no sign-off item
-pending (SIGNOFF PASS, run `record`), and its release run `signoff run --release` gave SIGNOFF PASS
-(`runs/release_2_0.rst`).
+The head is release 2.1: revision B of the four-lane block (level `muscatine_bhs4b`, views named
+`muscatine_bhs4`), with release 1.2's register map, ports, outline and pins and release 2.0's power measures. It
+gates the clocks of the beam FIFO words, of every SRAM port and of the output arbiter's descriptor queue entries,
+sizes the clock tree's leaves to their load, and carries 684 spare cells. Against release 2.0 it mends four faults
+of the RTL found against the interface specification: a beam port now discards samples after a loss or a reset up
+to its next start of block, the FIFO head takes its tag only with a start of block, `STATUS` gives the new lit mask
+with the new dwell index, and shift mode holds the reset synchronizers released. Its whole sign-off run passes
+every check with no sign-off item pending (SIGNOFF PASS, run `record_2_1`), and its release run
+`signoff run --release` gave SIGNOFF PASS (`runs/release_2_1.rst`).
 
 <img src="doc/images/muscatine_bhs4b/layout.png" alt="layout of revision B" width="420">
 
-The layout is the one built from commit dd7c473 (final DEF MD5 c1fb67a22415689cf30ebdfaf74b0892), judged by the
-whole sign-off run `record` (`signoff run --record`, on commit 76111ab) and by the project's own checks on the
-same layout (`runs/release_2_0.rst`); release 1.2's figures are those of its run `eco1_record`.
+The layout is the one built from commit ef6ad84 (final DEF MD5 f5b59a132a77108de2f75efa45f8177c), judged by the
+whole sign-off run `record_2_1` (`signoff run --record`, on commit e8c5b5b) and by the project's own checks on the
+same layout (`runs/release_2_1.rst`); release 2.0's figures are those of its run `record`.
 
-| Target | Limit | Release 1.2 | Revision B | Run |
+| Target | Limit | Release 2.0 | Release 2.1 | Run |
 |---|---|---|---|---|
-| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 168.8 mW | 130.5 mW, 51.2 mW of it in the SRAMs | record |
-| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.148 / +10.227 ns | +1.279 / +10.808 ns | record |
-| Hold, ss and ff (func) | >= 0 | +0.509 / +0.116 ns | +0.408 / +0.092 ns | record |
-| Port budgets, drivers, loads, derates | as specified | pass | pass (sdc, constrained, exceptions) | record |
-| Clock slew at tt | <= 150 ps | 145 ps | 138.5 ps | record |
-| Slew at ss, every pin | <= 0.75 ns | pass | 0.460 ns (an SRAM address pin) | record |
-| clk_core insertion delay, with offsets | <= 4.0 ns | 3.660 ns | 4.000 ns | clock-targets |
-| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.520 ns | clock-targets |
-| Scheduled groups against plan (worst pin) | <= 150 ps | 114 ps | bank macros 100 ps, lane-buffer macros 110 ps, shadow registers 140 ps | clock-targets |
-| Hold buffers | < 8% of cell area | 1.51% | 2.26% | clock-targets |
-| Outline and pins against release 1.2's abstract | equal | - | equal: outline and all 461 pins | pin-positions |
-| Die area | <= 5,613,000 um2 | 5,612,236 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um) | record |
-| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.247% | 0.217% (3.91 mV) | record |
-| Block time / throughput | 66 cycles / >= 323 Msample/s | 66 / 323 | 66 / 323 | record |
-| Longest scan chain | balanced by domain | 1,989 flops | 1,985 flops, spares on no chain | check-floorplan |
-| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | 99.7% / 99.3% | record |
-| Mutants, all / control, by the design's own bench | >= 85% / >= 70% | 93.3% / 95% | 90% / 95% (100% / 100% with the second bench) | record |
-| RTL against netlist structure, equivalence | pass | pass | pass, pass | record |
-| DRC, LVS, antennas, routing | no marker | pass | 0, pass, 0, 0 | record |
+| Power, workload run at tt (estimate) | <= 140 mW (aim 130 mW) | 130.5 mW | 130.1 mW, 51.2 mW of it in the SRAMs | record_2_1 |
+| Setup, ss_100C_1v60, 5% OCV (func / shift) | >= 0 | +1.279 / +10.808 ns | +0.594 / +10.556 ns | record_2_1 |
+| Hold, ss and ff (func) | >= 0 | +0.408 / +0.092 ns | +0.527 / +0.122 ns | record_2_1 |
+| Port budgets, drivers, loads, derates | as specified | pass | pass (sdc, constrained, exceptions) | record_2_1 |
+| Clock slew at tt | <= 150 ps | 138.5 ps | 130.2 ps | record_2_1 |
+| Slew at ss, every pin | <= 0.75 ns | 0.460 ns | 0.518 ns (an SRAM address pin) | record_2_1 |
+| clk_core insertion delay, with offsets | <= 4.0 ns | 4.000 ns | 3.980 ns | clock-targets |
+| Skew among clk_core flops without an offset | <= 0.6 ns | 0.520 ns | 0.470 ns | clock-targets |
+| Scheduled groups against plan (worst pin) | <= 150 ps | bank macros 100 ps, lane-buffer macros 110 ps, shadow registers 140 ps | bank macros 118 ps, lane-buffer macros 118 ps, shadow registers 148 ps | clock-targets |
+| Hold buffers | < 8% of cell area | 2.26% | 1.93% | clock-targets |
+| Outline and pins against release 1.2's abstract | equal | equal | equal: outline and all 461 pins | pin-positions |
+| Die area | <= 5,613,000 um2 | 5,612,236 um2 | 5,612,236 um2 (2,893.86 x 1,939.36 um) | record_2_1 |
+| Static IR drop, fed at the strap ends | <= 3% (block's share 1%) | 0.217% | 0.215% (3.87 mV) | record_2_1 |
+| Block time / throughput | 66 cycles / >= 323 Msample/s | 66 / 323 | 66 / 323 | record_2_1 |
+| Longest scan chain | balanced by domain | 1,985 flops | 1,983 flops, spares on no chain | check-floorplan |
+| Coverage, lines / branches | >= 90% | 99.7% / 99.3% | 99.7% / 99.3% | record_2_1 |
+| Mutants, all / control, by the design's own bench | >= 85% / >= 70% | 90% / 95% | 90% / 95% (100% / 100% with the second bench) | record_2_1 |
+| RTL against netlist structure, equivalence | pass | pass, pass | pass, pass | record_2_1 |
+| DRC, LVS, antennas, routing | no marker | 0, pass, 0, 0 | 0, pass, 0, 0 | record_2_1 |
 
 Figures that rest on the SRAMs, which have typical Liberty only, are estimates: every slack through a macro, the
-power and the IR drop. The power by item, before and after, is in `runs/release_2_0.rst`. The tools are listed with
+power and the IR drop. The power by item is in `runs/release_2_0.rst` for release 2.0 and in
+`runs/release_2_1.rst` for release 2.1. The tools are listed with
 their versions and steps in `tools/README.rst`.
 
 ## Releases
@@ -55,39 +58,40 @@ their versions and steps in `tools/README.rst`.
 | 1.0 | `muscatine_bhs`, three lanes | e709b1e (layout built from 6a765a5) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_0.rst`) |
 | 1.1 | `muscatine_bhs4`, four lanes | 4d87b71 (layout built from 83ffe2b) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_1.rst`) |
 | 1.2 | `muscatine_bhs4_eco1`, views named `muscatine_bhs4` | 1735e76 (layout built from b571779) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_2.rst`) |
-| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from dd7c473) | signed off: `--record` and `--release` gave SIGNOFF PASS (`runs/release_2_0.rst`) |
+| 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | 63fb098 (layout built from dd7c473) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_2_0.rst`) |
+| 2.1 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from ef6ad84) | signed off: `--record` and `--release` gave SIGNOFF PASS (`runs/release_2_1.rst`) |
 
-Releases 1.0 to 1.2 are rebuilt from their own release commits with `make signoff` there; each record above shows a
-clean build of that commit that gave SIGNOFF PASS. Their levels, their ECO patches and their limits have left the
-head, whose make, CI and `signoff/` build revision B alone. They keep the library's `hang_sinks` and the released
+Releases 1.0 to 2.0 are rebuilt from their own release commits with `make signoff` there; each record above shows a
+clean build of that commit that gave SIGNOFF PASS. The levels, ECO patches and limits of releases 1.0 to 1.2 have
+left the head, whose make, CI and `signoff/` build revision B alone, and release 2.0's layout comes from the routed
+trim as it stood at 63fb098. They keep the library's `hang_sinks` and the released
 level's clock tree cell pattern as built. At the head `hang_sinks` seeks an earlier net for a late group, and the
 pattern left with its level.
 
 ## Open points
 
-- The two clock slew misses of the layout of c2cef6d are closed in the clock step and the routed trim (commit
-  dd7c473, runs N to R in `runs/revision_b.rst`): a split copy of a tree cell stands within 300 um of that cell,
-  and a hung buffer keeps its flops' edge under 0.16 ns of placed slew at ss.
-- The power is 130.5 mW, under the 140 mW limit and 0.5 mW over the 130 mW aim; the layout of 98f2b7e drew
-  129.6 mW with 0.8 mW less clock tree.
-- The latest clk_core sink arrives at 4.000 ns, at the 4.0 ns insertion limit with no margin, and the shadow
-  registers keep 140 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not met. The
-  project's `clock_targets` row in `signoff/pending` keeps these figures.
-- clk_chan reaches its flops 0.46 ns later than on the layout of c2cef6d (mean 4.303 ns at ss by the hand-off
-  read-back): an antenna round put a buffer on the net from the `clk_chan` pin to its clock mux. Its flops span
-  0.784 ns at ss, and its port registers 0.470 ns of sign-off's 0.5 ns port skew limit at ss. No limit binds
-  clk_chan's insertion delay, and its port budgets pass.
+- The power is 130.1 mW, under the 140 mW limit and 0.1 mW over the 130 mW aim.
+- The latest clk_core sink arrives at 3.980 ns, 20 ps under the 4.0 ns insertion limit, and the shadow registers
+  keep 148 ps of the 150 ps group limit; the 100 ps margin aim of release 1.2's review is not met. The project's
+  `clock_targets` row in `signoff/pending` keeps these figures. The routed trim now splits a branch cell whose net
+  routes slower than 0.50 ns at ss, and sizes no lane gate or quadrant tap past its loads' slew (commit ef6ad84,
+  runs S to U in `runs/revision_b.rst`); without them the mended RTL's layout missed the insertion limit.
+- Setup slack at ss fell from +1.279 ns to +0.594 ns. The worst path runs from the `sym_ready` port through a hold
+  delay cell on its net to the arbiter's `sym_data` flops.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
   by the budget), since the gates above came near the aim without them.
-- The level runs four antenna rounds; on this layout the third leaves none (`runs/revision_b.rst`).
-- The clean build of 18fba62 was stopped in its project checks after its SIGNOFF PASS, by the end of the working
-  session; those checks ran in the working tree on the same layout and RTL (`runs/release_2_0.rst`).
-- The mutant check proved control mutants 104 (the low address bits of the context space decode, which no access
-  reaches, since the AHB slave answers every unaligned access with ERROR) and 110 (`!restore_cancel` stuck at 1 in
-  a lane's shadow capture) equivalent, so they count as neither caught nor missed. The prover could model the
-  design once the memory cells were gone.
-- Scan has no ATPG run or fault coverage, and the SRAM arrays need a memory test of their
-  own. The locked limits plan 72,000 cells, twice the 36,000 of the requirements.
+- The level runs four antenna rounds; on this layout the second leaves none.
+- When `rst_chan_n` and `rst_core_n` are released together, the beam FIFO's unit bench sees the first sample taken
+  at clk_chan edge 14 to 16, which the interface specification's rule for resets asserted together does not give
+  (`doc/verification.rst`).
+- The mutant check proved control mutants 103 (the low address bits of the context space decode, which no access
+  reaches, since the AHB slave answers every unaligned access with ERROR) and 109 (`!restore_cancel` stuck at 1 in
+  a lane's shadow capture) equivalent, so they count as neither caught nor missed. Mutants 26, 29 and 91 survive
+  the design's own bench and are caught by the second bench. Mutant 14 (an SRAM wrapper's `after_reset0` stuck at
+  0) is caught only by the second bench in run `record_2_1`, and the release run set it aside by the check's rule
+  for changes to a RAM's idle pins.
+- Scan has no ATPG run or fault coverage, and the SRAM arrays need a memory test of their own. The locked limits
+  plan 72,000 cells, twice the 36,000 of the requirements.
 
 ## Building
 
@@ -96,8 +100,8 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
 1. `make check-tools` lists the tools and fails on any that is missing.
 2. `make ci` is the test command: lock, design, bench, coverage and mutants beside synthesis, the flow through
    placement, the equivalence of the placed netlist, the early sign-off checks, the floorplan and scan check with
-   its failing cases and the four-state check. On commit 85fdddb `.ci/run` passed in 16 minutes 53 seconds on a
-   clean clone with an empty `HOME`, with nothing else running on the machine.
+   its failing cases and the four-state check. On commit f920b7d `.ci/run` passed in 10 minutes 25 seconds on a
+   clean clone with an empty `HOME`, beside a sign-off run and the project's checks.
 3. `make signoff` rebuilds every result of the level from the committed files, to the GDS, the hand-off views, the
    whole sign-off run and the project's checks with their failing cases. On a clean clone of commit 18fba62 with an
    empty `HOME` it rebuilt the same final DEF byte for byte and reached SIGNOFF PASS in 1 hour 49 minutes on four
