@@ -390,14 +390,14 @@ The runs on revision B and their results:
    * - Design and bench check of the sign-off command (twelve runs)
      - 18 of 18 items passed in whole sign-off run ``record_2_1`` of release 2.1, 66 cycles, 323 Msample/s
    * - ``make lane-checks`` (second bench with the lane and clock gate checks)
-     - 12 of 12 runs passed on the RTL of commit c1d842a (each FIFO word and queue entry a register of its own),
-       with 4 lane, 16 port and 224 storage word gates bound and checked
+     - 12 of 12 runs passed on the RTL of commit c8e5a97, with 4 lane, 16 port and 224 storage word gates bound and
+       checked
    * - ``make gate-checks-case``, ``make stream-stalls-case``, ``make lane-checks-case``, ``make spares-case``
      - each case failed for its own reason on the same RTL: the three gate copies, the five RTL copies and the
        unit-bench copy of ``stream-stalls-case``, and the nine lane and stream copies; ``spares-case`` on the
        placed design
    * - ``make units``
-     - passed on the same RTL, the beam FIFO bench reading the words as packed vectors
+     - passed on the same RTL, at three, four and five lanes
    * - Coverage, lines and branches
      - 99.7% and 99.3% (run ``record_2_1``)
    * - Mutants, all modules and control logic, by both benches and by the design's own bench

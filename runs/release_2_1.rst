@@ -98,3 +98,35 @@ record check among them, with no sign-off item pending:
 By the design's own bench the release run caught 28 of 30 mutants (93.3%) and 19 of 20 control mutants (95%),
 above the bars of 85% and 70%. The three survivors are those of release 2.0, and the second bench's lane, gate and
 stream checks catch them.
+
+The project's checks on the same layout
+---------------------------------------
+
+``make checks``, ``make check-floorplan`` on the final DEF, ``make pin-positions``, ``make skew-schedule`` and
+``make handoff`` ran in the working tree on the same layout, beside the two sign-off runs:
+
+.. code-block:: text
+
+   clock_targets: insertion delay 3.980 ns at u_context_engine.bank_select_q[2]$_DFFE_PP0P_/CLK, limit 4.0 ns, 10005 sinks, ok
+   clock_targets: skew 0.470 ns over 9733 flops without an offset (3.510 to 3.980 ns, mean 3.762), limit 0.6 ns, ok
+   clock_targets: offset u_context_engine.g_bank*.u_macro: ... off by 0.118 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_lane.shadow_data_q*: ... off by 0.148 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: offset g_lane*.u_buffer.u_macro: ... off by 0.118 ns, limits 0.150 and 2.0 ns, ok
+   clock_targets: hold buffers 1.93% of standard-cell area (2704 named hold*, 72 other delay cells, 15328 of 793544 um2), limit 8%, ok
+   clock_targets: PASS
+   scan_shift: chains 0 to 3 of 1,983 flops, chain 4 of 1,981, chains 5 and 6 of 1,761 (clk_chan), chain 7 of 182 (hclk), all ok
+   scan_shift: PASS, 8 chains
+   scan_shift: reset pins held low
+   scan_shift: PASS, 8 chains
+   ok   spare cells: 684 in 76 groups, 0.99% of 69375 placed cells
+   check_floorplan: passed
+   pin_table: ok, outline 2893.860 x 1939.360 um and 461 pins (459 signal) equal the table
+
+The four-state check, the 12 runs of ``make lane-checks`` and every unit bench passed, and every case of ``make
+checks`` that must fail did so for its reason (``xcheck-case``, ``scan-shift-case``, ``clock-targets-case``,
+``skew-schedule-case``, ``handoff-case``, ``lane-checks-case``, ``power-sources-case``, ``spares-case``,
+``stream-stalls-case``, ``gate-checks-case``); ``make checks`` ended without an error after 1 hour 20 minutes. Every
+hand-off view was read back; the hand-off read-back puts clk_chan's mean at 3.194 ns at ss, where release 2.0's was
+4.303 ns behind an antenna buffer on the net from its pin to its clock mux, which this layout does not have. The
+shadow registers keep 148 ps against 150 ps, so the margin aim of 100 ps is still not met; the project's
+``clock_targets`` row in ``signoff/pending`` keeps those figures.
