@@ -130,3 +130,31 @@ hand-off view was read back; the hand-off read-back puts clk_chan's mean at 3.19
 4.303 ns behind an antenna buffer on the net from its pin to its clock mux, which this layout does not have. The
 shadow registers keep 148 ps against 150 ps, so the margin aim of 100 ps is still not met; the project's
 ``clock_targets`` row in ``signoff/pending`` keeps those figures.
+
+Clean builds
+------------
+
+``make signoff`` ran from a fresh clone of commit f920b7d (the record's figures committed) with an empty ``HOME``,
+on four threads a tool, beside run ``release_2_1`` and the project's checks in the working tree. It rebuilt the
+layout to the same final DEF, MD5 f5b59a132a77108de2f75efa45f8177c, in 13 minutes, wrote layout pictures equal to
+the committed ones, read back every hand-off view, and its whole sign-off run gave every figure of run
+``record_2_1`` and compared them with the committed record:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   figures: ... power_mw=130.1 period_ns=12 setup_slack_ns=0.59449 hold_slack_ns=0.12182 ...
+   SIGNOFF PASS muscatine_bhs4b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+It took 48 minutes to the verdict (11:26 to 12:14 on the run's clock). The lock check has no lock outside the
+project's checkout.
+
+An earlier clean build, of commit e8c5b5b, whose ``signoff.csv`` still held release 2.0's figures, rebuilt the
+same final DEF in 12 minutes and passed 28 checks, but its record check failed, as it must on a layout whose
+figures differ from the committed ones:
+
+.. code-block:: text
+
+   FAIL  record       16 of 18 items passed, 0 s
+           fail excepted_endpoints: 1092, recorded as 1096 (within 0.02)
+           fail setup_slack_ns: 0.59449, recorded as 1.2788 (within 0.24)

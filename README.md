@@ -59,7 +59,7 @@ their versions and steps in `tools/README.rst`.
 | 1.1 | `muscatine_bhs4`, four lanes | 4d87b71 (layout built from 83ffe2b) | signed off: `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_1.rst`) |
 | 1.2 | `muscatine_bhs4_eco1`, views named `muscatine_bhs4` | 1735e76 (layout built from b571779) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_1_2.rst`) |
 | 2.0 | `muscatine_bhs4b`, views named `muscatine_bhs4` | 63fb098 (layout built from dd7c473) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_2_0.rst`) |
-| 2.1 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from ef6ad84) | signed off: `--record` and `--release` gave SIGNOFF PASS (`runs/release_2_1.rst`) |
+| 2.1 | `muscatine_bhs4b`, views named `muscatine_bhs4` | head (layout built from ef6ad84) | signed off: `--record`, `--release` and a clean `make signoff` gave SIGNOFF PASS (`runs/release_2_1.rst`) |
 
 Releases 1.0 to 2.0 are rebuilt from their own release commits with `make signoff` there; each record above shows a
 clean build of that commit that gave SIGNOFF PASS. The levels, ECO patches and limits of releases 1.0 to 1.2 have
@@ -103,9 +103,9 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
    its failing cases and the four-state check. On commit f920b7d `.ci/run` passed in 10 minutes 25 seconds on a
    clean clone with an empty `HOME`, beside a sign-off run and the project's checks.
 3. `make signoff` rebuilds every result of the level from the committed files, to the GDS, the hand-off views, the
-   whole sign-off run and the project's checks with their failing cases. On a clean clone of commit 18fba62 with an
-   empty `HOME` it rebuilt the same final DEF byte for byte and reached SIGNOFF PASS in 1 hour 49 minutes on four
-   threads a tool, beside the release run (`runs/release_2_0.rst`). It writes under
+   whole sign-off run and the project's checks with their failing cases. On a clean clone of commit f920b7d with an
+   empty `HOME` it rebuilt the same final DEF byte for byte in 13 minutes and reached SIGNOFF PASS in 48 minutes on
+   four threads a tool, beside the release run (`runs/release_2_1.rst`). It writes under
    `build/muscatine_bhs4b/`, and `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
