@@ -48,8 +48,7 @@ same layout (`runs/release_2_1.rst`); release 2.0's figures are those of its run
 
 Figures that rest on the SRAMs, which have typical Liberty only, are estimates: every slack through a macro, the
 power and the IR drop. The power by item is in `runs/release_2_0.rst` for release 2.0 and in
-`runs/release_2_1.rst` for release 2.1. The tools are listed with
-their versions and steps in `tools/README.rst`.
+`runs/release_2_1.rst` for release 2.1. The tools are listed with their versions and steps in `tools/README.rst`.
 
 ## Releases
 
