@@ -147,7 +147,9 @@ the committed ones, read back every hand-off view, and its whole sign-off run ga
    SIGNOFF PASS muscatine_bhs4b: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 It took 48 minutes to the verdict (11:26 to 12:14 on the run's clock). The lock check has no lock outside the
-project's checkout.
+project's checkout. The build then ran the project's checks with every failing case, the floorplan and scan check
+and the skew schedule table, and ended without an error after 2 hours 7 minutes in all; the table it wrote equals
+the one committed from the working tree (commit c94023f).
 
 An earlier clean build, of commit e8c5b5b, whose ``signoff.csv`` still held release 2.0's figures, rebuilt the
 same final DEF in 12 minutes and passed 28 checks, but its record check failed, as it must on a layout whose

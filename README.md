@@ -103,8 +103,9 @@ From a clean clone, with the tools below installed and `PDK_ROOT` and `FLOW_HOME
    clean clone with an empty `HOME`, beside a sign-off run and the project's checks.
 3. `make signoff` rebuilds every result of the level from the committed files, to the GDS, the hand-off views, the
    whole sign-off run and the project's checks with their failing cases. On a clean clone of commit f920b7d with an
-   empty `HOME` it rebuilt the same final DEF byte for byte in 13 minutes and reached SIGNOFF PASS in 48 minutes on
-   four threads a tool, beside the release run (`runs/release_2_1.rst`). It writes under
+   empty `HOME` it rebuilt the same final DEF byte for byte in 13 minutes, reached SIGNOFF PASS in 48 minutes and
+   ended its project checks without an error after 2 hours 7 minutes, on four threads a tool, beside the release
+   run (`runs/release_2_1.rst`). It writes under
    `build/muscatine_bhs4b/`, and `build/` may be a link to a folder elsewhere.
 
 | Command | What it does |
