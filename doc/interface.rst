@@ -573,8 +573,11 @@ of the reset input.
        already begun, so a write in it may or may not take effect. The first transfer after the
        release is given under AHB-Lite slave. The other ports are not affected.
 
-Resets asserted together behave as each alone, and each must meet its own minimum length. Every
-clock must run for the minimum length.
+Resets asserted together behave as each alone, and each must meet its own minimum length. The
+exception is the beam ports. When ``rst_chan_n`` and ``rst_core_n`` are low at the same time, the
+beam ports take every sample from the 17th rising clk_chan edge after the later of the two
+releases, and each beam's samples are then discarded up to its first start of block. Every clock
+must run for the minimum length.
 
 Requests that meet
 ------------------

@@ -204,11 +204,11 @@ Unit benches
 ------------
 
 ``make units`` runs the benches of the beam FIFO (two asynchronous clocks, each reset alone at several offsets,
-the flush, and every write landing in its own word while the other words hold, with ``test_enable`` low and high),
-the SRAM wrappers (below), the sample switch, the AHB slave with the bridge and registers (the first transfer
-after ``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan writes while a commit is
-pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns, overflow, throughput) at
-three, four and five lanes.
+both released together, the flush, and every write landing in its own word while the other words hold, with
+``test_enable`` low and high), the SRAM wrappers (below), the sample switch, the AHB slave with the bridge and
+registers (the first transfer after ``hresetn``, ``hresetn`` at every edge of a failing write, ERROR cases, plan
+writes while a commit is pending), and the symbol writer with the output arbiter (SF 6 and 9, ready patterns,
+overflow, throughput) at three, four and five lanes.
 
 The beam FIFO bench requires that every gap in the samples read ends at a start of block, and that the first
 sample read after a reset is a start of block. Its directed streams lose a start of block to a full tag queue
@@ -413,10 +413,9 @@ Known gaps
 ----------
 
 - Counter saturation at 0xFFFF is tested in the registers' unit bench only, not at the block's ports.
-- When ``rst_chan_n`` and ``rst_core_n`` are released together, the beam FIFO bench saw the first sample taken at
-  clk_chan edge 14 to 16 after the release (24 releases, seeds 1 to 3), later than either reset alone gives,
-  because the core side's flush starts only once the core reset ends. The interface specification says that
-  resets asserted together behave as each alone. The bench holds this case to 18 edges.
+- The beam FIFO bench holds the first sample after ``rst_chan_n`` and ``rst_core_n`` released together to the
+  18th clk_chan edge, one edge later than the interface specification gives. It saw edges 14 to 16 in 24
+  releases (seeds 1 to 3).
 - The clock gate checks run on the RTL only, since gatesim runs the design's own bench.
 - The SRAM model does not flag a port 0 write to a row that port 1 is still reading. The edge after each access
   avoids that case, so it rests on the port gate checks and the SRAM wrapper bench, which require that edge.

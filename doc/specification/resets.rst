@@ -68,6 +68,26 @@ and bridge pointers return to zero only while both of their sides are in reset. 
 three resets are asserted with the clocks running, and the bank contents are undefined until
 software writes them.
 
+The beam ports are the exception when ``rst_chan_n`` and ``rst_core_n`` are low at the same time.
+A beam FIFO's write side then waits for the core side's flush, which starts only once the core reset
+has ended:
+
+* The core domain is released at edge R, the second rising clk_core edge after ``rst_core_n``
+  rises, and the flush stages see the release two edges later through the core side's own
+  synchronizer.
+* The 8 flush stages fill at the 12th edge, and the acknowledge rises at the 13th, no later than
+  13 x 12.0 = 156 ns after the release. That is before the 14th rising clk_chan edge, which comes
+  no earlier than 13 x 12.5 = 162.5 ns after it. A first clk_core edge too near the release for
+  the reset synchronizer to see it lies within a fraction of a nanosecond of the release, so the
+  acknowledge, then at the 14th clk_core edge, still rises before the 14th clk_chan edge.
+* The write side sees the acknowledge through a two-flop synchronizer within 3 clk_chan edges,
+  the 16th at the latest. It opens at the next edge and writes the sample that the pin registers
+  take there.
+
+The beam ports therefore take every sample from the 17th rising clk_chan edge after the later of
+the two releases, and each beam's samples are then discarded up to its first start of block. When
+``rst_chan_n`` is released last, less of the flush remains after its release.
+
 Reset distribution
 ------------------
 

@@ -80,9 +80,6 @@ pattern left with its level.
 - The hop plan, the event counters, the context engine's save register and the skid buffer are not gated (8.2 mW
   by the budget), since the gates above came near the aim without them.
 - The level runs four antenna rounds; on this layout the second leaves none.
-- When `rst_chan_n` and `rst_core_n` are released together, the beam FIFO's unit bench sees the first sample taken
-  at clk_chan edge 14 to 16, which the interface specification's rule for resets asserted together does not give
-  (`doc/verification.rst`).
 - The mutant check proved control mutants 103 (the low address bits of the context space decode, which no access
   reaches, since the AHB slave answers every unaligned access with ERROR) and 109 (`!restore_cancel` stuck at 1 in
   a lane's shadow capture) equivalent, so they count as neither caught nor missed. Mutants 26, 29 and 91 survive
